@@ -8,9 +8,13 @@ module trf_part
   input  logic                     clk,
   input  logic                     rst_n,
 
+  // Chains are stitched after placement, so test_mode and scan_in have no
+  // load in the RTL and scan_out is tied low.
   input  logic                     scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                     test_mode,
   input  logic [PART_CHAINS-1:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [PART_CHAINS-1:0]   scan_out,
 
   input  logic                     cmd_rd_a_en,
@@ -43,18 +47,7 @@ module trf_part
   localparam int GROUPS        = COL_BITS / MACRO_BITS;
   localparam int ST_ARRAY      = ST_DEPTH - 1;
 
-  // ==========================================================================
-  // Scan
-  // ==========================================================================
-
-  // Chains are stitched after placement, so scan_in and test_mode have no
-  // load in the RTL.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic                            scan_unused;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign scan_unused = test_mode | (|scan_in);
-  assign scan_out    = '0;
+  assign scan_out = '0;
 
   // ==========================================================================
   // Command register
@@ -124,7 +117,9 @@ module trf_part
     end
   end
 
-  // Write data select per bank
+  // Write data select per bank. Each buffer offers only its oldest entry, so
+  // the top must give at most one bank the copy source and one the load source
+  // in a command.
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
       case (cmd_wr_src_q[k])
