@@ -408,7 +408,7 @@ module trf_part
   logic [2:0]                      store_count_q;
   logic [2:0]                      store_write_ptr_q;
   logic [2:0]                      store_read_ptr_q;
-  logic                            store_behind;
+  logic                            store_array_used;
   logic                            store_head_take;
   logic                            store_head_load;
   logic                            store_array_push;
@@ -420,10 +420,10 @@ module trf_part
   logic [COL_BITS-1:0]             store_array_head;
   logic [COL_BITS-1:0]             store_entry [ST_ARRAY];
 
-  assign store_behind     = store_count_q >= 3'd2;
+  assign store_array_used = store_count_q >= 3'd2;
   assign store_head_take  = store_push_q && ((store_count_q == 3'd0) || ((store_count_q == 3'd1) && st_pop));
   assign store_array_push = store_push_q && !store_head_take;
-  assign store_array_pop  = st_pop && store_behind;
+  assign store_array_pop  = st_pop && store_array_used;
   assign store_head_load  = store_head_take || store_array_pop;
 
   always_ff @(posedge clk) begin
@@ -469,7 +469,7 @@ module trf_part
   end
 
   // Head select depends on the count alone, to keep st_pop off the data path
-  assign store_head_next = store_behind ? store_array_head : store_next;
+  assign store_head_next = store_array_used ? store_array_head : store_next;
 
   trf_clock_gate u_gate_store_head (
     .clk     (clk),
