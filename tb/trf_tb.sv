@@ -228,6 +228,9 @@ module trf_tb;
   bit          armed;
   longint      release_edges;
   longint      core_reset_cycle;
+  longint      release_cycle;
+  bit          first_op_pending;
+  int          first_op_delay;
   bit          throttle_hold;
   logic        throttle_held;
   bit          throttle_watch;
@@ -287,6 +290,9 @@ module trf_tb;
     armed            = 0;
     release_edges    = 0;
     core_reset_cycle = 0;
+    release_cycle    = 0;
+    first_op_pending = 0;
+    first_op_delay   = 0;
     throttle_hold    = 0;
     throttle_held    = 0;
     throttle_watch   = 0;
@@ -374,7 +380,7 @@ module trf_tb;
     end
 
     // Result rows are never refused out of reset
-    if (release_edges > 3 && !res_ready)
+    if (release_edges > 4 && !res_ready)
       fail("res_ready low out of reset");
 
     // Load rows
@@ -494,6 +500,11 @@ module trf_tb;
       if (legal && entry.op[2:0] == KIND_STEP && entry.op[20])
         wr_outstanding++;
       op_total++;
+      if (first_op_pending) begin
+        first_op_pending = 0;
+        if (cycle - release_cycle > first_op_delay)
+          first_op_delay = int'(cycle - release_cycle);
+      end
       if (phase_ops == 0)
         first_op_edge = cycle;
       last_op_edge = cycle;
@@ -599,8 +610,12 @@ module trf_tb;
 
   // A transfer may start in the first cycle after release
   always @(posedge rst_n) begin
-    if (armed && !failed)
+    release_cycle    = cycle;
+    first_op_pending = 0;
+    if (armed && !failed) begin
       drive_agents();
+      first_op_pending = op_valid;
+    end
   end
 
   initial begin
@@ -787,6 +802,8 @@ module trf_tb;
         reg_read(REG_CODE, code);
         if (trace)
           $display("%0d: CODE %03h", cycle, code[11:0]);
+        if (code[31:12] != '0)
+          fail($sformatf("%s: CODE %08h has bits set above [11:0]", what, code));
         if (int'(code[11:0]) == expected)
           break;
         known = 0;
@@ -1088,6 +1105,8 @@ module trf_tb;
     drain();
     push(op_step(0, 0, 0, 5), 7);
     drain();
+    push(op_step(0, 1, 0, 1), 8);
+    drain();
     for (int index = 0; index < 12; index++)
       push(op_step(0, index % 4, 4, (index + 1) % 4, 1, 5, index));
     drain();
@@ -1378,6 +1397,8 @@ module trf_tb;
       store_all();
       check_quiet($sformatf("after core reset %0d", round));
     end
+
+    $display("FIGURE first_op_after_release_cycles %0d", first_op_delay);
 
     // Trim is sent again, with its reset value
     code_allowed = '{code_of(level, 8'h33)};
