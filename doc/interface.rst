@@ -398,7 +398,8 @@ their destination at edge b+3. Writes capture data in the macro at edge b+2.
 The command's reads go to different banks, and a read with ``zero`` set
 touches no bank. A port whose ``en`` is low leaves its operand register
 unchanged. The load and copy buffers are first-in first-out, and a write
-whose source is ``load`` or ``copy`` takes the oldest entry. The load buffer
+whose source is ``load`` or ``copy`` takes the oldest entry, so at most
+one bank in a command takes the copy source and at most one the load source. The load buffer
 has four entries, the copy buffer three and the store buffer six. The top
 never pushes into a full buffer nor pops an empty one.
 
