@@ -97,11 +97,18 @@ $(PART_ABSTRACT): $(PART_BUILD)/abstract/inputs.sha
 # ----------------------------------------------------------------------------
 
 $(eval $(call content_stamp,$(PART_BUILD)/ci/inputs.sha,\
-  flow/trf_part/ci.tcl $(FLOW_COMMON) $(PART_SDC) $(PART_PDN),))
+  flow/trf_part/ci.tcl $(FLOW_COMMON) $(PART_SDC) constraints/trf_part_shift.sdc $(PART_PDN),))
 
+# The shift session checks that mode's SDC alone, the func session places
 $(PART_CI): $(PART_BUILD)/ci/inputs.sha
-	$(call part_stage,flow/trf_part/ci.tcl,ci)
-	@grep "^ci:" $(PART_BUILD)/ci/ci.log
+	@mkdir -p $(PART_BUILD)/ci
+	@echo "part: ci shift"
+	@CI_MODE=shift $(OPENROAD) flow/trf_part/ci.tcl > $(PART_BUILD)/ci/shift.log 2>&1 \
+	  || { grep -E "^(FAIL|ci:)" $(PART_BUILD)/ci/shift.log; tail -5 $(PART_BUILD)/ci/shift.log; exit 1; }
+	@echo "part: ci func"
+	@CI_MODE=func $(OPENROAD) flow/trf_part/ci.tcl > $(PART_BUILD)/ci/func.log 2>&1 \
+	  || { grep -E "^(FAIL|ci:)" $(PART_BUILD)/ci/func.log; tail -5 $(PART_BUILD)/ci/func.log; exit 1; }
+	@grep -h "^ci:" $(PART_BUILD)/ci/shift.log $(PART_BUILD)/ci/func.log
 
 part-ci: $(PART_CI) check-floorplan
 
@@ -120,7 +127,7 @@ check-floorplan-selftest: $(PART_CI)
 	  || { cat $(PART_BUILD)/selftest/good.log; exit 1; }
 	@awk '/^DIEAREA/ { top = $$8 } \
 	  /^ *- opnd_a_data\[0\] / { moving = 1 } \
-	  moving && /PLACED/ { $$0 = "        + PLACED ( " $$4 " " top - 150 " ) S ;"; moving = 0 } \
+	  moving && /PLACED|FIXED/ { $$0 = "        + " $$2 " ( " $$4 " " top - 150 " ) S ;"; moving = 0 } \
 	  { print }' $(PART_BUILD)/ci/trf_part.def > $(PART_BUILD)/selftest/bad.def
 	@if CHECK_DEF=$(PART_BUILD)/selftest/bad.def $(OPENROAD) scripts/check_floorplan.tcl \
 	    > $(PART_BUILD)/selftest/bad.log 2>&1; then \

@@ -67,11 +67,11 @@ proc check_supply_pins {} {
 
 # Give each group of input pins its own tie cell. groups is a dict from a
 # group key to a list of iterms, master the tie cell, prefix the name stem.
-# The first group keeps the tie cell that drives it now, and each cell
-# starts at the middle of its loads. Nothing is deleted, because the timer
+# The first group keeps the tie cell that drives it now. With start set,
+# each cell starts at the middle of its loads. Nothing is deleted, because the timer
 # of the open session keeps pointers to deleted pins (repair_design crashed
 # on them).
-proc split_ties {groups master prefix} {
+proc split_ties {groups master prefix {start 1}} {
   set block    [ord::get_db_block]
   set tie      [[ord::get_db] findMaster $master]
   foreach mterm [$tie getMTerms] {
@@ -106,11 +106,42 @@ proc split_ties {groups master prefix} {
         $iterm connect $net
       }
     }
-    set count [llength $iterms]
-    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-    $inst setPlacementStatus PLACED
+    if {$start} {
+      set count [llength $iterms]
+      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      $inst setPlacementStatus PLACED
+    }
     incr index
   }
   puts "split_ties: $index $master cells for $prefix"
   return $index
+}
+
+# Read an SDC and fail on any name in it that matches nothing. OpenSTA
+# reports those as warnings only (STA-0349 to STA-0366).
+proc read_sdc_strict {file} {
+  utl::teeStringBegin
+  read_sdc $file
+  set text [utl::teeStringEnd]
+  set misses [regexp -all -inline -line {^.*not found.*$} $text]
+  foreach line $misses {
+    puts "FAIL $file: $line"
+  }
+  return [llength $misses]
+}
+
+# Fail on unconstrained endpoints, unclocked registers, loops and the rest
+# of what check_setup reports
+proc check_constrained {} {
+  utl::teeStringBegin
+  check_setup -verbose
+  set text [string trim [utl::teeStringEnd]]
+  if {$text ne ""} {
+    foreach line [split $text "\n"] {
+      puts "FAIL check_setup: $line"
+    }
+    return 1
+  }
+  puts "check_constrained: check_setup is clean"
+  return 0
 }

@@ -241,7 +241,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-split_ties $groups $tie_hi_cell wmask_tie
+split_ties $groups $tie_hi_cell wmask_tie 0
 
 # ----------------------------------------------------------------------------
 # Save
