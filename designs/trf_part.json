@@ -36,7 +36,7 @@
   "model": "tb/trf_ref_model.sv",
   "macros": ["fakeregfile_64x64"],
   "platform": "asap7",
-  "flow": {"config": "mk/part.mk", "sdc": ["constraints/trf_part_func.sdc", "constraints/trf_part_shift.sdc"]},
+  "flow": {"config": "mk/part.mk", "sdc": ["constraints/trf_part_func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,0 +1,79 @@
+# ============================================================================
+# trf_part.toml    Sign-off configuration of the bank partition
+# ============================================================================
+
+include = "signoff/trf_part.limits.toml"
+design  = "designs/trf_part.json"
+
+[files]
+synth = "build/trf_part/synth/trf_part.v"
+odb   = "build/trf_part/final/trf_part.odb"
+gds   = "build/trf_part/final/trf_part.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/trf_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/trf_part_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["views/fakeregfile_64x64.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become SDFH scan flops after synthesis, and chains are stitched by location after placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets, one window for all four instances
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 3
+
+[[timing.port]]
+name     = ["cmd_*", "rst_n"]
+input_ns = [0.025, 0.611]
+
+[[timing.port]]
+name      = ["ld_*", "st_*"]
+input_ns  = [0.040, 0.611]
+output_ns = [0.0, 0.611]
+
+[[timing.port]]
+name      = ["opnd_*"]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name     = ["res_*"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.025, 0.611]
+output_ns = [0.0, 0.611]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.025, 3.0]
+output_ns = [0.0, 3.0]
