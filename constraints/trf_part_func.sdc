@@ -53,11 +53,11 @@ set outside [at_mean_arrival clk]
 
 # Command broadcast and synchronized reset from the spine
 set_input_delay  {*}$outside -max 611 [get_ports {cmd_* rst_n}]
-set_input_delay  {*}$outside -min 25  [get_ports {cmd_* rst_n}]
+set_input_delay  {*}$outside -min 20  [get_ports {cmd_* rst_n}]
 
 # Load and store rows from the notch
 set_input_delay  {*}$outside -max 611 [get_ports {ld_push ld_data[*] st_pop}]
-set_input_delay  {*}$outside -min 40  [get_ports {ld_push ld_data[*] st_pop}]
+set_input_delay  {*}$outside -min 35  [get_ports {ld_push ld_data[*] st_pop}]
 set_output_delay {*}$outside -max 611 [get_ports {st_data[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {st_data[*]}]
 
@@ -69,6 +69,6 @@ set_input_delay  {*}$outside -min 0   [get_ports {res_valid res_data[*]}]
 
 # Scan chains, idle in this mode but timed like the broadcast
 set_input_delay  {*}$outside -max 611 [get_ports {scan_in[*]}]
-set_input_delay  {*}$outside -min 25  [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 20  [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 611 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]

@@ -51,11 +51,11 @@ load_ff = 3
 
 [[timing.port]]
 name     = ["cmd_*", "rst_n"]
-input_ns = [0.025, 0.611]
+input_ns = [0.020, 0.611]
 
 [[timing.port]]
 name      = ["ld_*", "st_*"]
-input_ns  = [0.040, 0.611]
+input_ns  = [0.035, 0.611]
 output_ns = [0.0, 0.611]
 
 [[timing.port]]
@@ -69,11 +69,11 @@ input_ns = [0.0, 0.470]
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.025, 0.611]
+input_ns  = [0.020, 0.611]
 output_ns = [0.0, 0.611]
 
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["shift"]
-input_ns  = [0.025, 3.0]
+input_ns  = [0.020, 3.0]
 output_ns = [0.0, 3.0]

@@ -38,8 +38,13 @@ foreach iterm [[$block findNet scan_si_low] getITerms] {
 }
 split_ties $groups $tie_lo_cell scan_si_tie
 
+# repair_design leaves nets under case analysis alone, which would leave
+# scan_en unbuffered on 4,700 SE pins. The case analysis is lifted for the
+# repair and set again after it.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Legal placement

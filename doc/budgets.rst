@@ -1,0 +1,101 @@
+.. ============================================================================
+.. budgets.rst    Partition port budgets and their derivation
+.. ============================================================================
+
+==============================
+Phrae-TRF partition budgets
+==============================
+
+1. Port windows
+===============
+
+Every port of ``trf_part`` is driven and loaded by a ``BUFx4_ASAP7_75t_L`` of
+the top level, modelled as the driving cell of each input and as a 3 fF load
+on each output. A budget is the delay spent outside the partition, counted
+from the mean clock arrival at the partition's registers (``at_mean_arrival
+clk``). One budget holds for all four instances, so it is a window: its
+maximum comes from the farthest instance and its minimum from the nearest,
+as Phrae-TRF architecture, section 4, and finding DR-11 of the Phrae-TRF
+design review of the plan require.
+
+The windows of the functional mode are listed below. Times are in ps at a
+clock period of 1,111 ps.
+
+.. table:: Partition port windows, functional mode
+
+   ==============================  =====  =======  =======  ===========================
+   Ports                           Dir    Max      Min      Farthest / nearest instance
+   ==============================  =====  =======  =======  ===========================
+   ``cmd_*``, ``rst_n``            in     611      20       ``u_part0``, ``u_part3`` /
+                                                            ``u_part1``, ``u_part2``
+   ``ld_push``, ``ld_data``,       in     611      35       ``u_part0`` / ``u_part3``
+   ``st_pop``
+   ``st_data``                     out    611      0        ``u_part0`` / ``u_part3``
+   ``opnd_a_data``,                out    420      0        every instance alike
+   ``opnd_b_data``
+   ``res_valid``, ``res_data``     in     470      0        every instance alike
+   ``scan_in``, ``scan_out``       in/out 611      20 / 0   as the command broadcast
+   ==============================  =====  =======  =======  ===========================
+
+In the shift mode the clock period is 10,000 ps. The data ports keep the
+values above, and ``scan_in`` and ``scan_out`` take 3,000 ps (30% of the
+period) at their maximum.
+
+2. Maxima
+=========
+
+The command broadcast, the load rows and the store rows cross the top from
+the spine or the notch to the far end of ``u_part0``. They are given 55% of
+the period outside the partition at the farthest instance (611 ps). Inside
+the partition there remain 1,111 - 611 - 35 = 465 ps, less the clock's setup
+uncertainty, for the path from the pin to the first register, or from the
+store head register to ``st_data``. Every such path starts or ends at a
+register next to the pin in the north band.
+
+The operand and result rows reach the engine through a strip of buffers
+along the south edge of the top. Their budgets at the top's pins are the
+specification's 390 ps (operand out) and 440 ps (result in). At the
+partition's pins the top's ``BUFx4_ASAP7_75t_L`` and a wire of at most 10 um
+are added. The buffer's delay at SS with 3 fF is 30.3 ps (OpenSTA, kit
+Liberty ``asap7sc7p5t_INVBUF_LVT_SS``), and the wire adds under 2 ps, so 30 ps
+is taken.
+
+.. table:: Maxima of the south edge
+
+   ==================  ============  ===========  =========
+   Ports               Top budget    Buffer, wire Partition
+   ==================  ============  ===========  =========
+   ``opnd_*``          390 ps        30 ps        420 ps
+   ``res_*``           440 ps        30 ps        470 ps
+   ==================  ============  ===========  =========
+
+3. Minima
+=========
+
+A minimum must not exceed the shortest delay that the top can present at the
+nearest instance at the fast corner, or hold inside the partition is
+checked against a delay that does not occur. The figures below were read
+from OpenSTA on the kit's FF Liberty with a 3 fF load and the 5% early
+derate.
+
+.. table:: Shortest outside paths at FF
+
+   ==================================  ========  ============  =======
+   Outside path                        At FF     Less 5%       Minimum
+   ==================================  ========  ============  =======
+   ``DFFHQNx1_ASAP7_75t_L`` alone      23.8 ps   22.6 ps       20 ps
+   the same and one ``BUFx4``          41.2 ps   39.1 ps       35 ps
+   ==================================  ========  ============  =======
+
+The broadcast register in the spine may drive ``u_part1`` and ``u_part2``
+with no repeater, so ``cmd_*`` and ``rst_n`` take the register alone. Load and
+store rows pass at least one buffer between the notch and ``u_part3``, which
+agrees with the 40 ps that DR-11 gives for that instance. The outputs and
+the result inputs take 0, which is the top's own minimum at its pins,
+with no credit for the top's buffer.
+
+4. Flat timing
+==============
+
+The windows cover each level alone. Hold across the boundary at FF is
+confirmed by flat timing of both levels, which these budgets do not replace.
