@@ -1,0 +1,34 @@
+.. ============================================================================
+.. runs.rst    Table of flow runs
+.. ============================================================================
+
+==================
+Phrae-TRF flow runs
+==================
+
+1. Partition trf_part
+=====================
+
+The runs of the partition flow are listed below in order. Slack is at SS
+with placement parasitics and ideal clocks, from ``report_worst_slack`` and
+``report_tns`` of the placement stage. Overflow is the placer's own estimate
+(GPL-0041, overflowed tiles in parentheses), since no run has been routed.
+Area is ``report_design_area`` over the core of 13,036 um2.
+
+.. table:: Partition runs
+
+   ====  =====================  =====================  ========  ======  =======  ============  =====  ==================
+   Run   Record                 Stage reached          WNS ps    TNS ps  Hold ps  Overflow      DRC    Area um2 (util.)
+   ====  =====================  =====================  ========  ======  =======  ============  =====  ==================
+   P01   p01_first_synthesis    synthesis              --        --      --       --            --     6,618 (cells and
+                                                                                                       macros, Liberty)
+   P02   p02_ci_first_runs      CI, global placement   +210.1    0.0     --       --            --     --
+   P03   p03_scan_en_repair     placement              +217.0    0.0     -8.1     5.16 (0.34%)  --     6,930 (53%)
+   P04   p03_scan_en_repair     placement              +207.7    0.0     -8.1     6.89 (0.41%)  --     6,992 (54%)
+   ====  =====================  =====================  ========  ======  =======  ============  =====  ==================
+
+No run has reached routing, so no DRC count exists yet. Hold is with ideal
+clocks before the clock tree and before hold repair.
+
+A global route probe on the P04 database, with a layer adjustment of 0.25 on
+M2 to M6, reported no overflow at 24% usage (record P03).
