@@ -23,19 +23,19 @@ clock period of 1,111 ps.
 
 .. table:: Partition port windows, functional mode
 
-   ==============================  =====  =======  =======  ===========================
-   Ports                           Dir    Max      Min      Farthest / nearest instance
-   ==============================  =====  =======  =======  ===========================
-   ``cmd_*``, ``rst_n``            in     611      20       ``u_part0``, ``u_part3`` /
-                                                            ``u_part1``, ``u_part2``
-   ``ld_push``, ``ld_data``,       in     611      35       ``u_part0`` / ``u_part3``
+   ==============================  ======  =======  =======  ===========================
+   Ports                           Dir     Max      Min      Farthest / nearest instance
+   ==============================  ======  =======  =======  ===========================
+   ``cmd_*``, ``rst_n``            in      611      20       ``u_part0``, ``u_part3`` /
+                                                             ``u_part1``, ``u_part2``
+   ``ld_push``, ``ld_data``,       in      611      35       ``u_part0`` / ``u_part3``
    ``st_pop``
-   ``st_data``                     out    611      0        ``u_part0`` / ``u_part3``
-   ``opnd_a_data``,                out    420      0        every instance alike
+   ``st_data``                     out     611      0        ``u_part0`` / ``u_part3``
+   ``opnd_a_data``,                out     420      0        every instance alike
    ``opnd_b_data``
-   ``res_valid``, ``res_data``     in     470      0        every instance alike
-   ``scan_in``, ``scan_out``       in/out 611      20 / 0   as the command broadcast
-   ==============================  =====  =======  =======  ===========================
+   ``res_valid``, ``res_data``     in      470      0        every instance alike
+   ``scan_in``, ``scan_out``       in/out  611      20 / 0   as the command broadcast
+   ==============================  ======  =======  =======  ===========================
 
 In the shift mode the clock period is 10,000 ps. The data ports keep the
 values above, and ``scan_in`` and ``scan_out`` take 3,000 ps (30% of the
@@ -62,12 +62,12 @@ is taken.
 
 .. table:: Maxima of the south edge
 
-   ==================  ============  ===========  =========
-   Ports               Top budget    Buffer, wire Partition
-   ==================  ============  ===========  =========
-   ``opnd_*``          390 ps        30 ps        420 ps
-   ``res_*``           440 ps        30 ps        470 ps
-   ==================  ============  ===========  =========
+   ==================  ============  ============  =========
+   Ports               Top budget    Buffer, wire  Partition
+   ==================  ============  ============  =========
+   ``opnd_*``          390 ps        30 ps         420 ps
+   ``res_*``           440 ps        30 ps         470 ps
+   ==================  ============  ============  =========
 
 3. Minima
 =========

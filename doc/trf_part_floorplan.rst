@@ -32,12 +32,12 @@ upstream database), not their dates. Outputs are written to
    Target                        Script                           Output
    ============================  ===============================  =====================================
    ``part-synth``                ``syn/synth.tcl``                ``synth/trf_part.v``, cell count
-   ``part-floorplan``            ``flow/trf_part/floorplan.tcl``,  ``floorplan/``, ``pdn/trf_part.odb``
+   ``part-floorplan``            ``flow/trf_part/floorplan.tcl``  ``floorplan/``, ``pdn/trf_part.odb``
                                  ``scan_swap.tcl``, ``pdn.tcl``
    ``part-place``                ``flow/trf_part/place.tcl``      ``place/trf_part.odb``, timing reports
    ``part-abstract``             ``flow/trf_part/abstract.tcl``   ``abstract/trf_part.lef``,
                                                                   ``trf_part_{SS,TT,FF}.lib``
-   ``part-ci``                   ``flow/trf_part/ci.tcl``,        ``ci/trf_part.odb``, ``.def``
+   ``part-ci``                   ``flow/trf_part/ci.tcl``         ``ci/trf_part.odb``, ``.def``
                                  ``scripts/check_floorplan.tcl``
    ``check-floorplan-selftest``  ``scripts/check_floorplan.tcl``  ``selftest/`` (must see a failure)
    ``part-early``                ``signoff run --early``          ``build/h5/early``
@@ -102,9 +102,14 @@ tap interval. The west and east groups are flush with the core edge.
 The 30.4 um left above and below the macros are shared by the two bands in
 proportion to their flops, found by name: 1,290 flops in the south band
 (``opnd_*``, ``res_stage*``) and 3,382 in the north band (load, copy and store
-entries, store head, command register). The channels give the macros' pins
-room for the write-data selects, the read selects and about five hold
-buffers on each input pin at the clock tree stage.
+entries, store head, command register).
+
+The channels hold the write-data selects and the read selects, and must
+leave room for hold buffers on the macros' inputs at the clock tree stage.
+Each macro has 78 inputs that switch (64 write data, 12 address, 2 enables),
+since the write mask is tied high. At five ``BUFx2`` (0.073 um2) on each, the
+four macros of a channel need about 114 um2, against about 1,050 um2 of rows
+in the channel.
 
 5. Pins
 =======

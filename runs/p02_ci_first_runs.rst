@@ -49,18 +49,18 @@ The inputs and the lines that failed are listed below.
 
 .. table:: CI checks on bad inputs
 
-   ===============================  ===============================================  =========
-   Bad input                        Line                                             Exit
-   ===============================  ===============================================  =========
-   func SDC with ``st_pop``         ``FAIL misspelled.sdc: [WARNING STA-0366] port   1
-   misspelled ``st_popp``           'st_popp' not found.``
-   one macro moved 1 um east of     ``FAIL macro g_bank\[0\].g_group\[1\]...         1
-   its neighbour's origin           overlaps g_bank\[0\].g_group\[0\]...``
-   VDD pin of                       ``FAIL supply pin store_count_q\[0\]_reg/VDD     1 fault
-   ``store_count_q[0]_reg`` cut     is unconnected``
-   shift mode, clock gates held     ``FAIL check_setup: Warning: There are 1280      1
-   open (section 1)                 unconstrained endpoints.``
-   ===============================  ===============================================  =========
+   ====  ==============================================  ====================================
+   Case  Bad input                                       Failing line (shortened)
+   ====  ==============================================  ====================================
+   1     func SDC with ``st_pop`` spelled ``st_popp``     ``port 'st_popp' not found``
+   2     one macro moved onto its neighbour              ``macro ... overlaps ...``
+   3     VDD pin of one flop disconnected                ``supply pin ... is unconnected``
+   4     shift mode, clock gates held open (section 1)   ``1280 unconstrained endpoints``
+   ====  ==============================================  ====================================
+
+Cases 1, 2 and 4 ran ``flow/trf_part/ci.tcl`` on the bad input and it exited
+with status 1. Case 3 ran ``check_supply_pins`` and ``check_power_grid`` on
+the CI database in a session of its own, which found one fault.
 
 ``check_power_grid`` passed on the cut VDD pin (PSM-0040), since it judges the
 grid's shapes, so ``check_supply_pins`` is the check that catches it.

@@ -43,22 +43,51 @@ and no violation is left (P04).
 
 .. table:: Placement before and after the scan_en repair
 
-   ============================  ==============  ==============
-   Figure                        P03             P04
-   ============================  ==============  ==============
-   Worst setup slack at SS       +217.0 ps       +207.7 ps
-   TNS                           0.0 ps          0.0 ps
-   Worst hold slack (ideal)      -8.1 ps         -8.1 ps
-   Slew, cap, fanout violations  4,724           0
-   Design area                   6,930 um2 (53%) 6,992 um2 (54%)
-   ============================  ==============  ==============
+   ============================  ================  ================
+   Figure                        P03               P04
+   ============================  ================  ================
+   Worst setup slack at SS       +217.0 ps         +207.7 ps
+   TNS                           0.0 ps            0.0 ps
+   Worst hold slack (ideal)      -8.1 ps           -8.1 ps
+   Slew, cap, fanout violations  4,724             0
+   Design area                   6,930 um2 (53%)   6,992 um2 (54%)
+   ============================  ================  ================
 
 The goal of placement was a worst slack no worse than -56 ps. P04 has
 +207.7 ps, so no RTL path is reported as long. Its worst path runs from
 ``st_pop`` (611 ps outside) through the store pointer logic, and the
 register-file write data has 312 ps to spare.
 
-3. Open
+3. Where the registers landed
+=============================
+
+No placement region or blockage was set. The table below gives where the
+register groups of P04 landed, read from the database. The macros span
+y = 9.45 to 65.45 um, the south band lies below them and the north band
+above them.
+
+.. table:: Register groups in P04
+
+   ==========================  =====  ====================  ===================
+   Group                       Flops  y min, mean, max (um) x against bit order
+   ==========================  =====  ====================  ===================
+   ``opnd_a_data``             256    1.6, 8.1, 17.6        correlation 1.00
+   ``opnd_b_data``             256    1.9, 8.0, 18.4        correlation 1.00
+   ``res_stage1_q``            256    1.1, 1.9, 19.2        correlation 1.00
+   ``res_stage2_q``            256    3.2, 22.6, 29.4       correlation 0.99
+   ``res_stage3_q``            256    21.3, 27.1, 51.8      correlation 0.99
+   load entries (4)            1,024  48.9, 59.2, 67.2      correlation 0.98
+   store entries (5)           1,280  68.0, 73.0, 79.1      correlation 1.00
+   store head (``st_data``)    256    69.7, 82.6, 86.7      correlation 1.00
+   ==========================  =====  ====================  ===================
+
+The operand registers and the first result stage sit in the south band,
+and the store buffer in the north band, each in column order. The later
+result stages and the load entries moved into the channels next to the
+macros' write-data pins, which they feed. Since the worst slack has
+200 ps to spare, no guidance was added.
+
+4. Open
 =======
 
 The hold figure is with ideal clocks, on ``res_data`` inputs whose minimum

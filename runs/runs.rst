@@ -2,9 +2,9 @@
 .. runs.rst    Table of flow runs
 .. ============================================================================
 
-==================
+===================
 Phrae-TRF flow runs
-==================
+===================
 
 1. Partition trf_part
 =====================

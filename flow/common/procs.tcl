@@ -1,5 +1,5 @@
 # ============================================================================
-# procs.tcl    Checks shared by the flow stages
+# procs.tcl    Checks and tie splitting shared by the stages
 # ============================================================================
 
 # Macros lie inside the core, on the manufacturing grid, fixed and apart.
