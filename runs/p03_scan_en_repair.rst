@@ -68,18 +68,18 @@ above them.
 
 .. table:: Register groups in P04
 
-   ==========================  =====  ====================  ===================
-   Group                       Flops  y min, mean, max (um) x against bit order
-   ==========================  =====  ====================  ===================
-   ``opnd_a_data``             256    1.6, 8.1, 17.6        correlation 1.00
-   ``opnd_b_data``             256    1.9, 8.0, 18.4        correlation 1.00
-   ``res_stage1_q``            256    1.1, 1.9, 19.2        correlation 1.00
-   ``res_stage2_q``            256    3.2, 22.6, 29.4       correlation 0.99
-   ``res_stage3_q``            256    21.3, 27.1, 51.8      correlation 0.99
-   load entries (4)            1,024  48.9, 59.2, 67.2      correlation 0.98
-   store entries (5)           1,280  68.0, 73.0, 79.1      correlation 1.00
-   store head (``st_data``)    256    69.7, 82.6, 86.7      correlation 1.00
-   ==========================  =====  ====================  ===================
+   ==========================  =====  ======================  ===================
+   Group                       Flops  y min, mean, max (um)   x against bit order
+   ==========================  =====  ======================  ===================
+   ``opnd_a_data``             256    1.6, 8.1, 17.6          correlation 1.00
+   ``opnd_b_data``             256    1.9, 8.0, 18.4          correlation 1.00
+   ``res_stage1_q``            256    1.1, 1.9, 19.2          correlation 1.00
+   ``res_stage2_q``            256    3.2, 22.6, 29.4         correlation 0.99
+   ``res_stage3_q``            256    21.3, 27.1, 51.8        correlation 0.99
+   load entries (4)            1,024  48.9, 59.2, 67.2        correlation 0.98
+   store entries (5)           1,280  68.0, 73.0, 79.1        correlation 1.00
+   store head (``st_data``)    256    69.7, 82.6, 86.7        correlation 1.00
+   ==========================  =====  ======================  ===================
 
 The operand registers and the first result stage sit in the south band,
 and the store buffer in the north band, each in column order. The later
