@@ -65,7 +65,7 @@ set_output_delay {*}$outside -min 0   [get_ports {st_data[*]}]
 set_output_delay {*}$outside -max 420 [get_ports {opnd_a_data[*] opnd_b_data[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {opnd_a_data[*] opnd_b_data[*]}]
 set_input_delay  {*}$outside -max 470 [get_ports {res_valid res_data[*]}]
-set_input_delay  {*}$outside -min 0   [get_ports {res_valid res_data[*]}]
+set_input_delay  {*}$outside -min 15  [get_ports {res_valid res_data[*]}]
 
 # Scan chains, idle in this mode but timed like the broadcast
 set_input_delay  {*}$outside -max 611 [get_ports {scan_in[*]}]

@@ -65,7 +65,7 @@ set_output_delay {*}$outside -min 0   [get_ports {st_data[*]}]
 set_output_delay {*}$outside -max 420 [get_ports {opnd_a_data[*] opnd_b_data[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {opnd_a_data[*] opnd_b_data[*]}]
 set_input_delay  {*}$outside -max 470 [get_ports {res_valid res_data[*]}]
-set_input_delay  {*}$outside -min 0   [get_ports {res_valid res_data[*]}]
+set_input_delay  {*}$outside -min 15  [get_ports {res_valid res_data[*]}]
 
 # Scan chains, 30% of the shift period on each side
 set_input_delay  {*}$outside -max 3000 [get_ports {scan_in[*]}]

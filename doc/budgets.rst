@@ -33,7 +33,7 @@ clock period of 1,111 ps.
    ``st_data``                     out     611      0        ``u_part0`` / ``u_part3``
    ``opnd_a_data``,                out     420      0        every instance alike
    ``opnd_b_data``
-   ``res_valid``, ``res_data``     in      470      0        every instance alike
+   ``res_valid``, ``res_data``     in      470      15       every instance alike
    ``scan_in``, ``scan_out``       in/out  611      20 / 0   as the command broadcast
    ==============================  ======  =======  =======  ===========================
 
@@ -85,14 +85,17 @@ derate.
    ==================================  ========  ============  =======
    ``DFFHQNx1_ASAP7_75t_L`` alone      23.8 ps   22.6 ps       20 ps
    the same and one ``BUFx4``          41.2 ps   39.1 ps       35 ps
+   one ``BUFx4`` from a top pin        19.1 ps   18.1 ps       15 ps
    ==================================  ========  ============  =======
 
 The broadcast register in the spine may drive ``u_part1`` and ``u_part2``
 with no repeater, so ``cmd_*`` and ``rst_n`` take the register alone. Load and
 store rows pass at least one buffer between the notch and ``u_part3``, which
-agrees with the 40 ps that DR-11 gives for that instance. The outputs and
-the result inputs take 0, which is the top's own minimum at its pins,
-with no credit for the top's buffer.
+agrees with the 40 ps that DR-11 gives for that instance. The result
+inputs arrive at the top's south pins with a minimum of 0 and pass one of
+the top's port buffers on the way to the partition, which gives 15 ps. The
+outputs take 0, the top's own minimum at its pins, with no credit for its
+buffer.
 
 4. Flat timing
 ==============

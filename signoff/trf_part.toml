@@ -64,7 +64,7 @@ output_ns = [0.0, 0.420]
 
 [[timing.port]]
 name     = ["res_*"]
-input_ns = [0.0, 0.470]
+input_ns = [0.015, 0.470]
 
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
