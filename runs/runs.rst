@@ -25,10 +25,15 @@ Area is ``report_design_area`` over the core of 13,036 um2.
    P02   p02_ci_first_runs      CI, global placement   +210.1    0.0     --       --            --     --
    P03   p03_scan_en_repair     placement              +217.0    0.0     -8.1     5.16 (0.34%)  --     6,930 (53%)
    P04   p03_scan_en_repair     placement              +207.7    0.0     -8.1     6.89 (0.41%)  --     6,992 (54%)
+   P05   --                     placement              +207.7    0.0     +6.9     6.89 (0.41%)  --     6,992 (54%)
    ====  =====================  =====================  ========  ======  =======  ============  =====  ==================
 
 No run has reached routing, so no DRC count exists yet. Hold is with ideal
-clocks before the clock tree and before hold repair.
+clocks before the clock tree and before hold repair. P05 differs from P04
+only in the result inputs' minimum delay (0 to 15 ps, for the top's port
+buffer), which moved the worst hold slack from ``res_data`` to +6.9 ps.
+``signoff run --early`` on the P05 database gave SIGNOFF PARTIAL with lock,
+placement (taps), constrained, exceptions and sdc passed.
 
 A global route probe on the P04 database, with a layer adjustment of 0.25 on
 M2 to M6, reported no overflow at 24% usage (record P03).
