@@ -389,7 +389,11 @@ module trf_cow_seq
       if (res_write) begin
         res_head_q <= res_head_q + 4'd1;
       end
-      res_fill_q <= res_fill_q + {4'd0, res_push} - {4'd0, res_write};
+      if (res_push && !res_write) begin
+        res_fill_q <= res_fill_q + 5'd1;
+      end else if (res_write && !res_push) begin
+        res_fill_q <= res_fill_q - 5'd1;
+      end
     end
   end
 
@@ -469,7 +473,11 @@ module trf_cow_seq
       if (copy_write) begin
         copy_head_q <= (copy_head_q == 2'(COPY_DEPTH - 1)) ? 2'd0 : copy_head_q + 2'd1;
       end
-      copy_fill_q <= copy_fill_q + {1'b0, copy_go} - {1'b0, copy_write};
+      if (copy_go && !copy_write) begin
+        copy_fill_q <= copy_fill_q + 2'd1;
+      end else if (copy_write && !copy_go) begin
+        copy_fill_q <= copy_fill_q - 2'd1;
+      end
       copy_rows_q <= copy_rows_q + {1'b0, copy_arrive} - {1'b0, copy_write};
     end
   end
@@ -492,7 +500,11 @@ module trf_cow_seq
       store_delay_q[1] <= 1'b0;
       st_avail         <= 1'b0;
     end else begin
-      store_held_q     <= store_held_q + {2'd0, store_issue} - {2'd0, st_pop};
+      if (store_issue && !st_pop) begin
+        store_held_q <= store_held_q + 3'd1;
+      end else if (st_pop && !store_issue) begin
+        store_held_q <= store_held_q - 3'd1;
+      end
       store_rows_q     <= store_rows_next;
       store_delay_q[0] <= cmd_rd_a_en & cmd_rd_a_store;
       store_delay_q[1] <= store_delay_q[0];

@@ -23,15 +23,16 @@ module trf_op_queue
 
   // Queue word towards rename, fully decoded so that rename starts from
   // flops. The destination is row C for a STEP and the tile A row otherwise,
-  // and its tile is one-hot to spread the table select load.
+  // and its tile is one-hot to spread the table select load. A MOVE has no
+  // rows, so its source tile goes one-hot into both row fields.
   //   [0]     STEP           [14:12] tile_b
   //   [1]     LOAD           [15]    ZERO
-  //   [2]     STORE          [19:16] row_b
+  //   [2]     STORE          [19:16] row_b, MOVE source tiles 3 to 0
   //   [3]     write          [27:20] destination tile, one-hot
-  //   [6:4]   tile_a         [31:28] destination row
+  //   [6:4]   tile_a         [31:28] destination row, MOVE source tiles 7 to 4
   //   [7]     MOVE
   //   [11:8]  row_a
-  // Entries keep the destination tile binary.
+  // Entries keep both tiles binary.
   localparam int OP_WIDTH = 27;
 
   // ==========================================================================
@@ -157,12 +158,18 @@ module trf_op_queue
   end
 
   logic [OP_WIDTH-1:0] next_op;
+  logic [7:0]          source;
+  logic [3:0]          high_rows;
+  logic [3:0]          low_rows;
 
-  assign next_op = fifo_empty ? in_op : entry_q[head_q];
+  assign next_op   = fifo_empty ? in_op : entry_q[head_q];
+  assign source    = 8'd1 << next_op[14:12];
+  assign high_rows = next_op[7] ? source[7:4] : next_op[26:23];
+  assign low_rows  = next_op[7] ? source[3:0] : next_op[19:16];
 
   always_ff @(posedge clk) begin
     if (out_free) begin
-      out_op_q <= {next_op[26:23], 8'd1 << next_op[22:20], next_op[19:0]};
+      out_op_q <= {high_rows, 8'd1 << next_op[22:20], low_rows, next_op[15:0]};
     end
   end
 

@@ -103,10 +103,11 @@ module trf_rename
   logic [3:0] dst_mask  [4];
   logic [5:0] dst_block [4];
 
-  // Both tile selects are one-hot AND-OR trees to keep select fanout low
+  // Both tile selects are one-hot AND-OR trees to keep select fanout low.
+  // The source select is only meaningful for a MOVE.
   logic [7:0] tile_s;
 
-  assign tile_s = 8'd1 << tile_b;
+  assign tile_s = {queue_op[31:28], queue_op[19:16]};
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -145,11 +146,13 @@ module trf_rename
   end
 
   // Row B
+  logic [4:0] slice_b;
   logic [3:0] b_mask;
   logic [5:0] b_block;
 
-  assign b_mask  = src_mask[row_b[3:2]];
-  assign b_block = src_block[row_b[3:2]];
+  assign slice_b = {tile_b, row_b[3:2]};
+  assign b_mask  = mask_q[slice_b];
+  assign b_block = block_q[slice_b];
 
   // Write target
   logic [3:0] w_mask;

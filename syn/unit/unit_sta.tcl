@@ -18,7 +18,7 @@ read_verilog $out/${top}.v
 link_design $top
 
 # Core clock
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period $::env(UNIT_PERIOD) [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 
 # Inputs from neighbour registers, and the top ports that reach the unit
