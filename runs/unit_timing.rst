@@ -104,15 +104,16 @@ The table below follows the worst slack through these steps.
    Tail entries and late pending bit               --              +142.6 ps
    ==============================================  ==============  ===================
 
-Two attempts on the sequencer made it worse and were dropped: a scoreboard
-lookup through a full 256-way decoder (+52.1 ps) and one through a decoded
-low nibble and a 16-way mux (+125.6 ps).
+Three attempts on the sequencer made it worse and were dropped: a scoreboard
+lookup through a full 256-way decoder (+52.1 ps), one through a decoded low
+nibble and a 16-way mux (+125.6 ps), and separate lookups for the skid and
+rename registers with the skid select last (+137.9 ps, 1,312 more
+instances).
 
 4. Not checked
 ==============
 
 These figures use RVT cells only, no placement and ideal wires, so they are
 estimates for the flow's own synthesis. Hold was not checked. The sequencer
-misses the 150 ps aim by 7 ps; the remaining step would be to look up the
-scoreboard for the rename register and the skid register separately and
-select afterwards, at about 900 more cells.
+misses the 150 ps aim by 7 ps. LVT cells on its scoreboard lookup were not
+tried here, since the cell mix is chosen by the flow's synthesis.
