@@ -379,9 +379,11 @@ their destination at edge b+3. Writes capture data in the macro at edge b+2.
    ``cmd_rd_a_addr``        in     6      port A word
    ``cmd_rd_b_en``          in     1      port B read
    ``cmd_rd_b_zero``        in     1      port B reads zeros
-   ``cmd_rd_b_copy``        in     1      port B loads the copy buffer, not operand B
    ``cmd_rd_b_bank``        in     2      port B bank
    ``cmd_rd_b_addr``        in     6      port B word
+   ``cmd_cp_en``            in     1      copy read into the copy buffer
+   ``cmd_cp_bank``          in     2      copy read bank
+   ``cmd_cp_addr``          in     6      copy read word
    ``cmd_wr_en``            in     4      write bank k
    ``cmd_wr_addr``          in     24     bank k word at [6k+5:6k]
    ``cmd_wr_src``           in     8      bank k source at [2k+1:2k]: 0 result, 1 copy, 2 load
@@ -395,8 +397,10 @@ their destination at edge b+3. Writes capture data in the macro at edge b+2.
    ``res_data``             in     256    result row column
    =======================  =====  =====  =========================================
 
-The command's reads go to different banks, and a read with ``zero`` set
-touches no bank. A port whose ``en`` is low leaves its operand register
+The command's reads (port A, port B and the copy read) go to different
+banks, and a read with ``zero`` set touches no bank. The copy read path has
+its own data select into the copy buffer, so a copy read takes no operand
+port and goes out in any cycle in which its bank is not read by port A or B. A port whose ``en`` is low leaves its operand register
 unchanged. The load and copy buffers are first-in first-out, and a write
 whose source is ``load`` or ``copy`` takes the oldest entry, so at most
 one bank in a command takes the copy source and at most one the load source. The load buffer

@@ -24,9 +24,11 @@ module trf_part
   input  logic [5:0]               cmd_rd_a_addr,
   input  logic                     cmd_rd_b_en,
   input  logic                     cmd_rd_b_zero,
-  input  logic                     cmd_rd_b_copy,
   input  logic [1:0]               cmd_rd_b_bank,
   input  logic [5:0]               cmd_rd_b_addr,
+  input  logic                     cmd_cp_en,
+  input  logic [1:0]               cmd_cp_bank,
+  input  logic [5:0]               cmd_cp_addr,
   input  logic [BANKS-1:0]         cmd_wr_en,
   input  logic [6*BANKS-1:0]       cmd_wr_addr,
   input  logic [2*BANKS-1:0]       cmd_wr_src,
@@ -60,9 +62,11 @@ module trf_part
   logic [5:0]                      cmd_rd_a_addr_q;
   logic                            cmd_rd_b_en_q;
   logic                            cmd_rd_b_zero_q;
-  logic                            cmd_rd_b_copy_q;
   logic [1:0]                      cmd_rd_b_bank_q;
   logic [5:0]                      cmd_rd_b_addr_q;
+  logic                            cmd_cp_en_q;
+  logic [1:0]                      cmd_cp_bank_q;
+  logic [5:0]                      cmd_cp_addr_q;
   logic [BANKS-1:0]                cmd_wr_en_q;
   logic [BANKS-1:0][5:0]           cmd_wr_addr_q;
   logic [BANKS-1:0][1:0]           cmd_wr_src_q;
@@ -71,10 +75,12 @@ module trf_part
     if (!rst_n) begin
       cmd_rd_a_en_q <= 1'b0;
       cmd_rd_b_en_q <= 1'b0;
+      cmd_cp_en_q   <= 1'b0;
       cmd_wr_en_q   <= '0;
     end else begin
       cmd_rd_a_en_q <= cmd_rd_a_en;
       cmd_rd_b_en_q <= cmd_rd_b_en;
+      cmd_cp_en_q   <= cmd_cp_en;
       cmd_wr_en_q   <= cmd_wr_en;
     end
   end
@@ -85,9 +91,10 @@ module trf_part
     cmd_rd_a_bank_q  <= cmd_rd_a_bank;
     cmd_rd_a_addr_q  <= cmd_rd_a_addr;
     cmd_rd_b_zero_q  <= cmd_rd_b_zero;
-    cmd_rd_b_copy_q  <= cmd_rd_b_copy;
     cmd_rd_b_bank_q  <= cmd_rd_b_bank;
     cmd_rd_b_addr_q  <= cmd_rd_b_addr;
+    cmd_cp_bank_q    <= cmd_cp_bank;
+    cmd_cp_addr_q    <= cmd_cp_addr;
     cmd_wr_addr_q    <= cmd_wr_addr;
     cmd_wr_src_q     <= cmd_wr_src;
   end
@@ -98,6 +105,7 @@ module trf_part
 
   logic [BANKS-1:0]                rd_a_hit;
   logic [BANKS-1:0]                rd_b_hit;
+  logic [BANKS-1:0]                cp_hit;
   logic [BANKS-1:0]                bank_rd_en;
   logic [BANKS-1:0][5:0]           bank_rd_addr;
   logic [BANKS-1:0][COL_BITS-1:0]  bank_rd_data;
@@ -112,8 +120,9 @@ module trf_part
     for (int k = 0; k < BANKS; k++) begin
       rd_a_hit[k]     = cmd_rd_a_en_q && !cmd_rd_a_zero_q && (cmd_rd_a_bank_q == 2'(k));
       rd_b_hit[k]     = cmd_rd_b_en_q && !cmd_rd_b_zero_q && (cmd_rd_b_bank_q == 2'(k));
-      bank_rd_en[k]   = rd_a_hit[k] || rd_b_hit[k];
-      bank_rd_addr[k] = rd_a_hit[k] ? cmd_rd_a_addr_q : cmd_rd_b_addr_q;
+      cp_hit[k]       = cmd_cp_en_q && (cmd_cp_bank_q == 2'(k));
+      bank_rd_en[k]   = rd_a_hit[k] || rd_b_hit[k] || cp_hit[k];
+      bank_rd_addr[k] = rd_a_hit[k] ? cmd_rd_a_addr_q : (rd_b_hit[k] ? cmd_rd_b_addr_q : cmd_cp_addr_q);
     end
   end
 
@@ -168,8 +177,8 @@ module trf_part
     end else begin
       opnd_a_load_q <= cmd_rd_a_en_q && !cmd_rd_a_store_q;
       store_push_q  <= cmd_rd_a_en_q && cmd_rd_a_store_q;
-      opnd_b_load_q <= cmd_rd_b_en_q && !cmd_rd_b_copy_q;
-      copy_push_q   <= cmd_rd_b_en_q && cmd_rd_b_copy_q;
+      opnd_b_load_q <= cmd_rd_b_en_q;
+      copy_push_q   <= cmd_cp_en_q;
     end
   end
 
@@ -177,8 +186,8 @@ module trf_part
   always_ff @(posedge clk) begin
     opnd_a_select_q <= rd_a_hit & {BANKS{!cmd_rd_a_store_q}};
     store_select_q  <= rd_a_hit & {BANKS{cmd_rd_a_store_q}};
-    opnd_b_select_q <= rd_b_hit & {BANKS{!cmd_rd_b_copy_q}};
-    copy_select_q   <= rd_b_hit & {BANKS{cmd_rd_b_copy_q}};
+    opnd_b_select_q <= rd_b_hit;
+    copy_select_q   <= cp_hit;
   end
 
   // Bank select, one AND-OR tree per destination
