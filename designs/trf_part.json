@@ -24,6 +24,7 @@
       "rtl/trf_sensor_if.sv",
       "rtl/trf_sensor.sv",
       "rtl/trf_top.sv",
+      "tb/trf_ref_model.sv",
       "tb/trf_tb.sv"
     ],
     "inc": [],
