@@ -135,12 +135,25 @@ pitch 0.048 um). The pin groups are given below.
 6. Power grid
 =============
 
-The grid has M1 and M2 rails, M5 straps (0.12 um wide, 5.4 um pitch) across
-the whole core and M6 straps (0.288 um wide, 5.4 um pitch) that are the
-partition's VDD and VSS pins. The macros' M4 supply bars take vias to every
-M5 strap that crosses them. The top reaches the partition from M7. The
-partition's share of the static drop is 1.0%, and it has not been measured
-yet.
+The grid has M1 and M2 rails, M5 straps across the core and M6 straps that
+are the partition's VDD and VSS pins. Over each macro, M5 straps of its own
+are tied down to the macro's M4 supply bars and up to the M6 straps. The top
+reaches the partition from M7.
+
+.. table:: Partition grid
+
+   ==============  =========  ========  ===========================
+   Layer           Width um   Pitch um  Use
+   ==============  =========  ========  ===========================
+   M1, M2          0.018      0.54      rails on every row edge
+   M5 (core)       0.120      2.70      straps, VDD and VSS 0.072 apart
+   M5 (macros)     0.120      2.16      straps over each macro
+   M6              0.288      5.40      straps, the supply pins
+   ==============  =========  ========  ===========================
+
+The partition's share of the static drop is 1.0%. The placement-stage
+estimate of ``make part-ir`` (20% activity, 1.5 mW a macro, TT) was 0.62%
+on VDD and 0.79% on VSS (run P07).
 
 7. Checks
 =========

@@ -14,14 +14,16 @@ PART_PDN       := $(PART_BUILD)/pdn/trf_part.odb
 PART_PLACE     := $(PART_BUILD)/place/trf_part.odb
 PART_CI        := $(PART_BUILD)/ci/trf_part.odb
 PART_ABSTRACT  := $(PART_BUILD)/abstract/trf_part.lef
+PART_IR        := $(PART_BUILD)/ir/VDD.rpt
 
-.PHONY: part-synth part-floorplan part-place part-abstract part-ci part-early \
+.PHONY: part-synth part-floorplan part-place part-abstract part-ir part-ci part-early \
         check-floorplan check-floorplan-selftest
 
 part-synth:     $(PART_SYNTH)
 part-floorplan: $(PART_PDN)
 part-place:     $(PART_PLACE)
 part-abstract:  $(PART_ABSTRACT)
+part-ir:        $(PART_IR)
 
 # Run one stage script with its log, and show the log's end on failure
 #   $(call part_stage,SCRIPT,STAGE)
@@ -91,6 +93,20 @@ $(PART_ABSTRACT): $(PART_BUILD)/abstract/inputs.sha
 	    > $(PART_BUILD)/abstract/abstract_$$corner.log 2>&1 \
 	    || { tail -30 $(PART_BUILD)/abstract/abstract_$$corner.log; exit 1; }; \
 	done
+
+# ----------------------------------------------------------------------------
+# Static drop estimate at the typical corner, as sign-off measures it
+# ----------------------------------------------------------------------------
+
+$(eval $(call content_stamp,$(PART_BUILD)/ir/inputs.sha,\
+  flow/trf_part/ir.tcl $(FLOW_COMMON) $(PART_SDC) $(PART_PLACE),))
+
+$(PART_IR): $(PART_BUILD)/ir/inputs.sha
+	@mkdir -p $(PART_BUILD)/ir
+	@echo "part: ir"
+	@CORNER=TT $(OPENROAD) flow/trf_part/ir.tcl > $(PART_BUILD)/ir/ir.log 2>&1 \
+	  || { tail -30 $(PART_BUILD)/ir/ir.log; exit 1; }
+	@grep -h "Percentage drop" $(PART_BUILD)/ir/VDD.rpt $(PART_BUILD)/ir/VSS.rpt
 
 # ----------------------------------------------------------------------------
 # CI path and checks

@@ -26,6 +26,8 @@ Area is ``report_design_area`` over the core of 13,036 um2.
    P03   p03_scan_en_repair     placement              +217.0    0.0     -8.1     5.16 (0.34%)  --     6,930 (53%)
    P04   p03_scan_en_repair     placement              +207.7    0.0     -8.1     6.89 (0.41%)  --     6,992 (54%)
    P05   --                     placement              +207.7    0.0     +6.9     6.89 (0.41%)  --     6,992 (54%)
+   P06   p04_ir_estimate        placement, IR          +207.8    0.0     +6.9     --            --     --
+   P07   p04_ir_estimate        placement, IR          +209.2    0.0     +6.9     --            --     6,991 (54%)
    ====  =====================  =====================  ========  ======  =======  ============  =====  ==================
 
 No run has reached routing, so no DRC count exists yet. Hold is with ideal
@@ -33,7 +35,9 @@ clocks before the clock tree and before hold repair. P05 differs from P04
 only in the result inputs' minimum delay (0 to 15 ps, for the top's port
 buffer), which moved the worst hold slack from ``res_data`` to +6.9 ps.
 ``signoff run --early`` on the P05 database gave SIGNOFF PARTIAL with lock,
-placement (taps), constrained, exceptions and sdc passed.
+placement (taps), constrained, exceptions and sdc passed. P06 and P07
+changed the M5 straps to bring the estimated static drop at TT from 1.27%
+to 0.62% (VDD) and 0.79% (VSS).
 
 A global route probe on the P04 database, with a layer adjustment of 0.25 on
 M2 to M6, reported no overflow at 24% usage (record P03).

@@ -30,7 +30,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
+add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.700 -offset 0.300
 add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -40,11 +40,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Register files
 # ----------------------------------------------------------------------------
 
-# The macros' supply pins are M4 bars across their full width. The core M5
-# straps pass over them and take vias down where they cross.
+# The macros' supply pins are M4 bars across their full width. Each macro
+# draws 1.5 mW, so it gets M5 straps of its own at 2.16 um pitch, tied down
+# to the bars and up to the M6 straps.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells fakeregfile_64x64 -orient {R0 MY} -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe  -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160 -offset 0.300
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
