@@ -887,6 +887,7 @@ module trf_tb;
   task automatic test_workload();
     int load_rate;
     int load_rename_rate;
+    int steady_latency;
     int store_rate;
     int store_rename_rate;
     longint start;
@@ -914,6 +915,7 @@ module trf_tb;
     tick(512);
     window_open = 0;
     drain();
+    steady_latency = max_latency;
 
     // Shared write targets and loads into shared slices
     push(op_move(3, 2));
@@ -939,6 +941,7 @@ module trf_tb;
     $display("FIGURE sustained_row_reads %0d", 2 * window_pairs);
     $display("FIGURE sustained_row_writes %0d", window_results + window_loads);
     $display("FIGURE operand_latency_cycles %0d", max_latency);
+    $display("FIGURE steady_operand_latency_cycles %0d", steady_latency);
     $display("FIGURE load_rate_x1000 %0d", load_rate);
     $display("FIGURE load_rename_rate_x1000 %0d", load_rename_rate);
     $display("FIGURE store_rate_x1000 %0d", store_rate);
