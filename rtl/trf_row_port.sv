@@ -8,6 +8,7 @@ module trf_row_port
   input  logic                clk,
   input  logic                rst_n,
   input  logic                core_ok,
+  input  logic                scan_en,
 
   // Load rows from the L1
   input  logic                ld_valid,
@@ -30,7 +31,9 @@ module trf_row_port
   output logic [ROW_BITS-1:0] st_data
 );
 
-  logic st_full;
+  logic             st_full;
+  logic [PARTS-1:0] load_clk;
+  logic [PARTS-1:0] store_clk;
 
   // ==========================================================================
   // Load side
@@ -46,19 +49,32 @@ module trf_row_port
     end
   end
 
-  // Row data registers carry no reset, as every use is qualified by a flag
-  always_ff @(posedge clk) begin
-    if (ld_accept) begin
-      ld_row <= ld_data;
+  // The row registers are clock-gated in one group per partition column,
+  // which keeps 2,048 enable multiplexers off the ld_valid and st_ready
+  // paths. They carry no reset, because every use is qualified by a flag.
+  for (genvar part = 0; part < PARTS; part++) begin : g_load
+    trf_clock_gate u_load_gate (
+      .clk     (clk),
+      .en      (ld_accept),
+      .test_en (scan_en),
+      .gclk    (load_clk[part])
+    );
+
+    logic [COL_BITS-1:0] row;
+
+    always_ff @(posedge load_clk[part]) begin
+      row <= ld_data[COL_BITS*part +: COL_BITS];
     end
+
+    assign ld_row[COL_BITS*part +: COL_BITS] = row;
   end
 
   // ==========================================================================
   // Store side
   // ==========================================================================
 
-  // st_ready reaches st_pop, the partitions and the credit count in the same
-  // cycle, so nothing else is placed on this path.
+  // st_ready reaches st_pop, the partitions, the credit count and the store
+  // clock gates in the same cycle, so nothing else is placed on this path.
   assign st_pop = st_avail & (~st_full | st_ready);
 
   always_ff @(posedge clk) begin
@@ -71,10 +87,21 @@ module trf_row_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (st_pop) begin
-      st_data <= st_head;
+  for (genvar part = 0; part < PARTS; part++) begin : g_store
+    trf_clock_gate u_store_gate (
+      .clk     (clk),
+      .en      (st_pop),
+      .test_en (scan_en),
+      .gclk    (store_clk[part])
+    );
+
+    logic [COL_BITS-1:0] row;
+
+    always_ff @(posedge store_clk[part]) begin
+      row <= st_head[COL_BITS*part +: COL_BITS];
     end
+
+    assign st_data[COL_BITS*part +: COL_BITS] = row;
   end
 
   assign st_valid = st_full & core_ok;

@@ -89,9 +89,11 @@ module trf_top
   logic [5:0]          cmd_rd_a_addr;
   logic                cmd_rd_b_en;
   logic                cmd_rd_b_zero;
-  logic                cmd_rd_b_copy;
   logic [1:0]          cmd_rd_b_bank;
   logic [5:0]          cmd_rd_b_addr;
+  logic                cmd_cp_en;
+  logic [1:0]          cmd_cp_bank;
+  logic [5:0]          cmd_cp_addr;
   logic [3:0]          cmd_wr_en;
   logic [23:0]         cmd_wr_addr;
   logic [7:0]          cmd_wr_src;
@@ -201,9 +203,11 @@ module trf_top
     .cmd_rd_a_addr     (cmd_rd_a_addr),
     .cmd_rd_b_en       (cmd_rd_b_en),
     .cmd_rd_b_zero     (cmd_rd_b_zero),
-    .cmd_rd_b_copy     (cmd_rd_b_copy),
     .cmd_rd_b_bank     (cmd_rd_b_bank),
     .cmd_rd_b_addr     (cmd_rd_b_addr),
+    .cmd_cp_en         (cmd_cp_en),
+    .cmd_cp_bank       (cmd_cp_bank),
+    .cmd_cp_addr       (cmd_cp_addr),
     .cmd_wr_en         (cmd_wr_en),
     .cmd_wr_addr       (cmd_wr_addr),
     .cmd_wr_src        (cmd_wr_src),
@@ -225,6 +229,7 @@ module trf_top
     .clk       (clk),
     .rst_n     (core_ok),
     .core_ok   (core_ok),
+    .scan_en   (scan_en),
     .ld_valid  (ld_valid),
     .ld_ready  (ld_ready),
     .ld_data   (ld_data),
@@ -335,9 +340,11 @@ module trf_top
     .cmd_rd_a_addr  (cmd_rd_a_addr),
     .cmd_rd_b_en    (cmd_rd_b_en),
     .cmd_rd_b_zero  (cmd_rd_b_zero),
-    .cmd_rd_b_copy  (cmd_rd_b_copy),
     .cmd_rd_b_bank  (cmd_rd_b_bank),
     .cmd_rd_b_addr  (cmd_rd_b_addr),
+    .cmd_cp_en      (cmd_cp_en),
+    .cmd_cp_bank    (cmd_cp_bank),
+    .cmd_cp_addr    (cmd_cp_addr),
     .cmd_wr_en      (cmd_wr_en),
     .cmd_wr_addr    (cmd_wr_addr),
     .cmd_wr_src     (cmd_wr_src),
@@ -365,9 +372,11 @@ module trf_top
     .cmd_rd_a_addr  (cmd_rd_a_addr),
     .cmd_rd_b_en    (cmd_rd_b_en),
     .cmd_rd_b_zero  (cmd_rd_b_zero),
-    .cmd_rd_b_copy  (cmd_rd_b_copy),
     .cmd_rd_b_bank  (cmd_rd_b_bank),
     .cmd_rd_b_addr  (cmd_rd_b_addr),
+    .cmd_cp_en      (cmd_cp_en),
+    .cmd_cp_bank    (cmd_cp_bank),
+    .cmd_cp_addr    (cmd_cp_addr),
     .cmd_wr_en      (cmd_wr_en),
     .cmd_wr_addr    (cmd_wr_addr),
     .cmd_wr_src     (cmd_wr_src),
@@ -395,9 +404,11 @@ module trf_top
     .cmd_rd_a_addr  (cmd_rd_a_addr),
     .cmd_rd_b_en    (cmd_rd_b_en),
     .cmd_rd_b_zero  (cmd_rd_b_zero),
-    .cmd_rd_b_copy  (cmd_rd_b_copy),
     .cmd_rd_b_bank  (cmd_rd_b_bank),
     .cmd_rd_b_addr  (cmd_rd_b_addr),
+    .cmd_cp_en      (cmd_cp_en),
+    .cmd_cp_bank    (cmd_cp_bank),
+    .cmd_cp_addr    (cmd_cp_addr),
     .cmd_wr_en      (cmd_wr_en),
     .cmd_wr_addr    (cmd_wr_addr),
     .cmd_wr_src     (cmd_wr_src),
@@ -425,9 +436,11 @@ module trf_top
     .cmd_rd_a_addr  (cmd_rd_a_addr),
     .cmd_rd_b_en    (cmd_rd_b_en),
     .cmd_rd_b_zero  (cmd_rd_b_zero),
-    .cmd_rd_b_copy  (cmd_rd_b_copy),
     .cmd_rd_b_bank  (cmd_rd_b_bank),
     .cmd_rd_b_addr  (cmd_rd_b_addr),
+    .cmd_cp_en      (cmd_cp_en),
+    .cmd_cp_bank    (cmd_cp_bank),
+    .cmd_cp_addr    (cmd_cp_addr),
     .cmd_wr_en      (cmd_wr_en),
     .cmd_wr_addr    (cmd_wr_addr),
     .cmd_wr_src     (cmd_wr_src),
