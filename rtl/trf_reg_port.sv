@@ -62,16 +62,16 @@ module trf_reg_port (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_q   <= 1'b0;
-      we_q    <= 1'b0;
-      addr_q  <= 8'h00;
-      wdata_q <= 12'h000;
+      req_q <= 1'b0;
     end else begin
-      req_q   <= reg_req;
-      we_q    <= reg_we;
-      addr_q  <= reg_addr;
-      wdata_q <= reg_wdata[11:0];
+      req_q <= reg_req;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    we_q    <= reg_we;
+    addr_q  <= reg_addr;
+    wdata_q <= reg_wdata[11:0];
   end
 
   // A TRIM write waits while the trim transfer is busy, so the transfer

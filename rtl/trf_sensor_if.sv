@@ -143,21 +143,25 @@ module trf_sensor_if (
 
   always_ff @(posedge sensor_clk) begin
     if (!sensor_rst_n) begin
-      trim_ack     <= 1'b0;
-      trim_loaded  <= 1'b0;
-      sensor_trim  <= 8'h00;
-      sensor_epoch <= 1'b0;
-      settle       <= 5'd0;
+      trim_ack    <= 1'b0;
+      trim_loaded <= 1'b0;
+      sensor_trim <= 8'h00;
+      settle      <= 5'd0;
     end else begin
       trim_ack <= trim_req_seen;
       if (trim_load) begin
-        trim_loaded  <= 1'b1;
-        sensor_trim  <= trim_source[7:0];
-        sensor_epoch <= trim_source[8];
-        settle       <= SETTLE_CYCLES;
+        trim_loaded <= 1'b1;
+        sensor_trim <= trim_source[7:0];
+        settle      <= SETTLE_CYCLES;
       end else if (settle != 5'd0) begin
         settle <= settle - 5'd1;
       end
+    end
+  end
+
+  always_ff @(posedge sensor_clk) begin
+    if (trim_load) begin
+      sensor_epoch <= trim_source[8];
     end
   end
 
