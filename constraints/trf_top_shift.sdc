@@ -112,8 +112,12 @@ set_output_delay {*}$outside -min 0   $result_outputs
 # ============================================================================
 
 # Chains 0 to 18 shift on clk and chain 19 on sensor_clk.
-set clk_scan_inputs     [get_ports -regexp {scan_in\[([0-9]|1[0-8])\]}]
-set clk_scan_outputs    [get_ports -regexp {scan_out\[([0-9]|1[0-8])\]}]
+set clk_scan_inputs     {}
+set clk_scan_outputs    {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend clk_scan_inputs  {*}[get_ports "scan_in\[$chain\]"]
+  lappend clk_scan_outputs {*}[get_ports "scan_out\[$chain\]"]
+}
 set sensor_scan_inputs  [get_ports {scan_in[19]}]
 set sensor_scan_outputs [get_ports {scan_out[19]}]
 set sensor_outside      [at_mean_arrival sensor_clk]

@@ -40,7 +40,9 @@ endef
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# The partitions and the sensor stay black boxes.
+# The partitions and the sensor stay black boxes. Yosys writes the
+# partition's local parameters on its black-box instances, which the netlist
+# readers of OpenROAD and sign-off reject, so they are removed.
 $(eval $(call content_stamp,$(TOP_BUILD)/synth/inputs.sha,\
   syn/synth.tcl flow/common/platform.tcl design.json $(TOP_RTL),VT_LIST=$(VT_LIST)))
 
@@ -50,7 +52,8 @@ $(TOP_SYNTH): $(TOP_BUILD)/synth/inputs.sha
 	  SYNTH_BLACKBOXES="trf_part trf_sensor" CLOCK_PS=1111 \
 	  $(YOSYS) -c syn/synth.tcl > $(TOP_BUILD)/synth/synth.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/synth/synth.log; exit 1; }
-	@grep "^synth:" $(TOP_BUILD)/synth/synth.log || true
+	@sed -E -i '/^  trf_part #\($$/,/^  \) u_part[0-9] \($$/{/^  trf_part #\($$/d;/^    \./d;s/^  \) (u_part[0-9]) \($$/  trf_part \1 (/}' $@
+	@grep "^synth:" $(TOP_BUILD)/synth/synth.log
 
 # ----------------------------------------------------------------------------
 # Floorplan and power grid

@@ -27,6 +27,11 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_cell
 repair_design
 
+# repair_design leaves the wide enables and the rows that cross the die
+# as long chains of lightly sized buffers, so setup is repaired once here.
+estimate_parasitics -placement
+repair_timing -setup
+
 # ============================================================================
 # Legalization
 # ============================================================================
@@ -55,9 +60,9 @@ foreach inst [$block getInsts] {
   incr cells
   set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set wns [sta::worst_slack_cmd max]
-set tns [sta::total_negative_slack_cmd max]
-set whs [sta::worst_slack_cmd min]
+set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set whs [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set report [open $out_dir/wns.rpt w]
 puts $report [format "place: cells %d, cell area %.1f um2" $cells $area]
 puts $report [format "place: wns %.1f ps, tns %.1f ps, worst hold %.1f ps (SS, estimated wires)" $wns $tns $whs]
