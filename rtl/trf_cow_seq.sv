@@ -30,9 +30,11 @@ module trf_cow_seq
   output logic [5:0]  cmd_rd_a_addr,
   output logic        cmd_rd_b_en,
   output logic        cmd_rd_b_zero,
-  output logic        cmd_rd_b_copy,
   output logic [1:0]  cmd_rd_b_bank,
   output logic [5:0]  cmd_rd_b_addr,
+  output logic        cmd_cp_en,
+  output logic [1:0]  cmd_cp_bank,
+  output logic [5:0]  cmd_cp_addr,
   output logic [3:0]  cmd_wr_en,
   output logic [23:0] cmd_wr_addr,
   output logic [7:0]  cmd_wr_src,
@@ -56,6 +58,8 @@ module trf_cow_seq
 
   localparam int RES_DEPTH  = 16;
   localparam int LOAD_SLOTS = 8;
+  localparam int COPY_JOBS  = 4;
+  localparam int COPY_WAIT  = 4;
 
   // ==========================================================================
   // Skid register
@@ -126,14 +130,15 @@ module trf_cow_seq
   // Pending-write scoreboard
   // ==========================================================================
 
-  // A new pending bit is written one edge late and looked up meanwhile from
-  // the held row, so the issue decision does not fan out to 256 bits. No
-  // write can clear it that early: its command leaves two edges after issue
-  // at the soonest.
+  // New pending bits are written one edge late, one block at a time, and
+  // looked up meanwhile from the held block and row mask, so the issue
+  // decision does not fan out to 256 bits. No write can clear them that
+  // early: a write command leaves two edges after issue at the soonest.
   logic [255:0] pending_q;
   logic [255:0] pending_clear;
   logic         late_valid_q;
-  logic [7:0]   late_row_q;
+  logic [5:0]   late_block_q;
+  logic [3:0]   late_mask_q;
 
   // ==========================================================================
   // Buffer and queue state
@@ -152,6 +157,14 @@ module trf_cow_seq
   logic [3:0] load_fill_q;
   logic [2:0] load_rows_q;
 
+  // Copy jobs, one per copy-causing operation, with the rows still to read
+  logic [5:0] job_from_q [COPY_JOBS];
+  logic [5:0] job_to_q   [COPY_JOBS];
+  logic [3:0] job_mask_q [COPY_JOBS];
+  logic [1:0] job_head_q;
+  logic [1:0] job_tail_q;
+  logic [2:0] job_fill_q;
+
   // Copy write targets, one per copy buffer row
   logic [7:0] copy_entry_q [COPY_DEPTH];
   logic [1:0] copy_head_q;
@@ -165,33 +178,69 @@ module trf_cow_seq
   logic       store_delay_q [2];
 
   // ==========================================================================
+  // Write targets of the head operation
+  // ==========================================================================
+
+  // The target rows are the write row and the copy rows of the new block.
+  logic [5:0] target_block;
+  logic [3:0] write_bit;
+  logic [3:0] target_mask;
+  logic [3:0] target_pending;
+  logic [3:0] queued_to;
+  logic [3:0] queued_from;
+  logic       reads_target;
+
+  assign target_block = head_wr_row[7:2];
+  assign write_bit    = {3'd0, head_wr_en} << head_wr_row[1:0];
+  assign target_mask  = head_copy_mask | write_bit;
+
+  assign target_pending = pending_q[4 * target_block +: 4]
+                        | ((late_valid_q && late_block_q == target_block) ? late_mask_q : 4'd0);
+
+  always_comb begin
+    queued_to   = 4'd0;
+    queued_from = 4'd0;
+    for (int j = 0; j < COPY_JOBS; j++) begin
+      if (job_to_q[j] == target_block) begin
+        queued_to = queued_to | job_mask_q[j];
+      end
+      if (job_from_q[j] == target_block) begin
+        queued_from = queued_from | job_mask_q[j];
+      end
+    end
+  end
+
+  // ==========================================================================
   // Issue
   // ==========================================================================
 
-  logic       started_q;
   logic       b_left_q;
-  logic [3:0] copy_left_q;
+  logic [2:0] copy_wait_q;
 
   logic       is_step;
   logic       is_load;
   logic       is_store;
   logic       conflict;
   logic       fresh;
-  logic       copying;
+  logic       cancel;
+  logic       busy_a;
+  logic       busy_b;
+  logic       busy_target;
+  logic       room;
+  logic       hold;
+  logic       a_takes;
+  logic       b_takes;
+  logic       start;
+  logic       b_go;
+  logic       pair_out;
+
+  logic [3:0] copy_left;
   logic [1:0] copy_word;
   logic [3:0] copy_bit;
   logic [7:0] copy_from;
   logic [7:0] copy_to;
-  logic [7:0] probe_a;
-  logic [7:0] probe_b;
-  logic       busy_a;
-  logic       busy_b;
-  logic       busy_wr;
-  logic       room;
-  logic       start;
-  logic       b_go;
+  logic       copy_ready;
   logic       copy_go;
-  logic       pair_out;
 
   assign is_step  = (head_kind == KIND_STEP);
   assign is_load  = (head_kind == KIND_LOAD);
@@ -199,29 +248,44 @@ module trf_cow_seq
   assign conflict = is_step & ~head_a_zero & ~head_b_zero
                   & (head_a_row[3:2] == head_b_row[3:2]);
 
-  assign fresh   = head_valid & ~started_q;
-  assign copying = head_valid & started_q & ~b_left_q;
+  assign fresh = head_valid & ~b_left_q;
 
-  // Lowest copy row left
+  // Oldest copy read
+  assign copy_left = job_mask_q[job_head_q];
+
   always_comb begin
     copy_word = 2'd0;
     for (int j = 3; j >= 0; j--) begin
-      if (copy_left_q[j]) begin
+      if (copy_left[j]) begin
         copy_word = 2'(j);
       end
     end
   end
 
-  assign copy_bit  = 4'b0001 << copy_word;
-  assign copy_from = {head_copy_block, copy_word};
-  assign copy_to   = {head_wr_row[7:2], copy_word};
+  assign copy_bit   = 4'b0001 << copy_word;
+  assign copy_from  = {job_from_q[job_head_q], copy_word};
+  assign copy_to    = {job_to_q[job_head_q], copy_word};
+  assign copy_ready = (copy_left != 4'd0)
+                    & ~pending_q[copy_from]
+                    & ~(late_valid_q & (late_block_q == copy_from[7:2]) & late_mask_q[copy_word])
+                    & (copy_fill_q != 2'(COPY_DEPTH));
 
-  // Scoreboard probes are shared between the own reads and the copy reads
-  assign probe_a = started_q ? copy_from : head_a_row;
-  assign probe_b = started_q ? copy_to   : head_b_row;
-  assign busy_a  = pending_q[probe_a] | (late_valid_q & (late_row_q == probe_a));
-  assign busy_b  = pending_q[probe_b] | (late_valid_q & (late_row_q == probe_b));
-  assign busy_wr = pending_q[head_wr_row] | (late_valid_q & (late_row_q == head_wr_row));
+  // A write to a row that a queued copy has still to write drops that copy,
+  // so the head takes over its pending bit. The head must not read the row
+  // itself, since it needs the copied value first.
+  assign reads_target = is_step
+                      & ((~head_a_zero & (head_a_row == head_wr_row))
+                       | (~head_b_zero & (head_b_row == head_wr_row)));
+  assign cancel       = fresh & ((queued_to & write_bit) != 4'd0) & ~reads_target;
+
+  assign busy_a = pending_q[head_a_row]
+                | (late_valid_q & (late_block_q == head_a_row[7:2]) & late_mask_q[head_a_row[1:0]]);
+  assign busy_b = pending_q[head_b_row]
+                | (late_valid_q & (late_block_q == head_b_row[7:2]) & late_mask_q[head_b_row[1:0]]);
+
+  // Targets wait for older writes and for queued copies that read them
+  assign busy_target = (((target_pending & ~(cancel ? write_bit : 4'd0)) | queued_from)
+                        & target_mask) != 4'd0;
 
   always_comb begin
     room = 1'b1;
@@ -234,49 +298,114 @@ module trf_cow_seq
     if (is_store && store_held_q == 3'(ST_DEPTH)) begin
       room = 1'b0;
     end
+    if (head_copy_mask != 4'd0 && job_fill_q == 3'(COPY_JOBS)) begin
+      room = 1'b0;
+    end
   end
+
+  // A copy read that has waited COPY_WAIT cycles for its bank holds the next
+  // read of that bank for one cycle, so it goes out in the next cycle. The
+  // limit lets a copy wait out a STEP stream over one slice, four rows in one
+  // bank, because holding a STEP earlier costs it the seven-cycle latency.
+  assign hold    = copy_ready & (copy_wait_q == 3'(COPY_WAIT));
+  assign a_takes = (is_step | is_store) & ~head_a_zero
+                 & (head_a_row[3:2] == copy_from[3:2]);
+  assign b_takes = is_step & ~head_b_zero
+                 & (head_b_row[3:2] == copy_from[3:2]);
 
   assign start = fresh & room
                & ~((is_step | is_store) & ~head_a_zero & busy_a)
                & ~(is_step & ~head_b_zero & busy_b)
-               & ~(head_wr_en & busy_wr);
+               & ~busy_target
+               & ~(hold & (a_takes | (b_takes & ~conflict)));
 
-  assign b_go    = head_valid & started_q & b_left_q;
-  assign copy_go = copying & (copy_left_q != 4'd0) & ~busy_a & ~busy_b
-                 & (copy_fill_q != 2'(COPY_DEPTH));
+  assign b_go = head_valid & b_left_q & ~(hold & b_takes);
 
-  assign pair_out = (start & is_step & ~conflict) | b_go;
+  assign pair_out  = (start & is_step & ~conflict) | b_go;
+  assign head_done = (start & ~conflict) | b_go;
 
-  always_comb begin
-    head_done = 1'b0;
-    if (start && !conflict && head_copy_mask == 4'd0) begin
-      head_done = 1'b1;
-    end
-    if (b_go && copy_left_q == 4'd0) begin
-      head_done = 1'b1;
-    end
-    if (copy_go && (copy_left_q & ~copy_bit) == 4'd0) begin
-      head_done = 1'b1;
-    end
-  end
+  assign copy_go = copy_ready
+                 & ~(cancel & (copy_to == head_wr_row))
+                 & ~(start & (a_takes | (b_takes & ~conflict)))
+                 & ~(b_go & b_takes);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      started_q   <= 1'b0;
       b_left_q    <= 1'b0;
-      copy_left_q <= 4'd0;
-    end else if (head_done) begin
-      started_q   <= 1'b0;
-      b_left_q    <= 1'b0;
-      copy_left_q <= 4'd0;
-    end else if (start) begin
-      started_q   <= 1'b1;
-      b_left_q    <= conflict;
-      copy_left_q <= head_copy_mask;
-    end else if (b_go) begin
-      b_left_q    <= 1'b0;
-    end else if (copy_go) begin
-      copy_left_q <= copy_left_q & ~copy_bit;
+      copy_wait_q <= 3'd0;
+    end else begin
+      if (head_done) begin
+        b_left_q <= 1'b0;
+      end else if (start) begin
+        b_left_q <= 1'b1;
+      end
+      if (copy_go || !copy_ready) begin
+        copy_wait_q <= 3'd0;
+      end else if (copy_wait_q != 3'(COPY_WAIT)) begin
+        copy_wait_q <= copy_wait_q + 3'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Copy jobs
+  // ==========================================================================
+
+  logic       job_push;
+  logic       job_pop;
+  logic [3:0] job_clear [COPY_JOBS];
+
+  assign job_push = start & (head_copy_mask != 4'd0);
+
+  always_comb begin
+    for (int j = 0; j < COPY_JOBS; j++) begin
+      job_clear[j] = 4'd0;
+      if (cancel && job_to_q[j] == target_block) begin
+        job_clear[j] = write_bit;
+      end
+      if (copy_go && job_head_q == 2'(j)) begin
+        job_clear[j] = job_clear[j] | copy_bit;
+      end
+    end
+  end
+
+  assign job_pop = (job_fill_q != 3'd0) & ((copy_left & ~job_clear[job_head_q]) == 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (job_fill_q != 3'(COPY_JOBS)) begin
+      job_from_q[job_tail_q] <= head_copy_block;
+      job_to_q[job_tail_q]   <= target_block;
+    end
+  end
+
+  // Masks outside the queue stay zero, so every lookup can scan all jobs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int j = 0; j < COPY_JOBS; j++) begin
+        job_mask_q[j] <= 4'd0;
+      end
+      job_head_q <= 2'd0;
+      job_tail_q <= 2'd0;
+      job_fill_q <= 3'd0;
+    end else begin
+      for (int j = 0; j < COPY_JOBS; j++) begin
+        if (job_push && job_tail_q == 2'(j)) begin
+          job_mask_q[j] <= head_copy_mask;
+        end else begin
+          job_mask_q[j] <= job_mask_q[j] & ~job_clear[j];
+        end
+      end
+      if (job_push) begin
+        job_tail_q <= job_tail_q + 2'd1;
+      end
+      if (job_pop) begin
+        job_head_q <= job_head_q + 2'd1;
+      end
+      if (job_push && !job_pop) begin
+        job_fill_q <= job_fill_q + 3'd1;
+      end else if (job_pop && !job_push) begin
+        job_fill_q <= job_fill_q - 3'd1;
+      end
     end
   end
 
@@ -333,18 +462,22 @@ module trf_cow_seq
     if (load_write) begin
       pending_clear[load_row] = 1'b1;
     end
+    if (cancel) begin
+      pending_clear[head_wr_row] = 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       late_valid_q <= 1'b0;
     end else begin
-      late_valid_q <= (start & head_wr_en) | copy_go;
+      late_valid_q <= start & head_wr_en;
     end
   end
 
   always_ff @(posedge clk) begin
-    late_row_q <= started_q ? copy_to : head_wr_row;
+    late_block_q <= target_block;
+    late_mask_q  <= target_mask;
   end
 
   always_ff @(posedge clk) begin
@@ -354,7 +487,7 @@ module trf_cow_seq
       for (int r = 0; r < 256; r++) begin
         if (pending_clear[r]) begin
           pending_q[r] <= 1'b0;
-        end else if (late_valid_q && late_row_q == 8'(r)) begin
+        end else if (late_valid_q && late_block_q == 6'(r / 4) && late_mask_q[r % 4]) begin
           pending_q[r] <= 1'b1;
         end
       end
@@ -452,7 +585,7 @@ module trf_cow_seq
   // its read, so its write may leave one edge after the read command has.
   logic copy_arrive;
 
-  assign copy_arrive = cmd_rd_b_en & cmd_rd_b_copy;
+  assign copy_arrive = cmd_cp_en;
 
   always_ff @(posedge clk) begin
     if (copy_fill_q != 2'(COPY_DEPTH)) begin
@@ -523,11 +656,13 @@ module trf_cow_seq
     if (!rst_n) begin
       cmd_rd_a_en <= 1'b0;
       cmd_rd_b_en <= 1'b0;
+      cmd_cp_en   <= 1'b0;
       cmd_wr_en   <= 4'd0;
       pair_q      <= 1'b0;
     end else begin
       cmd_rd_a_en <= start & (is_step | is_store);
-      cmd_rd_b_en <= pair_out | copy_go;
+      cmd_rd_b_en <= pair_out;
+      cmd_cp_en   <= copy_go;
       cmd_wr_en   <= ({3'd0, res_write}  << res_row[3:2])
                    | ({3'd0, copy_write} << copy_row[3:2])
                    | ({3'd0, load_write} << load_row[3:2]);
@@ -541,11 +676,11 @@ module trf_cow_seq
     cmd_rd_a_store <= is_store;
     cmd_rd_a_bank  <= head_a_row[3:2];
     cmd_rd_a_addr  <= {head_a_row[7:4], head_a_row[1:0]};
-    cmd_rd_b_zero  <= head_b_zero & ~started_q;
-    cmd_rd_b_copy  <= started_q & ~b_left_q;
-    cmd_rd_b_bank  <= started_q & ~b_left_q ? copy_from[3:2] : head_b_row[3:2];
-    cmd_rd_b_addr  <= started_q & ~b_left_q ? {copy_from[7:4], copy_from[1:0]}
-                                            : {head_b_row[7:4], head_b_row[1:0]};
+    cmd_rd_b_zero  <= head_b_zero;
+    cmd_rd_b_bank  <= head_b_row[3:2];
+    cmd_rd_b_addr  <= {head_b_row[7:4], head_b_row[1:0]};
+    cmd_cp_bank    <= copy_from[3:2];
+    cmd_cp_addr    <= {copy_from[7:4], copy_from[1:0]};
   end
 
   // Write fields per bank
