@@ -30,3 +30,6 @@ endef
 
 .PHONY: FORCE
 FORCE:
+
+# A stage that fails leaves no output behind for the next make to trust
+.DELETE_ON_ERROR:

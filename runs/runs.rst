@@ -28,6 +28,7 @@ Area is ``report_design_area`` over the core of 13,036 um2.
    P05   --                     placement              +207.7    0.0     +6.9     6.89 (0.41%)  --     6,992 (54%)
    P06   p04_ir_estimate        placement, IR          +207.8    0.0     +6.9     --            --     --
    P07   p04_ir_estimate        placement, IR          +209.2    0.0     +6.9     --            --     6,991 (54%)
+   P08   --                     placement, IR          +199.1    0.0     +6.9     12.6 (0.72%)  --     7,001 (54%)
    ====  =====================  =====================  ========  ======  =======  ============  =====  ==================
 
 No run has reached routing, so no DRC count exists yet. Hold is with ideal
@@ -37,7 +38,10 @@ buffer), which moved the worst hold slack from ``res_data`` to +6.9 ps.
 ``signoff run --early`` on the P05 database gave SIGNOFF PARTIAL with lock,
 placement (taps), constrained, exceptions and sdc passed. P06 and P07
 changed the M5 straps to bring the estimated static drop at TT from 1.27%
-to 0.62% (VDD) and 0.79% (VSS).
+to 0.62% (VDD) and 0.79% (VSS). P08 is the first run on the RTL with the
+separate copy read port (``cmd_cp_*``): 21,935 cells at synthesis, an
+estimated drop of 0.67% (VDD) and 0.65% (VSS), ``part-ci`` and the early
+sign-off passed.
 
 A global route probe on the P04 database, with a layer adjustment of 0.25 on
 M2 to M6, reported no overflow at 24% usage (record P03).

@@ -70,11 +70,12 @@ foreach net {VDD VSS} {
 estimate_parasitics -placement
 puts [format "ci: worst slack %.1f ps, tns %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-write_db $out_dir/trf_part.odb
-write_def $out_dir/trf_part.def
 
+# A failing run writes nothing, so that make runs it again
 if {$faults} {
   puts "ci: $mode FAIL, $faults faults"
   exit 1
 }
+write_db $out_dir/trf_part.odb
+write_def $out_dir/trf_part.def
 puts "ci: $mode PASS"

@@ -174,7 +174,7 @@ put_pin res_valid [expr {$south_first + 256 * $south_step + $third}] south
 
 # North edge: control ports at the east end, four tracks apart
 set control {}
-foreach pattern {cmd_rd_a_* cmd_rd_b_* cmd_wr_en* cmd_wr_addr* cmd_wr_src* ld_push st_pop rst_n clk scan_en test_mode scan_in* scan_out*} {
+foreach pattern {cmd_* ld_push st_pop rst_n clk scan_en test_mode scan_in* scan_out*} {
   set names {}
   foreach bterm [$block getBTerms] {
     if {[string match $pattern [$bterm getName]] && [lsearch $control [$bterm getName]] < 0} {
