@@ -19,11 +19,14 @@ file mkdir $out_dir
 
 read_liberty -overwrite -setattr liberty_cell -lib {*}$slow_libs {*}$macro_libs
 
-set slang_args [list --top $top --ignore-assertions --threads 6]
+set threads      [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
+set slang_args   [list --top $top --ignore-assertions --threads $threads]
 foreach name $black_boxes {
   lappend slang_args --blackboxed-module $name
 }
 read_slang {*}$slang_args {*}$rtl_files
+
+# Flops have no initial value in silicon
 setattr -unset init
 
 hierarchy -check -top $top
@@ -64,6 +67,7 @@ setundef -zero
 set constraint_file $out_dir/abc.constr
 set handle [open $constraint_file w]
 puts $handle "set_driving_cell $buffer_cell"
+# Four BUFx2 inputs as the load, the platform's figure for ABC
 puts $handle "set_load 3.898"
 close $handle
 
