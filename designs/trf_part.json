@@ -31,7 +31,18 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.u_part0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=cow",
+      "+test=zero_mask",
+      "+test=conflict +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=protocol",
+      "+test=regs_sensor",
+      "+test=reset_core +seed=3",
+      "+test=reset_sensor +seed=4",
+      "+test=reset_min +seed=5"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/trf_ref_model.sv",

@@ -30,6 +30,12 @@ sdc  = ["constraints/trf_part_shift.sdc"]
 name  = "fakeregfile_64x64"
 model = ["views/fakeregfile_64x64.v"]
 
+# The top's bench, which tests the partition where it stands, also holds
+# the sensor
+[[macro]]
+name  = "trf_sensor"
+model = ["views/trf_sensor_model.sv"]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
