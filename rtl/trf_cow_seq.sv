@@ -77,6 +77,7 @@ module trf_cow_seq
   logic       skid_wr_en_q;
   logic [7:0] skid_wr_row_q;
   logic [3:0] skid_copy_mask_q;
+  logic       skid_copies_q;
   logic [5:0] skid_copy_block_q;
 
   logic       head_valid;
@@ -88,6 +89,7 @@ module trf_cow_seq
   logic       head_wr_en;
   logic [7:0] head_wr_row;
   logic [3:0] head_copy_mask;
+  logic       head_copies;
   logic [5:0] head_copy_block;
   logic       head_done;
 
@@ -102,6 +104,7 @@ module trf_cow_seq
   assign head_wr_en      = skid_valid_q ? skid_wr_en_q      : rename_wr_en;
   assign head_wr_row     = skid_valid_q ? skid_wr_row_q     : rename_wr_row;
   assign head_copy_mask  = skid_valid_q ? skid_copy_mask_q  : rename_copy_mask;
+  assign head_copies     = skid_valid_q ? skid_copies_q     : (rename_copy_mask != 4'd0);
   assign head_copy_block = skid_valid_q ? skid_copy_block_q : rename_copy_block;
 
   always_ff @(posedge clk) begin
@@ -122,6 +125,7 @@ module trf_cow_seq
       skid_wr_en_q      <= rename_wr_en;
       skid_wr_row_q     <= rename_wr_row;
       skid_copy_mask_q  <= rename_copy_mask;
+      skid_copies_q     <= (rename_copy_mask != 4'd0);
       skid_copy_block_q <= rename_copy_block;
     end
   end
@@ -139,6 +143,12 @@ module trf_cow_seq
   logic         late_valid_q;
   logic [5:0]   late_block_q;
   logic [3:0]   late_mask_q;
+
+  // The pending bit of a dropped copy is cleared one edge late as well. A
+  // late set of the same row wins, because it comes from the operation that
+  // dropped the copy.
+  logic         drop_valid_q;
+  logic [7:0]   drop_row_q;
 
   // ==========================================================================
   // Buffer and queue state
@@ -163,7 +173,7 @@ module trf_cow_seq
   logic [3:0] job_mask_q [COPY_JOBS];
   logic [1:0] job_head_q;
   logic [1:0] job_tail_q;
-  logic [2:0] job_fill_q;
+  logic [3:0] job_used_q;
 
   // Copy write targets, one per copy buffer row
   logic [7:0] copy_entry_q [COPY_DEPTH];
@@ -194,7 +204,9 @@ module trf_cow_seq
   assign write_bit    = {3'd0, head_wr_en} << head_wr_row[1:0];
   assign target_mask  = head_copy_mask | write_bit;
 
-  assign target_pending = pending_q[4 * target_block +: 4]
+  assign target_pending = (pending_q[4 * target_block +: 4]
+                          & ~((drop_valid_q && drop_row_q[7:2] == target_block)
+                              ? 4'b0001 << drop_row_q[1:0] : 4'd0))
                         | ((late_valid_q && late_block_q == target_block) ? late_mask_q : 4'd0);
 
   always_comb begin
@@ -230,6 +242,8 @@ module trf_cow_seq
   logic       hold;
   logic       a_takes;
   logic       b_takes;
+  logic       head_takes;
+  logic       copy_wins;
   logic       start;
   logic       b_go;
   logic       pair_out;
@@ -298,26 +312,33 @@ module trf_cow_seq
     if (is_store && store_held_q == 3'(ST_DEPTH)) begin
       room = 1'b0;
     end
-    if (head_copy_mask != 4'd0 && job_fill_q == 3'(COPY_JOBS)) begin
+    if (head_copies && job_used_q == 4'b1111) begin
       room = 1'b0;
     end
   end
 
-  // A copy read that has waited COPY_WAIT cycles for its bank holds the next
-  // read of that bank for one cycle, so it goes out in the next cycle. The
-  // limit lets a copy wait out a STEP stream over one slice, four rows in one
-  // bank, because holding a STEP earlier costs it the seven-cycle latency.
-  assign hold    = copy_ready & (copy_wait_q == 3'(COPY_WAIT));
-  assign a_takes = (is_step | is_store) & ~head_a_zero
-                 & (head_a_row[3:2] == copy_from[3:2]);
-  assign b_takes = is_step & ~head_b_zero
-                 & (head_b_row[3:2] == copy_from[3:2]);
+  // Bank of the oldest copy read against the head's reads
+  assign a_takes    = (is_step | is_store) & ~head_a_zero
+                    & (head_a_row[3:2] == copy_from[3:2]);
+  assign b_takes    = is_step & ~head_b_zero
+                    & (head_b_row[3:2] == copy_from[3:2]);
+  assign head_takes = a_takes | (b_takes & ~conflict);
+
+  // A copy read yields its bank to an operation fresh from rename, whether or
+  // not that operation issues, so the copy decision does not wait for the
+  // issue decision. It goes ahead of an operation that has already waited in
+  // the skid register, to avoid a deadlock with one that waits for the copy.
+  // After COPY_WAIT cycles it also goes ahead of a fresh one. The limit lets
+  // a copy wait out a STEP stream over one slice (four rows in one bank),
+  // because holding a STEP earlier costs it the seven-cycle latency.
+  assign hold      = copy_ready & (copy_wait_q == 3'(COPY_WAIT));
+  assign copy_wins = hold | (copy_ready & skid_valid_q);
 
   assign start = fresh & room
                & ~((is_step | is_store) & ~head_a_zero & busy_a)
                & ~(is_step & ~head_b_zero & busy_b)
                & ~busy_target
-               & ~(hold & (a_takes | (b_takes & ~conflict)));
+               & ~(copy_wins & head_takes);
 
   assign b_go = head_valid & b_left_q & ~(hold & b_takes);
 
@@ -326,7 +347,7 @@ module trf_cow_seq
 
   assign copy_go = copy_ready
                  & ~(cancel & (copy_to == head_wr_row))
-                 & ~(start & (a_takes | (b_takes & ~conflict)))
+                 & ~(fresh & head_takes & ~copy_wins)
                  & ~(b_go & b_takes);
 
   always_ff @(posedge clk) begin
@@ -355,7 +376,7 @@ module trf_cow_seq
   logic       job_pop;
   logic [3:0] job_clear [COPY_JOBS];
 
-  assign job_push = start & (head_copy_mask != 4'd0);
+  assign job_push = start & head_copies;
 
   always_comb begin
     for (int j = 0; j < COPY_JOBS; j++) begin
@@ -369,10 +390,10 @@ module trf_cow_seq
     end
   end
 
-  assign job_pop = (job_fill_q != 3'd0) & ((copy_left & ~job_clear[job_head_q]) == 4'd0);
+  assign job_pop = job_used_q[job_head_q] & ((copy_left & ~job_clear[job_head_q]) == 4'd0);
 
   always_ff @(posedge clk) begin
-    if (job_fill_q != 3'(COPY_JOBS)) begin
+    if (!job_used_q[job_tail_q]) begin
       job_from_q[job_tail_q] <= head_copy_block;
       job_to_q[job_tail_q]   <= target_block;
     end
@@ -386,7 +407,7 @@ module trf_cow_seq
       end
       job_head_q <= 2'd0;
       job_tail_q <= 2'd0;
-      job_fill_q <= 3'd0;
+      job_used_q <= 4'd0;
     end else begin
       for (int j = 0; j < COPY_JOBS; j++) begin
         if (job_push && job_tail_q == 2'(j)) begin
@@ -401,10 +422,12 @@ module trf_cow_seq
       if (job_pop) begin
         job_head_q <= job_head_q + 2'd1;
       end
-      if (job_push && !job_pop) begin
-        job_fill_q <= job_fill_q + 3'd1;
-      end else if (job_pop && !job_push) begin
-        job_fill_q <= job_fill_q - 3'd1;
+      for (int j = 0; j < COPY_JOBS; j++) begin
+        if (job_push && job_tail_q == 2'(j)) begin
+          job_used_q[j] <= 1'b1;
+        end else if (job_pop && job_head_q == 2'(j)) begin
+          job_used_q[j] <= 1'b0;
+        end
       end
     end
   end
@@ -462,22 +485,22 @@ module trf_cow_seq
     if (load_write) begin
       pending_clear[load_row] = 1'b1;
     end
-    if (cancel) begin
-      pending_clear[head_wr_row] = 1'b1;
-    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       late_valid_q <= 1'b0;
+      drop_valid_q <= 1'b0;
     end else begin
       late_valid_q <= start & head_wr_en;
+      drop_valid_q <= cancel;
     end
   end
 
   always_ff @(posedge clk) begin
     late_block_q <= target_block;
     late_mask_q  <= target_mask;
+    drop_row_q   <= head_wr_row;
   end
 
   always_ff @(posedge clk) begin
@@ -489,6 +512,8 @@ module trf_cow_seq
           pending_q[r] <= 1'b0;
         end else if (late_valid_q && late_block_q == 6'(r / 4) && late_mask_q[r % 4]) begin
           pending_q[r] <= 1'b1;
+        end else if (drop_valid_q && drop_row_q == 8'(r)) begin
+          pending_q[r] <= 1'b0;
         end
       end
     end
