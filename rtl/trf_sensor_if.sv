@@ -107,7 +107,8 @@ module trf_sensor_if (
 
   // A send is owed after reset, after a TRIM write and while the sensor
   // domain is in reset. It starts once the previous handshake has returned
-  // to idle.
+  // to idle. A request is withdrawn when the sensor domain enters reset, so
+  // that TRIM writes do not wait for the end of that reset.
   assign trim_busy  = trim_req | trim_ack_seen;
   assign trim_start = trim_pending & ~trim_busy & sensor_ok;
 
@@ -121,7 +122,7 @@ module trf_sensor_if (
       if (trim_start) begin
         trim_req <= 1'b1;
         epoch    <= ~epoch;
-      end else if (trim_ack_seen) begin
+      end else if (trim_ack_seen || !sensor_ok) begin
         trim_req <= 1'b0;
       end
     end
