@@ -54,6 +54,12 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Ties and repair buffers join the supply nets
+global_connect
+if {[check_supply_pins]} {
+  error "place: supply pins left unconnected"
+}
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
