@@ -27,6 +27,10 @@ module trf_tb;
   localparam int ST_TOGGLE = 2;
   localparam int ST_LOW    = 3;
 
+  // Operand latency tags: not measured, measured only, or expected exactly
+  localparam int TAG_NONE     = 0;
+  localparam int TAG_OBSERVE  = 1;
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -258,6 +262,7 @@ module trf_tb;
   longint      first_store_edge;
   longint      last_store_edge;
   int          max_latency;
+  int          observed_latency;
   int          tracked_pairs;
 
   initial begin
@@ -303,6 +308,7 @@ module trf_tb;
     threshold_shadow = 12'hFFF;
     window_open      = 0;
     max_latency      = 0;
+    observed_latency = 0;
     tracked_pairs    = 0;
     clear_window();
     clear_phase();
@@ -445,7 +451,9 @@ module trf_tb;
         if (latency > max_latency)
           max_latency = latency;
       end
-      if (pair.tag != 0 && latency != pair.tag)
+      if (pair.tag == TAG_OBSERVE && latency > observed_latency)
+        observed_latency = latency;
+      if (pair.tag > TAG_OBSERVE && latency != pair.tag)
         miss($sformatf("operand latency %0d, expected %0d, of %s transferred at cycle %0d",
                        latency, pair.tag, op_text(pair.op), pair.cycle));
       if (pair.wr) begin
@@ -986,6 +994,26 @@ module trf_tb;
     $display("FIGURE cow_operand_latency_cycles %0d", max_latency);
     store_all();
 
+    // A queued copy read against a STEP stream on its bank
+    push(op_move(3, 2));
+    drain();
+    push(op_step(0, 0, 1, 0, 1, 2, 0));
+    for (int index = 0; index < 12; index++)
+      push(op_step(0, 8 + index % 4, 1, index % 4), TAG_OBSERVE);
+    drain();
+    $display("FIGURE copy_wait_operand_latency_cycles %0d", observed_latency);
+
+    // More copies than copy jobs
+    push(op_move(4, 0));
+    push(op_move(5, 1));
+    for (int slice = 0; slice < 4; slice++) begin
+      push(op_load(4, 4 * slice));
+      push(op_load(5, 4 * slice + 1));
+    end
+    push(op_step(4, 1, 5, 2, 1, 0, 3));
+    drain();
+    store_all();
+
     // Destination written after MOVE
     push(op_move(4, 0));
     push(op_step(0, 1, 1, 1, 1, 4, 1));
@@ -1146,6 +1174,15 @@ module trf_tb;
       push(op_load(3, row));
     push(op_step(3, 0, 3, 7, 1, 4, 0));
     push(op_store(3, 7));
+    drain();
+
+    // More STEPs waiting for results than the result tracking holds
+    result_delay = 40;
+    for (int row = 0; row < 48; row++)
+      push(op_step(3, row % 8, 2, row % 16, 1, 5, row % 16));
+    drain();
+    result_delay = 4;
+    store_rows(5, 0, 15);
     drain();
 
     // st_ready held low, then toggling
