@@ -11,7 +11,7 @@ FLOW_COMMON    := flow/common/platform.tcl flow/common/open.tcl flow/common/proc
                   flow/common/settings.tcl
 
 # RTL file list of a design file
-design_files    = $(shell jq -r '.files[]' $(1))
+design_files    = $(shell python3 -c 'import json; print(*json.load(open("$(1)"))["files"])')
 
 # ----------------------------------------------------------------------------
 # Content stamps
