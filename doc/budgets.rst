@@ -49,8 +49,8 @@ the spine or the notch to the far end of ``u_part0``. They are given 55% of
 the period outside the partition at the farthest instance (611 ps). Inside
 the partition there remain 1,111 - 611 - 35 = 465 ps, less the clock's setup
 uncertainty, for the path from the pin to the first register, or from the
-store head register to ``st_data``. Every such path starts or ends at a
-register next to the pin in the north band.
+store head register to ``st_data``. Each of these paths has at most a few
+gates between the pin and its register.
 
 The operand and result rows reach the engine through a strip of buffers
 along the south edge of the top. Their budgets at the top's pins are the
