@@ -97,6 +97,9 @@ foreach inst [$block getInsts] {
     incr north_flops
   }
 }
+if {$south_flops == 0 || $north_flops == 0} {
+  error "floorplan: no flops found by name for one of the bands"
+}
 set band_height  [expr {$core_height - 2 * $macro_height}]
 set south_height [expr {$row_height * round($band_height * $south_flops / ($south_flops + $north_flops) / $row_height)}]
 set macro_bottom [expr {$margin + $south_height}]
