@@ -1585,8 +1585,11 @@ module trf_tb;
         target = sensor_edges + 16 - (sensor_edges % 16) + 2 * (round - 7);
         wait (sensor_edges == target);
         #(real'(random_below(9000)) / 1000.0);
+        tick();
       end
-      #(real'(random_below(1000)) / 1000.0 * period_ns);
+
+      // Keep the fall clear of a clk edge, where the order of events is undefined
+      #(0.7 * period_ns * real'(random_below(1000)) / 1000.0);
       pulse_reset(core, sensor, RESET_MIN_NS);
       tick(2);
       if (core)
