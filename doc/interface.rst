@@ -336,20 +336,21 @@ pipeline and handshake of the domain, counted in cycles of the slower clock.
 
 .. table:: Resets
 
-   ================  =============  =========================================
-   Reset             Minimum        Effect
-   ================  =============  =========================================
-   ``rst_n``         4 sensor_clk   The core domain returns to its reset state.
-                     cycles (40 ns) ``op_ready``, ``ld_ready``, ``res_ready``,
-                                    ``opnd_valid``, ``st_valid``, ``reg_ack``
-                                    and ``eng_throttle`` fall with ``rst_n``,
-                                    before any edge. Every tile reads zero,
-                                    every block is free, registers take their
-                                    reset values.
-   ``sensor_rst_n``  4 sensor_clk   The sensor domain returns to its reset
-                     cycles (40 ns) state. The core keeps running, sets
-                                    ``STALE`` and holds ``eng_throttle``.
-   ================  =============  =========================================
+   ================  ===============  =======================================
+   Reset             Minimum          Effect
+   ================  ===============  =======================================
+   ``rst_n``         4 sensor_clk     The core domain returns to its reset
+                     cycles (40 ns)   state. ``op_ready``, ``ld_ready``,
+                                      ``res_ready``, ``opnd_valid``,
+                                      ``st_valid``, ``reg_ack`` and
+                                      ``eng_throttle`` fall with ``rst_n``,
+                                      before any edge. Every tile reads
+                                      zero, every block is free, registers
+                                      take their reset values.
+   ``sensor_rst_n``  4 sensor_clk     The sensor domain returns to its reset
+                     cycles (40 ns)   state. The core keeps running, sets
+                                      ``STALE`` and holds ``eng_throttle``.
+   ================  ===============  =======================================
 
 ``rst_n`` is the core's reset: commit, the L1 row streams and the engine are
 reset with it, so no row from before the reset arrives after its release.
@@ -365,47 +366,48 @@ their destination at edge b+3. Writes capture data in the macro at edge b+2.
 
 .. table:: Partition ports of ``trf_part``
 
-   =======================  =====  =====  =========================================
-   Port                     Dir    Width  Function
-   =======================  =====  =====  =========================================
-   ``clk``, ``rst_n``       in     1      clock and synchronized reset
-   ``scan_en``              in     1      scan shift enable
-   ``test_mode``            in     1      test mode
-   ``scan_in``, ``scan_out`` in/out 4     scan chains
-   ``cmd_rd_a_en``          in     1      port A read
-   ``cmd_rd_a_zero``        in     1      port A reads zeros, no macro access
-   ``cmd_rd_a_store``       in     1      port A loads the store buffer, not operand A
-   ``cmd_rd_a_bank``        in     2      port A bank
-   ``cmd_rd_a_addr``        in     6      port A word
-   ``cmd_rd_b_en``          in     1      port B read
-   ``cmd_rd_b_zero``        in     1      port B reads zeros
-   ``cmd_rd_b_bank``        in     2      port B bank
-   ``cmd_rd_b_addr``        in     6      port B word
-   ``cmd_cp_en``            in     1      copy read into the copy buffer
-   ``cmd_cp_bank``          in     2      copy read bank
-   ``cmd_cp_addr``          in     6      copy read word
-   ``cmd_wr_en``            in     4      write bank k
-   ``cmd_wr_addr``          in     24     bank k word at [6k+5:6k]
-   ``cmd_wr_src``           in     8      bank k source at [2k+1:2k]: 0 result, 1 copy, 2 load
-   ``ld_push``              in     1      ``ld_data`` enters the load buffer
-   ``ld_data``              in     256    load row column
-   ``st_pop``               in     1      the store buffer head leaves
-   ``st_data``              out    256    store buffer head
-   ``opnd_a_data``          out    256    operand A register
-   ``opnd_b_data``          out    256    operand B register
-   ``res_valid``            in     1      ``res_data`` enters the result pipeline
-   ``res_data``             in     256    result row column
-   =======================  =====  =====  =========================================
+   ==========================  ======  =====  =========================================
+   Port                        Dir     Width  Function
+   ==========================  ======  =====  =========================================
+   ``clk``, ``rst_n``          in      1      clock and synchronized reset
+   ``scan_en``                 in      1      scan shift enable
+   ``test_mode``               in      1      test mode
+   ``scan_in``, ``scan_out``   in/out  4      scan chains
+   ``cmd_rd_a_en``             in      1      port A read
+   ``cmd_rd_a_zero``           in      1      port A reads zeros, no macro access
+   ``cmd_rd_a_store``          in      1      port A loads the store buffer, not operand A
+   ``cmd_rd_a_bank``           in      2      port A bank
+   ``cmd_rd_a_addr``           in      6      port A word
+   ``cmd_rd_b_en``             in      1      port B read
+   ``cmd_rd_b_zero``           in      1      port B reads zeros
+   ``cmd_rd_b_bank``           in      2      port B bank
+   ``cmd_rd_b_addr``           in      6      port B word
+   ``cmd_cp_en``               in      1      copy read into the copy buffer
+   ``cmd_cp_bank``             in      2      copy read bank
+   ``cmd_cp_addr``             in      6      copy read word
+   ``cmd_wr_en``               in      4      write bank k
+   ``cmd_wr_addr``             in      24     bank k word at [6k+5:6k]
+   ``cmd_wr_src``              in      8      bank k source at [2k+1:2k]: 0 result, 1 copy, 2 load
+   ``ld_push``                 in      1      ``ld_data`` enters the load buffer
+   ``ld_data``                 in      256    load row column
+   ``st_pop``                  in      1      the store buffer head leaves
+   ``st_data``                 out     256    store buffer head
+   ``opnd_a_data``             out     256    operand A register
+   ``opnd_b_data``             out     256    operand B register
+   ``res_valid``               in      1      ``res_data`` enters the result pipeline
+   ``res_data``                in      256    result row column
+   ==========================  ======  =====  =========================================
 
 The command's reads (port A, port B and the copy read) go to different
 banks, and a read with ``zero`` set touches no bank. The copy read path has
 its own data select into the copy buffer, so a copy read takes no operand
-port and goes out in any cycle in which its bank is not read by port A or B. A port whose ``en`` is low leaves its operand register
-unchanged. The load and copy buffers are first-in first-out, and a write
-whose source is ``load`` or ``copy`` takes the oldest entry, so at most
-one bank in a command takes the copy source and at most one the load source. The load buffer
-has four entries, the copy buffer three and the store buffer six. The top
-never pushes into a full buffer nor pops an empty one.
+port and goes out in any cycle in which its bank is not read by port A or
+B. A port whose ``en`` is low leaves its operand register unchanged. The
+load and copy buffers are first-in first-out, and a write whose source is
+``load`` or ``copy`` takes the oldest entry, so at most one bank in a
+command takes the copy source and at most one the load source. The load
+buffer has four entries, the copy buffer three and the store buffer six.
+The top never pushes into a full buffer nor pops an empty one.
 
 Fixed latencies tie the command to the data streams:
 
