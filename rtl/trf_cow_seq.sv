@@ -144,9 +144,9 @@ module trf_cow_seq
   logic [5:0]   late_block_q;
   logic [3:0]   late_mask_q;
 
-  // The pending bit of a dropped copy is cleared one edge late as well. A
-  // late set of the same row wins, because it comes from the operation that
-  // dropped the copy.
+  // A dropped copy leaves its job and its pending bit one edge late, and the
+  // lookups mask it meanwhile. A late set of the same row wins over the
+  // clear, because it comes from the operation that dropped the copy.
   logic         drop_valid_q;
   logic [7:0]   drop_row_q;
 
@@ -209,15 +209,29 @@ module trf_cow_seq
                               ? 4'b0001 << drop_row_q[1:0] : 4'd0))
                         | ((late_valid_q && late_block_q == target_block) ? late_mask_q : 4'd0);
 
+  // Rows still to copy, less the one dropped at the last edge
+  logic [3:0] job_drop [COPY_JOBS];
+  logic [3:0] job_live [COPY_JOBS];
+
+  always_comb begin
+    for (int j = 0; j < COPY_JOBS; j++) begin
+      job_drop[j] = 4'd0;
+      if (drop_valid_q && job_to_q[j] == drop_row_q[7:2]) begin
+        job_drop[j] = 4'b0001 << drop_row_q[1:0];
+      end
+      job_live[j] = job_used_q[j] ? job_mask_q[j] & ~job_drop[j] : 4'd0;
+    end
+  end
+
   always_comb begin
     queued_to   = 4'd0;
     queued_from = 4'd0;
     for (int j = 0; j < COPY_JOBS; j++) begin
       if (job_to_q[j] == target_block) begin
-        queued_to = queued_to | job_mask_q[j];
+        queued_to = queued_to | job_live[j];
       end
       if (job_from_q[j] == target_block) begin
-        queued_from = queued_from | job_mask_q[j];
+        queued_from = queued_from | job_live[j];
       end
     end
   end
@@ -265,7 +279,7 @@ module trf_cow_seq
   assign fresh = head_valid & ~b_left_q;
 
   // Oldest copy read
-  assign copy_left = job_mask_q[job_head_q];
+  assign copy_left = job_used_q[job_head_q] ? job_mask_q[job_head_q] : 4'd0;
 
   always_comb begin
     copy_word = 2'd0;
@@ -280,6 +294,7 @@ module trf_cow_seq
   assign copy_from  = {job_from_q[job_head_q], copy_word};
   assign copy_to    = {job_to_q[job_head_q], copy_word};
   assign copy_ready = (copy_left != 4'd0)
+                    & ~(drop_valid_q & (drop_row_q == copy_to))
                     & ~pending_q[copy_from]
                     & ~(late_valid_q & (late_block_q == copy_from[7:2]) & late_mask_q[copy_word])
                     & (copy_fill_q != 2'(COPY_DEPTH));
@@ -346,7 +361,7 @@ module trf_cow_seq
   assign head_done = (start & ~conflict) | b_go;
 
   assign copy_go = copy_ready
-                 & ~(cancel & (copy_to == head_wr_row))
+                 & ~(fresh & head_wr_en & ~reads_target & (copy_to == head_wr_row))
                  & ~(fresh & head_takes & ~copy_wins)
                  & ~(b_go & b_takes);
 
@@ -380,10 +395,7 @@ module trf_cow_seq
 
   always_comb begin
     for (int j = 0; j < COPY_JOBS; j++) begin
-      job_clear[j] = 4'd0;
-      if (cancel && job_to_q[j] == target_block) begin
-        job_clear[j] = write_bit;
-      end
+      job_clear[j] = job_drop[j];
       if (copy_go && job_head_q == 2'(j)) begin
         job_clear[j] = job_clear[j] | copy_bit;
       end
@@ -392,30 +404,26 @@ module trf_cow_seq
 
   assign job_pop = job_used_q[job_head_q] & ((copy_left & ~job_clear[job_head_q]) == 4'd0);
 
+  // A free entry takes the head's job every cycle, so a push only marks the
+  // tail entry used.
   always_ff @(posedge clk) begin
-    if (!job_used_q[job_tail_q]) begin
-      job_from_q[job_tail_q] <= head_copy_block;
-      job_to_q[job_tail_q]   <= target_block;
+    for (int j = 0; j < COPY_JOBS; j++) begin
+      if (!job_used_q[j]) begin
+        job_from_q[j] <= head_copy_block;
+        job_to_q[j]   <= target_block;
+        job_mask_q[j] <= head_copy_mask;
+      end else begin
+        job_mask_q[j] <= job_mask_q[j] & ~job_clear[j];
+      end
     end
   end
 
-  // Masks outside the queue stay zero, so every lookup can scan all jobs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int j = 0; j < COPY_JOBS; j++) begin
-        job_mask_q[j] <= 4'd0;
-      end
       job_head_q <= 2'd0;
       job_tail_q <= 2'd0;
       job_used_q <= 4'd0;
     end else begin
-      for (int j = 0; j < COPY_JOBS; j++) begin
-        if (job_push && job_tail_q == 2'(j)) begin
-          job_mask_q[j] <= head_copy_mask;
-        end else begin
-          job_mask_q[j] <= job_mask_q[j] & ~job_clear[j];
-        end
-      end
       if (job_push) begin
         job_tail_q <= job_tail_q + 2'd1;
       end
@@ -523,9 +531,12 @@ module trf_cow_seq
   // Result targets
   // ==========================================================================
 
-  logic res_push;
+  logic       res_push;
+  logic [4:0] res_fill_kept;
 
-  assign res_push = start & is_step & head_wr_en;
+  // Counters take the issue decision last
+  assign res_push      = start & is_step & head_wr_en;
+  assign res_fill_kept = res_write ? res_fill_q - 5'd1 : res_fill_q;
 
   // The tail entry is free while the queue is not full, so it is written
   // every cycle and the push only moves the tail.
@@ -547,11 +558,7 @@ module trf_cow_seq
       if (res_write) begin
         res_head_q <= res_head_q + 4'd1;
       end
-      if (res_push && !res_write) begin
-        res_fill_q <= res_fill_q + 5'd1;
-      end else if (res_write && !res_push) begin
-        res_fill_q <= res_fill_q - 5'd1;
-      end
+      res_fill_q <= res_push ? res_fill_kept + 5'd1 : res_fill_kept;
     end
   end
 
@@ -561,17 +568,19 @@ module trf_cow_seq
 
   // A load buffer entry stays counted until one edge after its write command
   // has left, so the next row is pushed only after the macro has taken it.
+  // A LOAD issued in this cycle always leaves one waiting for its row, so the
+  // issue decision enters ld_ready last.
   logic       load_push;
-  logic [3:0] load_fill_next;
+  logic [3:0] load_fill_kept;
   logic [2:0] load_rows_next;
-  logic [3:0] load_wait_next;
+  logic [3:0] load_wait;
   logic [2:0] load_held_next;
   logic       load_ready_q;
 
   assign load_push      = start & is_load;
-  assign load_fill_next = load_fill_q + {3'd0, load_push} - {3'd0, load_write};
+  assign load_fill_kept = load_write ? load_fill_q - 4'd1 : load_fill_q;
   assign load_rows_next = load_rows_q + {2'd0, ld_accept} - {2'd0, load_write};
-  assign load_wait_next = load_fill_next - {1'b0, load_rows_next};
+  assign load_wait      = load_fill_q - {1'b0, load_rows_q};
   assign load_held_next = load_rows_next + {2'd0, load_write};
 
   always_ff @(posedge clk) begin
@@ -594,9 +603,10 @@ module trf_cow_seq
       if (load_write) begin
         load_head_q <= load_head_q + 3'd1;
       end
-      load_fill_q    <= load_fill_next;
+      load_fill_q    <= load_push ? load_fill_kept + 4'd1 : load_fill_kept;
       load_rows_q    <= load_rows_next;
-      load_ready_q   <= (load_wait_next != 4'd0) & (load_held_next < 3'(LD_DEPTH));
+      load_ready_q   <= (load_push | (load_wait != {3'd0, ld_accept}))
+                      & (load_held_next < 3'(LD_DEPTH));
     end
   end
 
@@ -645,9 +655,11 @@ module trf_cow_seq
   // ==========================================================================
 
   logic       store_issue;
+  logic [2:0] store_held_kept;
   logic [2:0] store_rows_next;
 
   assign store_issue     = start & is_store;
+  assign store_held_kept = st_pop ? store_held_q - 3'd1 : store_held_q;
   assign store_rows_next = store_rows_q + {2'd0, store_delay_q[1]} - {2'd0, st_pop};
 
   always_ff @(posedge clk) begin
@@ -658,11 +670,7 @@ module trf_cow_seq
       store_delay_q[1] <= 1'b0;
       st_avail         <= 1'b0;
     end else begin
-      if (store_issue && !st_pop) begin
-        store_held_q <= store_held_q + 3'd1;
-      end else if (st_pop && !store_issue) begin
-        store_held_q <= store_held_q - 3'd1;
-      end
+      store_held_q     <= store_issue ? store_held_kept + 3'd1 : store_held_kept;
       store_rows_q     <= store_rows_next;
       store_delay_q[0] <= cmd_rd_a_en & cmd_rd_a_store;
       store_delay_q[1] <= store_delay_q[0];
