@@ -1147,6 +1147,36 @@ module trf_tb;
     op_gap_percent = 10;
     random_ops(1000);
     drain(20000);
+
+    // Reads of rows whose writes are still in flight
+    begin
+      int tiles [4];
+      int rows [4];
+      for (int index = 0; index < 4; index++) begin
+        tiles[index] = random_below(8);
+        rows[index]  = random_below(16);
+      end
+      for (int index = 0; index < 320; index++) begin
+        int pick;
+        int tile;
+        int row;
+        pick = random_below(4);
+        tile = random_below(8);
+        row  = random_below(16);
+        case (random_below(8))
+          0:       push(op_load(tile, row));
+          1:       push(op_store(tiles[pick], rows[pick]));
+          2:       push(op_move(random_below(8), tiles[pick]));
+          default: push(op_step(tiles[pick], rows[pick], tiles[(pick + 1) % 4],
+                                rows[(pick + 1) % 4], 1, tile, row));
+        endcase
+        if (index % 4 != 2) begin
+          tiles[index % 4] = tile;
+          rows[index % 4]  = row;
+        end
+      end
+    end
+    drain(20000);
     result_jitter  = 0;
     op_gap_percent = 0;
     store_all();
