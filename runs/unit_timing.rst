@@ -117,3 +117,83 @@ These figures use RVT cells only, no placement and ideal wires, so they are
 estimates for the flow's own synthesis. Hold was not checked. The sequencer
 misses the 150 ps aim by 7 ps. LVT cells on its scoreboard lookup were not
 tried here, since the cell mix is chosen by the flow's synthesis.
+
+==============================================
+U02 Sequencer with the separate copy read path
+==============================================
+
+1. Cause and fix
+================
+
+Copy reads now leave on the copy read fields (``cmd_cp_*``) instead of port
+B. They are queued per copy-causing operation in four copy jobs and go out
+beside later operations, so ``trf_cow_seq`` gained the job queue, lookups of
+the head's target rows in the jobs, and a copy decision that depends on the
+head's banks. The first version of this RTL fell to +28.4 ps. Its worst path
+ran from ``skid_valid_q`` through the head's copy mask, the issue decision
+``start`` and the copy read decision into the job count.
+
+The fixes, in order, were these:
+
+* The copy read yields its bank to an operation fresh from rename whether or
+  not that operation issues, and goes ahead of one waiting in the skid
+  register, so the copy decision no longer follows ``start``. Job occupancy
+  is one bit per entry, and the head's copy flag is registered with the skid
+  entry.
+* A copy dropped by a later write to its target row leaves its job one edge
+  late and is masked from the lookups meanwhile.
+* Free job entries load the head's job every cycle, so a push only marks the
+  tail entry used.
+* The result, load and store counters and ``ld_ready`` take ``start``
+  through a final select.
+
+The command and settings are those of U01 (``syn/unit/run_unit.sh
+trf_cow_seq``).
+
+2. Results
+==========
+
+The table below follows the sequencer through every run of this change, in
+order. The first row is the U01 result, with copy reads on port B.
+
+.. table:: ``trf_cow_seq`` unit timing per step
+
+   ================================================  ======  =========  ===========
+   Step                                              Cells   Instances  Worst slack
+   ================================================  ======  =========  ===========
+   U01, copy reads on port B                         5,338   6,067      +142.8 ps
+   Copy read path, first RTL                         6,756   7,813      +28.4 ps
+   Copy decision off ``start``, job occupancy bits   6,588   7,631      +91.0 ps
+   Dropped copy leaves its job one edge late         7,008   8,081      +26.0 ps
+   Free job entries loaded every cycle               6,612   7,674      +55.8 ps
+   ``ld_ready`` takes ``start`` last                 6,541   7,609      +100.8 ps
+   Counters take ``start`` last                      6,649   7,734      +140.0 ps
+   ================================================  ======  =========  ===========
+
+The final netlist has 705 flops, against 631 in U01. Its worst path is also
+the worst register-to-register path. It starts at a control flop that Yosys
+renamed (``_12467_``) and ends at ``res_fill_q[1]``, arriving at 907.4 ps
+against 1,047.3 ps required. The head select and its fanout buffers take it
+to 476.8 ps, the scoreboard and job lookups to 716.9 ps, the issue decision
+to 805.7 ps, and the result count select the rest.
+
+.. code-block:: text
+
+   Endpoint: res_fill_q[1]$_SDFF_PN0_
+       1   23.8  907.4 ^ _10846_/Y (AO21x1_ASAP7_75t_R)
+                1047.3   data required time
+                -907.4   data arrival time
+                 140.0   slack (MET)
+
+Three variants were worse and were dropped: a direct compare of the copy row
+against the head's write row alone (-7.2 ps), the dropped copy masked before
+the copy head's scoreboard lookup (-13.8 ps), and a target check without the
+test for a head that reads its own target (+120.0 ps). Small RTL changes moved
+the slack by up to 100 ps through the ABC mapping, so a single figure carries
+that much noise.
+
+3. Not checked
+==============
+
+The limits of U01 apply. The sequencer ends 2.8 ps below its U01 figure and
+10 ps below the 150 ps aim.
