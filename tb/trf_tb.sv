@@ -231,7 +231,6 @@ module trf_tb;
   // Reset and sensor
   bit          armed;
   longint      release_edges;
-  longint      core_reset_cycle;
   longint      release_cycle;
   bit          first_op_pending;
   int          first_op_delay;
@@ -242,7 +241,6 @@ module trf_tb;
   longint      last_stale_cycle;
   longint      sensor_edges;
   int          trim_shadow;
-  int          threshold_shadow;
   int          code_allowed [$];
 
   // Measurements
@@ -294,7 +292,6 @@ module trf_tb;
     reg_value        = '0;
     armed            = 0;
     release_edges    = 0;
-    core_reset_cycle = 0;
     release_cycle    = 0;
     first_op_pending = 0;
     first_op_delay   = 0;
@@ -305,7 +302,6 @@ module trf_tb;
     last_stale_cycle = 0;
     sensor_edges     = 0;
     trim_shadow      = 0;
-    threshold_shadow = 12'hFFF;
     window_open      = 0;
     max_latency      = 0;
     observed_latency = 0;
@@ -608,8 +604,6 @@ module trf_tb;
     engine_index     = 0;
     wr_outstanding   = 0;
     trim_shadow      = 0;
-    threshold_shadow = 12'hFFF;
-    core_reset_cycle = cycle;
     model.reset();
     #0.002;
     if (armed)
@@ -642,7 +636,7 @@ module trf_tb;
     end
   endtask
 
-  task automatic push(logic [63:0] op, int tag = 0);
+  task automatic push(logic [63:0] op, int tag = TAG_NONE);
     entry_t entry;
     entry.op  = op;
     entry.tag = tag;
@@ -763,8 +757,6 @@ module trf_tb;
     tick();
     if (write && address == REG_TRIM)
       trim_shadow = int'(data[7:0]);
-    if (write && address == REG_THRESHOLD)
-      threshold_shadow = int'(data[11:0]);
   endtask
 
   task automatic reg_write(logic [7:0] address, logic [31:0] data);
@@ -964,8 +956,7 @@ module trf_tb;
 
   // Copy-on-write
   task automatic test_cow();
-    int     rate;
-    longint start;
+    int rate;
 
     load_tile(0);
     load_tile(1);
@@ -1048,6 +1039,46 @@ module trf_tb;
     check_quiet("cow chains");
   endtask
 
+  // Fourteen blocks of one bank in use at once, then reads of their rows while
+  // writes to them are in flight. T0 keeps taking a new block in the bank while
+  // each other tile shares its old one and writes its own slice of that bank.
+  task automatic crowd_bank(int bank);
+    int slices [8];
+    for (int tile = 1; tile < 8; tile++) begin
+      push(op_load(0, 4 * bank));
+      push(op_move(tile, 0));
+      slices[tile] = (bank - tile + 8) % 4;
+      if (slices[tile] != bank)
+        push(op_load(tile, 4 * slices[tile] + 1));
+    end
+    push(op_load(0, 4 * bank + 2));
+    slices[0] = bank;
+    drain();
+    check_quiet($sformatf("fourteen blocks in bank %0d", bank));
+
+    for (int tile = 0; tile < 8; tile++) begin
+      for (int pass = 0; pass < 2; pass++) begin
+        int slice;
+        slice = pass == 0 ? bank : slices[tile];
+        if (pass == 1 && slice == bank)
+          continue;
+        for (int row = 4 * slice; row < 4 * slice + 4; row++)
+          push(op_step(tile, row, 0, 4 * bank, 1, tile, row));
+        for (int row = 4 * slice; row < 4 * slice + 4; row++)
+          push(op_step(0, 4 * bank + 3, tile, row));
+        for (int row = 4 * slice; row < 4 * slice + 4; row++)
+          push(op_step(0, 4 * bank + 1, tile, row, 1, tile, row));
+        for (int row = 4 * slice; row < 4 * slice + 4; row++)
+          push(op_step(tile, row, 0, 4 * bank + 3));
+      end
+    end
+    drain();
+    store_all();
+    for (int tile = 0; tile < 8; tile++)
+      push(op_zero(tile));
+    drain();
+  endtask
+
   // Zero code and written-row masks
   task automatic test_zero_mask();
     int rate;
@@ -1094,6 +1125,9 @@ module trf_tb;
     drain();
     store_all();
     check_quiet("zero with sharers");
+
+    for (int bank = 0; bank < 4; bank++)
+      crowd_bank(bank);
 
     // Loads of zeroed tiles at one per cycle
     for (int tile = 4; tile < 8; tile++)
@@ -1185,8 +1219,7 @@ module trf_tb;
 
   // Gaps and back-pressure on every stream
   task automatic test_backpressure();
-    int     rate;
-    longint start;
+    int rate;
 
     // Random traffic under gaps
     op_gap_percent = 30;
@@ -1589,11 +1622,10 @@ module trf_tb;
 
   // Both resets at their minimum length, across both handshakes
   task automatic test_reset_min();
-    logic [31:0] value;
-    int          level;
-    int          trim;
-    bit          core;
-    bit          sensor;
+    int level;
+    int trim;
+    bit core;
+    bit sensor;
 
     level = 12'h180;
     set_level(level);
