@@ -142,13 +142,20 @@ Rows A and B are in the same bank when the slices that hold them map to
 blocks with equal ``block[1:0]``. A zero row (section 5.2) is in no bank.
 Such a conflict costs one cycle.
 
+A copy (section 5.3) reads its rows on port B in cycles that later
+operations leave free, so it never delays an operand pair. A row that a
+copy has still to read counts as a pending row for any operation that
+writes it.
+
 3.2 Result rows
 ---------------
 
 A result row is transferred at an edge where ``res_valid`` and ``res_ready``
 are both high. ``res_ready`` is low while ``rst_n`` is asserted and high
 otherwise. Result rows are matched in order to the STEPs with ``wr`` set
-whose result has not arrived. A result row with no such STEP outstanding is
+whose result has not arrived. Such a STEP is outstanding from the edge at
+which its operand pair leaves (``opnd_valid`` high), so a result that
+arrives before then is an orphan. A result row with no such STEP outstanding is
 dropped and sets ``ERROR.RES_ORPHAN``. The engine may return a result in any
 cycle after the operands of its STEP have left, and at most one per cycle.
 
