@@ -142,6 +142,11 @@ Rows A and B are in the same bank when the slices that hold them map to
 blocks with equal ``block[1:0]``. A zero row (section 5.2) is in no bank.
 Such a conflict costs one cycle.
 
+Copy reads (section 5.3) take a bank only in a cycle in which rows A and B
+leave it free. A copy read that has waited four cycles for its bank is
+also a bank conflict: the operation that needs that bank waits while the
+queued copy reads of that bank go out, one cycle each.
+
 A copy (section 5.3) reads its rows on port B in cycles that later
 operations leave free, so it never delays an operand pair. A row that a
 copy has still to read counts as a pending row for any operation that
