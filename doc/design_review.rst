@@ -1,0 +1,87 @@
+.. ============================================================================
+.. design_review.rst    Findings of the plan review and their cover
+.. ============================================================================
+
+============================
+Phrae-TRF design review
+============================
+
+1. Findings
+===========
+
+The plan (Phrae-TRF architecture) was reviewed against the requirements
+before design work began, and the findings are numbered as in the Phrae-TRF
+design review of the plan. DR-12 to DR-14 come from a second reading of the
+plan, and DR-15 on from the Murphi models (Phrae-TRF specification,
+section 11). Each finding is listed below with its failing case, its fix and
+the run that covers it.
+
+.. table:: Review findings
+
+   =======  =======================================  ========  =============================================  ============================================
+   No.      Failing case                             Severity  Fix                                            Cover
+   =======  =======================================  ========  =============================================  ============================================
+   DR-1     16 LOADs to a zeroed tile need 12        high      written-row mask per slice, unwritten rows     ``zero_mask`` run, mask through MOVE, ZERO
+            zero-fill writes, 0.57 renames per                 read as zeros, MOVE copies the mask            and copy
+            cycle
+   DR-2     one store register allows one STORE      high      six-row store buffer with credits              ``backpressure`` run and the STORE phase of
+            every five cycles                                                                                 the ``workload`` run
+   DR-3     copies starve behind results on a        high      write select per bank, three-row copy          ``cow`` run, results every cycle
+            single write port, issue stops                     buffer
+   DR-4     copy reads on the operand ports push     high      own reads before the copy, copy read path      operand latency of the ``cow`` run
+            operands to 9 or 10 cycles                         into the copy buffer
+   DR-5     a single free-block pick puts slice s    medium    one pre-picked block per bank, bank            ``workload`` run, two tiles loaded from
+            of T0 and T1 in one bank                           (tile + slice) mod 4                           reset, STEPs at two reads per cycle
+   DR-6     a core reset loses or misdirects         high      ``res_ready``, neighbours reset with the       ``reset_core`` run
+            result and load rows in flight                     core, ``ld_ready`` only with a LOAD issued
+   DR-7     handshake outputs stay high for one      medium    outputs gated by the reset synchronizer        ``reset_core`` run
+            edge after ``rst_n`` falls
+   DR-8     after a one-domain reset the trim        medium    out-of-reset synchronizer, ``STALE``, trim     ``reset_sensor`` run
+            differs and the core cannot tell                   sent again after either reset
+   DR-9     a trim write during a transfer tears     medium    trim write acknowledged only when the          ``regs_sensor`` run
+            or is lost                                         transfer is idle
+   DR-10    a reserve stage would put the engine's   medium    all seven cycles used, every stage closes      latency figure of the ``workload`` run,
+            sample at edge 8                                   in one cycle by placement                      placed timing
+   DR-11    port budgets from the far instances      medium    one window per port, maximum from the          flat timing at FF in both modes, open: its
+            leave hold in the near ones unbudgeted             farthest, minimum from the nearest             script is not yet written
+   DR-12    one load holding register, busy two      high      four-row load buffer with credits              LOAD phase of the ``workload`` run, one row
+            cycles per row, halves the LOAD rate                                                              per cycle with ``ld_valid`` always high
+   DR-13    after a sensor reset, a code converted   medium    epoch rule, codes of older conversions         ``reset_sensor`` run with a stub whose code
+            with reset trim changes the throttle               dropped, ``STALE`` and throttle held           depends on trim
+   DR-14    ``reg_ack`` can complete a transfer      medium    ``reg_ack`` gated by the reset synchronizer,   ``reset_core`` run
+            while the core is in reset                         a held request served once after release
+   DR-15    a write in the cycle after a MOVE sees   high      the rename bypass covers counts, shared        ``make model`` (pipeline variant 1), MOVE
+            a stale count and writes a shared                  flags, free vector and pre-picks               then a write to either tile in the next
+            block in place                                                                                    cycle in the ``cow`` run
+   DR-16    a LOAD to a row that a queued copy has   high      a write to a row that a queued copy has still  ``make model`` (pipeline variant 2), the
+            still to read lands first, the copy                to read waits at issue                         sequence in section 2 as a directed test
+            takes the new data
+   DR-17    an orphan result that arrives before a   medium    a STEP is outstanding from the edge its        ``make model`` (streams variant 2), an
+            STEP's operands leave is written to                operands leave, interface section 3.2          orphan sent between a STEP's acceptance and
+            its row C                                                                                         its ``opnd_valid``
+   DR-18    ``ld_ready`` loaded from the counts      high      ``ld_ready`` loaded from the counts after the  ``make model`` (streams variant 1), two
+            before the edge takes a row with no                edge's own transfers                           LOADs with ``ld_valid`` held high and the
+            LOAD waiting                                                                                      second held at issue
+   =======  =======================================  ========  =============================================  ============================================
+
+2. Model counterexamples
+========================
+
+The fault variants of the models give the operation sequences below, which
+the testbench repeats as directed tests. Rows are counted within the tile.
+
+DR-15 was found with a STEP that writes T0 r0 and so gives T0's slice a
+block, a MOVE of T0 to T1, and a second STEP that writes T0 r0 in the next
+cycle. With a stale count of 1 the second write went in place, and a later
+read of T1 r0 returned it.
+
+DR-16 was found with a MOVE of T0 to T1, a STEP that writes T0 r0 while a
+result for T0 r1 is still in flight, and a LOAD of T1 r1. The STEP gives T0
+a new block and queues a copy of r1, which waits for the result. T1 alone
+holds the old block, so the LOAD writes r1 in place. Without the wait at
+issue the LOAD's write landed before the copy read, and a read of T0 r1
+returned the LOAD's row.
+
+A STEP whose row C equals row A, issued right after another write to that
+row, deadlocks if its reads are tested against its own write. The design
+does not test them, and the accumulate pattern is kept as a directed test.
