@@ -147,10 +147,8 @@ leave it free. A copy read that has waited four cycles for its bank is
 also a bank conflict: the operation that needs that bank waits while the
 queued copy reads of that bank go out, one cycle each.
 
-A copy (section 5.3) reads its rows on port B in cycles that later
-operations leave free, so it never delays an operand pair. A row that a
-copy has still to read counts as a pending row for any operation that
-writes it.
+A row that a queued copy has still to read counts as a pending row for any
+operation that writes it.
 
 3.2 Result rows
 ---------------

@@ -459,8 +459,9 @@ MOVEs of partly shared tiles), STORE (its read is the same as a STEP's row
 A), STEPs that write a row they do not read, the queue, and the command
 registers, which delay every access alike. The engine returns each result,
 and the L1 each load row, one or two cycles after the request. Errors of the
-engine are checked in the streams model only. The model keeps one copy job
-and has no copy cancel or copy starvation limit.
+engine are checked in the streams model only. The model keeps one copy job,
+sends copy reads on port B alone, and has no copy cancel and no limit on a
+copy's wait, all of which the RTL has.
 
 The writer of the models had to decide the points below. Each is now a rule
 of the design.
@@ -469,9 +470,10 @@ of the design.
   least one edge after the write that clears its row.
 * A STEP's reads are not tested against its own write. Tested, a STEP whose
   row C equals row A never issues (variant 3).
-* A copy read takes port B only in a cycle that later operations leave free,
-  and a write to a row that a queued copy has still to read waits (variant 2,
-  DR-16).
+* A copy read goes out in a cycle in which later operations leave its bank
+  free, and a write to a row that a queued copy has still to read waits
+  (variant 2, DR-16). The model has no limit on the copy's wait, which the
+  design adds (interface specification, section 3.1).
 * A block freed while a late write to it is still pending can be taken again
   at once. The pending bit orders that write before the new owner's, and the
   new owner's mask hides the rest of the block.
