@@ -41,7 +41,10 @@ changed the M5 straps to bring the estimated static drop at TT from 1.27%
 to 0.62% (VDD) and 0.79% (VSS). P08 is the first run on the RTL with the
 separate copy read port (``cmd_cp_*``): 21,935 cells at synthesis, an
 estimated drop of 0.67% (VDD) and 0.65% (VSS), ``part-ci`` and the early
-sign-off passed.
+sign-off passed. Its rerun with the repair buffers and ties joined to the
+supply nets kept the same slack and read 0.68% and 0.66%. On that RTL,
+``make part-ci`` from an empty build folder took 2 min 29 s on 6 threads,
+and the early sign-off of the CI database also gave SIGNOFF PARTIAL.
 
 A global route probe on the P04 database, with a layer adjustment of 0.25 on
 M2 to M6, reported no overflow at 24% usage (record P03).
