@@ -1056,23 +1056,24 @@ module trf_tb;
     drain();
     check_quiet($sformatf("fourteen blocks in bank %0d", bank));
 
+    // Each read follows its own write, so that it waits on that row alone
+    result_delay = 1;
     for (int tile = 0; tile < 8; tile++) begin
       for (int pass = 0; pass < 2; pass++) begin
         int slice;
         slice = pass == 0 ? bank : slices[tile];
         if (pass == 1 && slice == bank)
           continue;
-        for (int row = 4 * slice; row < 4 * slice + 4; row++)
+        for (int row = 4 * slice; row < 4 * slice + 4; row++) begin
           push(op_step(tile, row, 0, 4 * bank, 1, tile, row));
-        for (int row = 4 * slice; row < 4 * slice + 4; row++)
           push(op_step(0, 4 * bank + 3, tile, row));
-        for (int row = 4 * slice; row < 4 * slice + 4; row++)
           push(op_step(0, 4 * bank + 1, tile, row, 1, tile, row));
-        for (int row = 4 * slice; row < 4 * slice + 4; row++)
           push(op_step(tile, row, 0, 4 * bank + 3));
+        end
       end
     end
     drain();
+    result_delay = 4;
     store_all();
     for (int tile = 0; tile < 8; tile++)
       push(op_zero(tile));
@@ -1629,7 +1630,7 @@ module trf_tb;
 
     level = 12'h180;
     set_level(level);
-    for (int round = 0; round < 14; round++) begin
+    for (int round = 0; round < 15; round++) begin
       core   = (round % 3) != 1;
       sensor = (round % 3) != 0;
 
