@@ -159,6 +159,8 @@ module trf_cow_seq
   logic [3:0] res_head_q;
   logic [3:0] res_tail_q;
   logic [4:0] res_fill_q;
+  logic [4:0] res_armed_q;
+  logic [2:0] pair_wr_delay_q;
 
   // Issued LOAD targets, in load row order
   logic [7:0] load_entry_q [LOAD_SLOTS];
@@ -463,13 +465,13 @@ module trf_cow_seq
     end else begin
       res_ok_q   <= 1'b1;
       res_take_q <= res_valid & res_ready;
-      res_orphan <= res_take_q & (res_fill_q == 5'd0);
+      res_orphan <= res_take_q & (res_armed_q == 5'd0);
     end
   end
 
   // Result, then copy, then load in each bank
   assign res_row    = res_entry_q[res_head_q];
-  assign res_write  = res_take_q & (res_fill_q != 5'd0);
+  assign res_write  = res_take_q & (res_armed_q != 5'd0);
   assign copy_row   = copy_entry_q[copy_head_q];
   assign copy_write = (copy_rows_q != 2'd0)
                     & ~(res_write & (res_row[3:2] == copy_row[3:2]));
@@ -533,6 +535,7 @@ module trf_cow_seq
 
   logic       res_push;
   logic [4:0] res_fill_kept;
+  logic [4:0] res_armed_kept;
 
   // Counters take the issue decision last
   assign res_push      = start & is_step & head_wr_en;
@@ -559,6 +562,18 @@ module trf_cow_seq
         res_head_q <= res_head_q + 4'd1;
       end
       res_fill_q <= res_push ? res_fill_kept + 5'd1 : res_fill_kept;
+    end
+  end
+
+  // A target takes results only once its operand pair has left, so a result
+  // that comes back earlier is an orphan and never lands in that STEP's row.
+  assign res_armed_kept = res_write ? res_armed_q - 5'd1 : res_armed_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_armed_q <= 5'd0;
+    end else begin
+      res_armed_q <= pair_wr_delay_q[2] ? res_armed_kept + 5'd1 : res_armed_kept;
     end
   end
 
@@ -683,6 +698,7 @@ module trf_cow_seq
   // ==========================================================================
 
   logic       pair_q;
+  logic       pair_wr_q;
   logic [2:0] pair_delay_q;
 
   always_ff @(posedge clk) begin
@@ -692,6 +708,7 @@ module trf_cow_seq
       cmd_cp_en   <= 1'b0;
       cmd_wr_en   <= 4'd0;
       pair_q      <= 1'b0;
+      pair_wr_q   <= 1'b0;
     end else begin
       cmd_rd_a_en <= start & (is_step | is_store);
       cmd_rd_b_en <= pair_out;
@@ -700,6 +717,7 @@ module trf_cow_seq
                    | ({3'd0, copy_write} << copy_row[3:2])
                    | ({3'd0, load_write} << load_row[3:2]);
       pair_q      <= pair_out;
+      pair_wr_q   <= pair_out & head_wr_en;
     end
   end
 
@@ -738,9 +756,11 @@ module trf_cow_seq
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pair_delay_q <= 3'd0;
+      pair_delay_q    <= 3'd0;
+      pair_wr_delay_q <= 3'd0;
     end else begin
-      pair_delay_q <= {pair_delay_q[1:0], pair_q};
+      pair_delay_q    <= {pair_delay_q[1:0], pair_q};
+      pair_wr_delay_q <= {pair_wr_delay_q[1:0], pair_wr_q};
     end
   end
 
