@@ -53,7 +53,7 @@ $(TOP_SYNTH): $(TOP_BUILD)/synth/inputs.sha
 	  $(YOSYS) -c syn/synth.tcl > $(TOP_BUILD)/synth/synth.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/synth/synth.log; exit 1; }
 	@sed -E -i '/^  trf_part #\($$/,/^  \) u_part[0-9] \($$/{/^  trf_part #\($$/d;/^    \./d;s/^  \) (u_part[0-9]) \($$/  trf_part \1 (/}' $@
-	@grep "^synth:" $(TOP_BUILD)/synth/synth.log
+	@grep -o "synth: trf_top has .*" $(TOP_BUILD)/synth/synth.log
 
 # ----------------------------------------------------------------------------
 # Floorplan and power grid

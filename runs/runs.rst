@@ -48,3 +48,34 @@ and the early sign-off of the CI database also gave SIGNOFF PARTIAL.
 
 A global route probe on the P04 database, with a layer adjustment of 0.25 on
 M2 to M6, reported no overflow at 24% usage (record P03).
+
+2. Top level trf_top
+====================
+
+The runs of the top flow are listed below in order (record
+``t01_top_placement``). Slack is at SS with placement parasitics and ideal
+clocks, from the placement stage's ``wns.rpt``, on the partition abstract
+written from the partition's placement, and is an estimate. Overflow is the
+placer's last figure (GPL-1001, or the iteration that GPL-0999 reverted to).
+Area is the cell area of the top's own cells, without taps, endcaps and
+blocks.
+
+.. table:: Top runs
+
+   ====  =====================  =====================  ========  ========  =======  ========  =====  ========
+   Run   Record                 Stage reached          WNS ps    TNS ps    Hold ps  Overflow  DRC    Area um2
+   ====  =====================  =====================  ========  ========  =======  ========  =====  ========
+   T01   t01_top_placement      placement              -108.5    -193.0    +19.9    0.179     --     3,889.4
+   T02   t01_top_placement      global placement       --        --        --       --        --     --
+   T03   t01_top_placement      global placement       --        --        --       --        --     --
+   T04   t01_top_placement      placement              -96.2     -136.8    +19.9    --        --     3,984.5
+   T05   t01_top_placement      placement              -206.1    -1,949.3  +19.9    0.098     --     4,345.9
+   T06   t01_top_placement      placement              -87.7     -114.8    +19.9    0.097     --     4,391.0
+   T07   t01_top_placement      placement              -2.8      -5.2      +19.9    0.097     --     5,005.2
+   T08   t01_top_placement      placement              -2.8      -5.2      +19.9    0.097     --     5,020.8
+   ====  =====================  =====================  ========  ========  =======  ========  =====  ========
+
+T02 and T03 stopped in global placement with a placement region (GPL-0307,
+GPL-0305). No top run has a clock tree or routing, so hold is at ideal
+clocks and no DRC count exists.
+

@@ -103,10 +103,22 @@ set sx1 [um [$box xMax]]
 set sy1 [um [$box yMax]]
 create_blockage -region [list [expr {$sx0 - $sensor_halo}] [expr {$sy0 - $sensor_halo}] \
                               [expr {$sx1 + $sensor_halo}] [expr {$sy1 + $sensor_halo}]]
-foreach layer {M1 M2 M3 M4 M5} {
+foreach layer {M1 M2 M3 M4} {
   odb::dbObstruction_create $block [$tech findLayer $layer] \
     [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
+
+# The sensor's signal pins are M5 stubs along its north edge, so the M5
+# blockage stops one M5 pitch short of them to leave the pins reachable.
+set pin_floor [$box yMax]
+foreach iterm [$sensor getITerms] {
+  if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set pin_floor [expr {min($pin_floor, [[$iterm getBBox] yMin])}]
+}
+odb::dbObstruction_create $block [$tech findLayer M5] \
+  [$box xMin] [$box yMin] [$box xMax] [expr {$pin_floor - [dbu 0.048]}]
 
 # ============================================================================
 # Partitions

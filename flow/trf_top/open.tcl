@@ -37,5 +37,20 @@ source $platform_dir/liberty_suppressions.tcl
 foreach lib [corner_libs SS] {
   read_liberty $lib
 }
-read_liberty $::env(PART_LIB)
 read_liberty $::env(SENSOR_LIB)
+
+# The partition's views are written from its placement, before its clock
+# tree, so their clock tree path is the delay of an unbuffered net. Until
+# the top's tree is built, a run-time copy without that path is read, and
+# the partition pins are timed at the ideal clock, as the top's registers.
+set handle [open $::env(PART_LIB)]
+set part_view [read $handle]
+close $handle
+set tree_path {\n *timing\(\) \{\n *timing_sense : positive_unate;\n *timing_type : (?:min|max)_clock_tree_path;\n *cell_rise\(scalar\) \{\n *values\("[^"]*"\);\n *\}\n *cell_fall\(scalar\) \{\n *values\("[^"]*"\);\n *\}\n *\}}
+regsub -all $tree_path $part_view {} part_view
+file mkdir $::env(TOP_BUILD)/views
+set ideal_view $::env(TOP_BUILD)/views/[file rootname [file tail $::env(PART_LIB)]]_ideal.lib
+set handle [open $ideal_view w]
+puts -nonewline $handle $part_view
+close $handle
+read_liberty $ideal_view

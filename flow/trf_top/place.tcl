@@ -6,10 +6,77 @@ set out_dir $::env(TOP_BUILD)/place
 file mkdir $out_dir
 set stage_input $::env(TOP_BUILD)/floorplan/trf_top.odb
 source flow/trf_top/open.tcl
+source flow/common/procs.tcl
 source flow/common/settings.tcl
 read_sdc $::env(TOP_SDC)
 
 set block [ord::get_db_block]
+
+# ============================================================================
+# Seeds for the registers of the longest port paths
+# ============================================================================
+
+# Registers in the fan-in cone of a net, through at most depth gates. The
+# reset synchronizers, the only flops with an asynchronous clear, are left
+# out, as their fan-out covers the whole die.
+proc fanin_registers {net depth} {
+  set found {}
+  if {$net eq "NULL" || $depth == 0} {
+    return $found
+  }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      if {[$master findMTerm RESETN] eq "NULL"} {
+        lappend found $inst
+      }
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend found {*}[fanin_registers [$input getNet] [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+# Seeded registers are held through global placement and then set free.
+set seeded {}
+proc seed {registers x y} {
+  global seeded
+  foreach inst $registers {
+    if {[lsearch $seeded $inst] < 0} {
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend seeded $inst
+    }
+  }
+}
+
+# st_pop is combinational from st_ready and must reach all four partitions
+# in the cycle. Left free, its registers follow the sequencer west and the
+# path crosses the die twice, so they start at the notch corner, where
+# st_ready enters.
+set part2_box [[$block findInst u_part2] getBBox]
+set corner_x  [expr {[$part2_box xMin] - [ord::microns_to_dbu 12.0]}]
+set corner_y  [expr {[$part2_box yMax] + [ord::microns_to_dbu 4.0]}]
+foreach part {u_part0 u_part1 u_part2 u_part3} {
+  seed [fanin_registers [[[$block findInst $part] findITerm st_pop] getNet] 8] $corner_x $corner_y
+}
+
+# The throttle register follows the register port to the west edge, 470 um
+# from eng_throttle, so it starts beside the sensor, next to its pin.
+set sensor_box [[$block findInst u_sensor] getBBox]
+set throttle_x [expr {[$sensor_box xMax] + [ord::microns_to_dbu 4.0]}]
+set throttle_y [$sensor_box yMin]
+seed [fanin_registers [[$block findBTerm eng_throttle] getNet] 8] $throttle_x $throttle_y
+
+puts "place: [llength $seeded] registers seeded at the notch corner and beside the sensor"
 
 # ============================================================================
 # Global placement
@@ -18,6 +85,26 @@ set block [ord::get_db_block]
 # The top is sparse outside the spine, so the density target is what keeps
 # each unit's cells close to its pins.
 global_placement -timing_driven -density 0.60
+foreach inst $seeded {
+  $inst setPlacementStatus PLACED
+}
+
+# ============================================================================
+# Scan input ties
+# ============================================================================
+
+# Scan inputs share one tie-low cell until the chains are stitched. Each
+# 10 um square of flops gets a tie of its own.
+set tie_bin [ord::microns_to_dbu 10.0]
+set tie_groups {}
+foreach iterm [[$block findNet scan_si_low] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  dict lappend tie_groups [expr {$x / $tie_bin}],[expr {$y / $tie_bin}] $iterm
+}
+split_ties $tie_groups $tie_lo_cell scan_si_tie
 
 # ============================================================================
 # Port buffers and repair
@@ -25,12 +112,23 @@ global_placement -timing_driven -density 0.60
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_cell
-repair_design
+
+# repair_design leaves nets under case analysis alone, which would leave
+# scan_en unbuffered on every scan flop and test_mode on the partitions.
+# The case analysis is lifted for the repair and set again after it.
+# The partition views give their pins no slew limit, so a net into a
+# partition could end at 400 ps. This session holds every slew to 150 ps,
+# inside the kit's 320 ps, and cuts wires at 100 um.
+set_max_transition 150 [current_design]
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -max_wire_length 100
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # repair_design leaves the wide enables and the rows that cross the die
 # as long chains of lightly sized buffers, so setup is repaired once here.
+# Buffer removal is skipped, since it undid the cuts of long wires.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 
 # ============================================================================
 # Legalization
@@ -39,6 +137,10 @@ repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Port, repair and tie cells join the supply nets
+global_connect
+check_supply_pins
 
 # ============================================================================
 # Reports at SS

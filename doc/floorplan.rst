@@ -1,0 +1,298 @@
+.. ============================================================================
+.. floorplan.rst    Top-level floorplan, grid and port environment
+.. ============================================================================
+
+=============================
+Phrae-TRF top-level floorplan
+=============================
+
+``trf_top`` is an L-shaped block in ASAP7. Its four bank partitions sit in a
+row along the south edge, mirrored in pairs about a north-south spine of top
+logic, and the north-east quarter of the box is left to the core's L1 data
+cache. The outline follows from the partition's abstract and the channel
+limit of the Phrae-TRF implementation specification, and
+``flow/trf_top/floorplan.tcl`` derives every figure below from the abstract
+that it reads. The figures in this document come from run T08
+(``runs/t01_top_placement.rst``), on the partition abstract written from
+the partition's placement.
+
+1. Outline
+==========
+
+The die is a rectangle whose north-east corner (the notch) carries a hard
+placement blockage and routing blockages on M1 to M7, every layer that the
+top uses. Rows are generated only inside the L, so no cell, tap or endcap can
+land in the notch. The partition sets the width, and the notch's south face
+lies one channel above the partitions. The north half of the box has the
+same height as the south half, so the notch is close to a quarter of the box.
+
+The terms of the derivation are given in the table below.
+
+.. table:: Outline terms
+
+   =====================  ==========  ===========================================
+   Term                   Value (um)  Source
+   =====================  ==========  ===========================================
+   Partition width        153.090     ``trf_part`` abstract
+   Partition height       88.560      ``trf_part`` abstract
+   Edge channel           6.0         west edge to ``u_part0``, ``u_part3`` to east edge
+   Pair channel           6.0         ``u_part0`` to ``u_part1``, ``u_part2`` to ``u_part3``
+   Spine                  36.0        between ``u_part1`` and ``u_part2``
+   South strip            8.1         south edge to the partitions (30 rows)
+   Notch channel          8.1         partition north edge to the notch's south face
+   Core margin            1.08        die edge to the rows (4 rows)
+   =====================  ==========  ===========================================
+
+The outline that follows from these terms is given in the table below. The
+notch face is rounded up to a row boundary.
+
+.. table:: Outline
+
+   =====================  =====================================  ==========
+   Figure                 Rule                                   Value (um)
+   =====================  =====================================  ==========
+   Die width              2 edge + 4 partition + 2 pair + spine  672.360
+   Notch west face        edge + 2 partition + pair + spine      354.180
+   Notch south face       strip + partition + notch channel      104.760
+   Die height             2 x notch south face                   209.520
+   Notch                  318.180 x 104.760                      24% of box
+   =====================  =====================================  ==========
+
+Every channel between a partition and another partition or an edge of the
+die, the notch faces included, is at most 12 um. The rows stop 3 um from
+every block, so the 6 um channels carry power and wires but no cells.
+
+2. Partitions
+=============
+
+The partitions are placed with ``place_macro``, which puts each copy, the
+mirrored ones included, on the pin tracks. The snap moves a copy by a
+fraction of a track from the derived position. The placements are given in
+the table below.
+
+.. table:: Partition placement
+
+   ===========  ===========  ==========  ==========
+   Instance     Orientation  x (um)      y (um)
+   ===========  ===========  ==========  ==========
+   ``u_part0``  R0           6.000       8.100
+   ``u_part1``  R0           165.120     8.100
+   ``u_part2``  MY           354.198     8.100
+   ``u_part3``  MY           513.270     8.100
+   ===========  ===========  ==========  ==========
+
+The mirrored pair is wired with the local bit order reversed, so the south
+pins of all four copies run in the engine's column order, bit 0 at the west.
+
+3. Spine and sensor
+===================
+
+The spine is a 36 um column of top logic between ``u_part1`` and ``u_part2``.
+It carries the command broadcast from ``trf_cow_seq`` at its north end to the
+four partitions' command pins, the spine end of the load rows, and the
+sensor.
+
+The sensor ``u_sensor`` (12 x 8 um) is centred in the spine at (330.192,
+9.990) um, its south edge on the row grid nearest 10 um above the south edge.
+Its keep-outs are given in the table below.
+
+.. table:: Sensor keep-outs
+
+   ===========================  ==============================================
+   Keep-out                     Extent
+   ===========================  ==============================================
+   Hard placement blockage      sensor outline plus 3 um on every side
+   Row cut                      3 um from the outline
+   Routing blockage, M1 to M4   sensor outline
+   Routing blockage, M5         sensor outline up to one M5 pitch (0.048 um)
+                                below its signal pins
+   Supply                       its M6 pins, joined to the M7 straps above
+   ===========================  ==============================================
+
+The sensor's signal pins are M5 stubs along its north edge (0.144 um deep),
+so the M5 blockage stops 0.192 um short of that edge and the pins are
+reached from the north. The capture and trim registers of ``trf_sensor_if``
+are pulled to the edge of the halo by their nets to the sensor pins. The
+sensor leaves 12 um of spine on each side for the broadcast and the load
+rows.
+
+4. Top logic
+============
+
+The top logic is placed along the data flow by the timing-driven placer,
+drawn by the pins and partition pins that each unit connects to. The
+operation input registers, the register port and the reset synchronizers
+sit at the west edge in the north-west quarter, next to their pins. In run T08
+rename settles above ``u_part0`` (x = 34 to 165 um for 80% of its
+registers) and the sequencer above ``u_part1`` (x = 151 to 224 um), where
+the placer balances the operation pins against the broadcast to the four
+partitions. Holding them at the spine's north end with a
+placement region stopped global placement (GPL-0305, GPL-0307), so no region
+is used.
+
+Two groups of registers are seeded instead: they are placed at a chosen
+point and held there through global placement, then set free for repair
+and legalization. The seeds are given in the table below.
+
+.. table:: Seeded registers
+
+   ==========================================  ===========================  =======================================
+   Registers                                   Seed                         Reason
+   ==========================================  ===========================  =======================================
+   fan-in of ``st_pop`` of every partition     notch corner, 12 um west of  ``st_ready`` enters there and reaches
+   (``st_avail_reg``, ``u_row_port.st_full``)  ``u_part2``, 4 um above it   all four partitions in the cycle
+   fan-in of ``eng_throttle``                  4 um east of the sensor      the throttle register otherwise follows
+   (``u_sensor_if.throttle_reg``)                                           the register port to the west edge
+   ==========================================  ===========================  =======================================
+
+The registers are found by tracing the fan-in of the partition pins and of
+the port, through at most eight gates, and the reset synchronizers are left
+out because their fan-out covers the die.
+
+The load and store bits of ``u_part2`` and ``u_part3`` cross the 8.1 um
+notch channel straight to the notch's south face. Those of ``u_part0`` and
+``u_part1`` enter on the notch's west face and run west through the
+north-west quarter, then turn south to the partitions' north edges. These are
+the longest wires of the top (up to about 350 um), and they share the spine
+corner with the broadcast. Placement holds every slew to 150 ps and cuts
+wires at 100 um, because the partition views give their pins no slew limit.
+
+5. Pins
+=======
+
+Pins are placed by script from the placed partitions. An engine pin lies
+straight under its partition pin, and a load or store pin of ``u_part2`` or
+``u_part3`` straight above its partition pin. On the notch's west face the
+bit whose partition pin lies farthest east takes the lowest place, so the
+rows can turn south without crossing. The pin edges are given in the table
+below.
+
+.. table:: Pin edges
+
+   ==============================================  ====================  ======  ==================
+   Ports                                           Edge                  Layer   Pitch
+   ==============================================  ====================  ======  ==================
+   ``sensor_clk``, ``sensor_rst_n``, ``clk``,      west, north-west      M4      0.48 um
+   ``rst_n``, ``op_*``, ``reg_*``, ``scan_en``,    quarter
+   ``test_mode``, ``scan_in``, ``scan_out``
+   ``opnd_a_data``, ``opnd_b_data``, ``res_data``  south, under the      M5      partition pins
+                                                   partition pins
+   ``opnd_valid``, ``res_valid``, ``res_ready``,   south, in the spine   M5      0.96 um
+   ``eng_throttle``                                beside the sensor
+   ``ld_data``, ``st_data`` of ``u_part2``,        notch south face      M5      partition pins
+   ``u_part3``
+   ``ld_data``, ``st_data`` of ``u_part0``,        notch west face       M4, M6  0.096 um, layers
+   ``u_part1``                                                                   alternating
+   ``ld_valid``, ``ld_ready``, ``st_valid``,       notch west face, at   M4      0.48 um
+   ``st_ready``                                    the corner
+   ==============================================  ====================  ======  ==================
+
+The check counts 187 pins on the west edge, 3,076 on the south edge and
+2,052 on the notch faces.
+
+6. Power grid
+=============
+
+The top grid adds M7 straps to the partitions' grid. The top's M7 straps are
+its supply pins and run over everything but the notch. The layers are given
+in the table below.
+
+.. table:: Top power grid
+
+   ======  ==========  ==========  ==========  ==============================================
+   Layer   Width (um)  Pitch (um)  Direction   Use
+   ======  ==========  ==========  ==========  ==============================================
+   M1      0.018       0.540       horizontal  rails of the top's own rows
+   M2      0.018       0.540       horizontal  rails over M1, joined to M7
+   M6      --          --          horizontal  partition straps and sensor pins (their own)
+   M7      0.544       10.8        vertical    VDD and VSS straps 5.4 um apart, supply pins
+   ======  ==========  ==========  ==========  ==============================================
+
+A pair every 10.8 um puts both nets over the 12 um sensor. The M6 to M7 joins
+use a cut pitch of 80 nm, because the default V6 array stands its cuts 34 nm
+apart against the 45 nm that the DRC deck wants. The static drop budget is
+1.0% in the top, on top of the partition's 1.0%, and 1% at the sensor's
+supply pins.
+
+7. Port environment
+===================
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` (drive 4) and every output
+carries 4 fF, in both modes. Port delays count from the mean clock arrival at
+the registers (``at_mean_arrival clk``). Each port is buffered in the top by a
+``buffer_ports`` buffer, which for the engine ports sits in the south strip.
+
+8. Timing constraints
+=====================
+
+Constraints are in ps and fF, one file for each mode. The clocks are given in
+the table below.
+
+.. table:: Clocks
+
+   ==============  ============  ============  =================  =================
+   Clock           ``func``      ``shift``     Uncertainty setup  Uncertainty hold
+   ==============  ============  ============  =================  =================
+   ``clk``         1111 ps       10000 ps      35 ps              8 ps
+   ``sensor_clk``  10000 ps      10000 ps      35 ps              8 ps
+   ==============  ============  ============  =================  =================
+
+Derates are 5% early and late on cells and nets, and 10% on the typical-only
+``fakeregfile_64x64`` where it appears in flat timing. The sensor has slow,
+typical and fast views and takes 5%. The port budgets are those of
+``signoff/trf_top.limits.toml``, with a minimum of 0. The budgets are given in
+the table below.
+
+.. table:: Port budgets (max, ps)
+
+   ========================================  ======  =======
+   Ports                                     Input   Output
+   ========================================  ======  =======
+   ``op_*``                                  450     450
+   ``reg_*``                                 550     550
+   ``ld_*``, ``st_*``                        500     500
+   ``opnd_*``, ``eng_throttle``              --      390
+   ``res_*``                                 440     440
+   ``scan_in``, ``scan_out``                 3000    3000
+   ========================================  ======  =======
+
+In shift mode the functional ports keep these budgets, and chain 19 is timed
+against ``sensor_clk``. The exceptions are given in the table below, each
+with its written reason in the SDC.
+
+.. table:: Exceptions
+
+   =============================================  ================================================
+   Exception                                      Reason
+   =============================================  ================================================
+   ``scan_en``, ``test_mode`` case analysis       0 in ``func``, 1 in ``shift``
+   ``rst_n``, ``sensor_rst_n``: max delay 1111    asynchronous resets, released through
+   ps, no hold                                    ``trf_reset_sync``
+   ``clk`` to ``sensor_clk`` and back: max        asynchronous clocks, crossings under handshakes
+   delay 1111 ps ignoring clock latency, no hold  and ``trf_sync``
+   =============================================  ================================================
+
+The sensor's own timing (trim set up 300 ps before ``sensor_clk``, code and
+valid 1.2 ns after it) is in its Liberty views, so the SDC adds nothing for
+it.
+
+9. Floorplan check
+==================
+
+``scripts/check_top_floorplan`` holds a floorplan or placed database to the
+rules of this document, and fails on the first broken rule of each kind. It
+checks:
+
+* the partition orientations R0, R0, MY, MY
+* every channel at most 12 um, the south strip 6 to 10 um, the spine 30 to
+  42 um
+* the notch as a hard placement blockage with routing blockages on M1 to M7,
+  and no row or instance in it
+* the sensor low in the spine, its 3 um hard halo with no cell in it, and its
+  routing blockages on M1 to M5
+* the edge of every pin by interface, and no pin above M7
+* the routing layer limit M7 and supply pins on M7 alone
+
+``make top-check-floorplan`` runs it on the floorplan, and
+``make top-check-floorplan-fails`` runs it on a copy with ``u_part2`` turned
+to R0 and the notch's M3 blockage removed, which must fail.
