@@ -364,7 +364,11 @@ pipeline and handshake of the domain, counted in cycles of the slower clock.
 
 ``rst_n`` is the core's reset: commit, the L1 row streams and the engine are
 reset with it, so no row from before the reset arrives after its release.
-The first transfer on any port can be in the first cycle after release.
+A request on any port can be offered in the first cycle after release. It
+is held by the requester and completes once the port's ready rises, which
+for ``op_ready`` and ``ld_ready`` is at the fourth edge after release,
+because the release passes the two-stage synchronizer and a registered
+ready.
 
 9. Partition interface
 ======================
