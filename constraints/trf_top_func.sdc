@@ -46,6 +46,11 @@ if {[llength $typical_only] > 0} {
   set_timing_derate -late  1.10 -cell_delay $typical_only
 }
 
+# The sensor's SS, TT and FF views carry the same arcs, so sign-off takes
+# it as typical-only, and it gets 10% as well.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */trf_sensor]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */trf_sensor]
+
 # ============================================================================
 # Port environment
 # ============================================================================

@@ -238,8 +238,9 @@ the table below.
    ==============  ============  ============  =================  =================
 
 Derates are 5% early and late on cells and nets, and 10% on the typical-only
-``fakeregfile_64x64`` where it appears in flat timing. The sensor has slow,
-typical and fast views and takes 5%. The port budgets are those of
+``fakeregfile_64x64`` where it appears in flat timing. The sensor's SS, TT
+and FF views carry the same arcs, so sign-off takes it as typical-only, and
+it gets 10% too. The port budgets are those of
 ``signoff/trf_top.limits.toml``, with a minimum of 0. The budgets are given in
 the table below.
 

@@ -1,0 +1,79 @@
+# ============================================================================
+# trf_top.toml    Sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/trf_top.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/trf_top/synth/trf_top.v"
+odb   = "build/trf_top/final/trf_top.odb"
+gds   = "build/trf_top/final/trf_top.gds"
+
+# ----------------------------------------------------------------------------
+# Macros and black boxes
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["views/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "trf_sensor"
+lef   = "views/trf_sensor.lef"
+lib   = { slow = "views/trf_sensor_ss.lib", typical = "views/trf_sensor_tt.lib", fast = "views/trf_sensor_ff.lib" }
+model = ["views/trf_sensor_model.sv"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/trf_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/trf_top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released through u_core_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["sensor_rst_n"]
+modes  = ["func"]
+reason = "sensor reset, asserted asynchronously and released through u_sensor_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["sensor_ok_reg"]
+reason = "the sensor domain's out-of-reset state, into clk through u_sensor_if.u_sensor_ok_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sensor_if.trim_req_reg", "u_sensor_if.code_ack_reg"]
+reason = "trim request and code acknowledge, from clk into sensor_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sensor_if.trim_ack_reg", "u_sensor_if.code_req_reg"]
+reason = "trim acknowledge and code request, from sensor_clk into clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sensor_if.trim_source*_reg"]
+reason = "trim held from request to acknowledge, loaded on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sensor_if.code_source*_reg"]
+reason = "code held from request to acknowledge, taken on the synchronised request"
