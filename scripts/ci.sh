@@ -45,8 +45,10 @@ step part-flow make part-ci FLOW_THREADS="$threads"
 step part-early verdict build/ci/part_early.log \
   signoff run signoff/trf_part.toml --early build/trf_part/ci/trf_part.odb -j "$threads" --out build/ci/part_early
 step top-synth make top-synth TOP_THREADS="$threads"
+step part-abstract make part-abstract FLOW_THREADS="$threads"
 step top-early verdict build/ci/top_early.log \
-  signoff run signoff/trf_top.toml --early build/trf_top/synth/trf_top.v -j "$threads" --out build/ci/top_early
+  signoff run signoff/trf_top.toml --early build/trf_top/synth/trf_top.v \
+    -D part_views=build/trf_part/abstract -j "$threads" --out build/ci/top_early
 
 # Floorplan and scan targets, and the check seen failing on a moved pin
 step part-floorplan-check make check-floorplan FLOW_THREADS="$threads"

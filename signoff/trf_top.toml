@@ -6,6 +6,11 @@ include = "signoff/trf_top.limits.toml"
 design  = "design.json"
 patience = 4
 
+# Partition views: the routed partition's by default; CI points this at the
+# views written from the placed partition.
+[vars]
+part_views = "build/trf_part/abstract_final"
+
 [files]
 synth = "build/trf_top/synth/trf_top.v"
 odb   = "build/trf_top/final/trf_top.odb"
@@ -77,3 +82,59 @@ reason = "trim held from request to acknowledge, loaded on the synchronised requ
 scheme = "qualified"
 from   = ["u_sensor_if.code_source*_reg"]
 reason = "code held from request to acknowledge, taken on the synchronised request"
+
+# ----------------------------------------------------------------------------
+# Hardened partition
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "trf_part"
+lef  = "$part_views/trf_part.lef"
+gds  = "build/trf_part/final/trf_part.gds"
+lib  = { slow = "$part_views/trf_part_SS.lib", typical = "$part_views/trf_part_TT.lib", fast = "$part_views/trf_part_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Port drivers and loads, and budgets the limits leave to the implementation
+# ----------------------------------------------------------------------------
+
+# Neighbouring blocks drive each port with a mid-size buffer and load each
+# output with about 4 fF of pin and wire.
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Shift mode keeps the functional budgets on the functional ports
+[[timing.port]]
+name      = ["op_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = ["reg_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name      = ["ld_*", "st_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name      = ["opnd_*", "eng_*"]
+modes     = ["shift"]
+output_ns = [0.0, 0.39]
+
+[[timing.port]]
+name      = ["res_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.44]
+output_ns = [0.0, 0.44]
