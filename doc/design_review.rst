@@ -58,8 +58,8 @@ the run that covers it.
             takes the new data
    DR-17    an orphan result that arrives before a   medium    a STEP is outstanding from the edge its        ``make model`` (streams variant 2), an
             STEP's operands leave is written to                operands leave, interface section 3.2          orphan sent between a STEP's acceptance and
-            its row C                                          (``trf_cow_seq`` still counts from issue,      its ``opnd_valid``
-                                                               open)
+            its row C                                          (``trf_cow_seq`` arms a result target when     its ``opnd_valid``
+                                                               its operand pair leaves)
    DR-18    ``ld_ready`` loaded from the counts      high      ``ld_ready`` loaded from the counts after the  ``make model`` (streams variant 1), two
             before the edge takes a row with no                edge's own transfers                           LOADs with ``ld_valid`` held high and the
             LOAD waiting                                                                                      second held at issue
