@@ -12,8 +12,8 @@ logic, and the north-east quarter of the box is left to the core's L1 data
 cache. The outline follows from the partition's abstract and the channel
 limit of the Phrae-TRF implementation specification, and
 ``flow/trf_top/floorplan.tcl`` derives every figure below from the abstract
-that it reads. The figures in this document come from run T08
-(``runs/t01_top_placement.rst``), on the partition abstract written from
+that it reads. The figures in this document come from runs T08 and T09
+(``runs/t01_top_placement.rst``, ``runs/t02_top_ir.rst``), on the partition abstract written from
 the partition's placement.
 
 1. Outline
@@ -205,14 +205,36 @@ in the table below.
    M1      0.018       0.540       horizontal  rails of the top's own rows
    M2      0.018       0.540       horizontal  rails over M1, joined to M7
    M6      --          --          horizontal  partition straps and sensor pins (their own)
-   M7      0.544       10.8        vertical    VDD and VSS straps 5.4 um apart, supply pins
+   M7      0.544       5.4         vertical    VDD and VSS straps 2.7 um apart, supply pins
    ======  ==========  ==========  ==========  ==============================================
 
-A pair every 10.8 um puts both nets over the 12 um sensor. The M6 to M7 joins
-use a cut pitch of 80 nm, because the default V6 array stands its cuts 34 nm
-apart against the 45 nm that the DRC deck wants. The static drop budget is
-1.0% in the top, on top of the partition's 1.0%, and 1% at the sensor's
-supply pins.
+The M2 rails are joined to the M7 straps directly, and the partitions' M6
+straps and the sensor's M6 pins are joined to the M7 straps above them. The
+M6 to M7 joins use a cut pitch of 80 nm, because the default V6 array stands
+its cuts 34 nm apart against the 45 nm that the DRC deck wants. Every 12 um
+span has both nets, so the sensor is always under a VDD and a VSS strap.
+
+The static drop budget is 1.0% in the top, on top of the partition's 1.0%,
+and 1% at the sensor's supply pins. ``make top-ir`` estimates it on the
+placed top at TT (0.70 V), with every input and register output toggling in
+20% of the cycles, each partition counted as 16 macros at 1.5 mW plus 12 mW
+of logic, and the whole M7 layer fed. The estimate of run T09 is given in
+the table below.
+
+.. table:: Static drop estimate at TT (run T09)
+
+   ==================================  ===============  ===============
+   Node                                VDD              VSS
+   ==================================  ===============  ===============
+   Worst of the top's own cells        4.19 mV, 0.60%   4.31 mV, 0.62%
+   Partition supply nodes              5.63 mV, 0.80%   5.82 mV, 0.83%
+   Sensor supply pins                  0.00 mV          0.01 mV
+   ==================================  ===============  ===============
+
+The worst cells are the load row clock gates in the 8.1 um channel under
+the notch. The partition nodes are where the tool lumps each copy's current,
+so their figure overstates the drop at the partition's M6 pins. The sensor's
+views carry no power, so its pins carry only the drop of their neighbours.
 
 7. Port environment
 ===================

@@ -21,7 +21,7 @@ TOP_ENV = FLOW_THREADS=$(TOP_THREADS) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) 
           PART_LEF=$(TOP_PART_LEF) PART_LIB=$(TOP_PART_LIB) \
           SENSOR_LEF=$(TOP_SENSOR_LEF) SENSOR_LIB=$(TOP_SENSOR_LIB)
 
-.PHONY: top-synth top-floorplan top-place top-check-floorplan top-check-floorplan-fails
+.PHONY: top-synth top-floorplan top-place top-ir top-check-floorplan top-check-floorplan-fails
 
 top-synth:     $(TOP_SYNTH)
 top-floorplan: $(TOP_PDN)
@@ -84,6 +84,25 @@ $(eval $(call content_stamp,$(TOP_BUILD)/place/inputs.sha,\
 $(TOP_PLACE): $(TOP_BUILD)/place/inputs.sha
 	$(call top_stage,flow/trf_top/place.tcl,place,place)
 	@grep "^place:" $(TOP_BUILD)/place/place.log
+
+# ----------------------------------------------------------------------------
+# Static drop estimate at TT
+# ----------------------------------------------------------------------------
+
+TOP_IR := $(TOP_BUILD)/ir/VDD.rpt
+
+$(eval $(call content_stamp,$(TOP_BUILD)/ir/inputs.sha,\
+  flow/trf_top/open.tcl flow/trf_top/ir.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_PLACE),$(TOP_ENV)))
+
+$(TOP_IR): $(TOP_BUILD)/ir/inputs.sha
+	@mkdir -p $(TOP_BUILD)/ir
+	@echo "top: ir (flow/trf_top/ir.tcl)"
+	@CORNER=TT $(TOP_ENV) $(OPENROAD) flow/trf_top/ir.tcl > $(TOP_BUILD)/ir/ir.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/ir/ir.log; exit 1; }
+	@grep -h "Percentage drop" $(TOP_BUILD)/ir/VDD.rpt $(TOP_BUILD)/ir/VSS.rpt
+	@grep "^ir:" $(TOP_BUILD)/ir/ir.log
+
+top-ir: $(TOP_IR)
 
 # ----------------------------------------------------------------------------
 # Floorplan check

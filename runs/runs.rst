@@ -52,8 +52,8 @@ M2 to M6, reported no overflow at 24% usage (record P03).
 2. Top level trf_top
 ====================
 
-The runs of the top flow are listed below in order (record
-``t01_top_placement``). Slack is at SS with placement parasitics and ideal
+The runs of the top flow are listed below in order (records
+``t01_top_placement`` and ``t02_top_ir``). Slack is at SS with placement parasitics and ideal
 clocks, from the placement stage's ``wns.rpt``, on the partition abstract
 written from the partition's placement, and is an estimate. Overflow is the
 placer's last figure (GPL-1001, or the iteration that GPL-0999 reverted to).
@@ -73,9 +73,11 @@ blocks.
    T06   t01_top_placement      placement              -87.7     -114.8    +19.9    0.097     --     4,391.0
    T07   t01_top_placement      placement              -2.8      -5.2      +19.9    0.097     --     5,005.2
    T08   t01_top_placement      placement              -2.8      -5.2      +19.9    0.097     --     5,020.8
+   T09   t02_top_ir             placement, IR          -2.8      -5.2      +19.9    0.097     --     5,020.8
    ====  =====================  =====================  ========  ========  =======  ========  =====  ========
 
 T02 and T03 stopped in global placement with a placement region (GPL-0307,
-GPL-0305). No top run has a clock tree or routing, so hold is at ideal
+GPL-0305). T09 halved the pitch of the M7 straps, which brought the
+estimated static drop at TT from 1.67% to 0.80% (VDD) and 0.83% (VSS). No top run has a clock tree or routing, so hold is at ideal
 clocks and no DRC count exists.
 

@@ -32,24 +32,31 @@ if {[info exists stage_input]} {
 # Timing views of one corner
 # ----------------------------------------------------------------------------
 
+# The views name the slow corner. Another corner (CORNER=TT or FF) reads
+# the files of the same names with that corner's tag.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set lower  [string tolower $corner]
+set part_lib   [regsub {_SS\.lib$} $::env(PART_LIB) _$corner.lib]
+set sensor_lib [regsub {_ss\.lib$} $::env(SENSOR_LIB) _$lower.lib]
+
 # The kit's timing groups on output pins draw one warning each (STA-1212).
 source $platform_dir/liberty_suppressions.tcl
-foreach lib [corner_libs SS] {
+foreach lib [corner_libs $corner] {
   read_liberty $lib
 }
-read_liberty $::env(SENSOR_LIB)
+read_liberty $sensor_lib
 
 # The partition's views are written from its placement, before its clock
 # tree, so their clock tree path is the delay of an unbuffered net. Until
 # the top's tree is built, a run-time copy without that path is read, and
 # the partition pins are timed at the ideal clock, as the top's registers.
-set handle [open $::env(PART_LIB)]
+set handle [open $part_lib]
 set part_view [read $handle]
 close $handle
 set tree_path {\n *timing\(\) \{\n *timing_sense : positive_unate;\n *timing_type : (?:min|max)_clock_tree_path;\n *cell_rise\(scalar\) \{\n *values\("[^"]*"\);\n *\}\n *cell_fall\(scalar\) \{\n *values\("[^"]*"\);\n *\}\n *\}}
 regsub -all $tree_path $part_view {} part_view
 file mkdir $::env(TOP_BUILD)/views
-set ideal_view $::env(TOP_BUILD)/views/[file rootname [file tail $::env(PART_LIB)]]_ideal.lib
+set ideal_view $::env(TOP_BUILD)/views/[file rootname [file tail $part_lib]]_ideal.lib
 set handle [open $ideal_view w]
 puts -nonewline $handle $part_view
 close $handle

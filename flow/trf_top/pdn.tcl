@@ -19,12 +19,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Top grid
 # ============================================================================
 
-# The M7 straps are the top's supply pins. A pair every 10.8 um puts both
-# nets over the 12 um sensor wherever it sits.
+# The M7 straps are the top's supply pins. A pair every 5.4 um keeps the
+# M2 rails short enough for the 1.0% share of the drop under the row
+# registers at the notch, and puts both nets over the 12 um sensor.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 # V6 cuts in a wide array stand 34 nm apart by default, closer than the
