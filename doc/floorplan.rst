@@ -13,8 +13,9 @@ cache. The outline follows from the partition's abstract and the channel
 limit of the Phrae-TRF implementation specification, and
 ``flow/trf_top/floorplan.tcl`` derives every figure below from the abstract
 that it reads. The figures in this document come from runs T08 and T09
-(``runs/t01_top_placement.rst``, ``runs/t02_top_ir.rst``), on the partition abstract written from
-the partition's placement.
+(``runs/t01_top_placement.rst`` and ``runs/t02_top_ir.rst``), on the
+partition abstract written from the partition's placement, and are
+estimates.
 
 1. Outline
 ==========
@@ -130,7 +131,13 @@ partitions. Holding them at the spine's north end with a
 placement region stopped global placement (GPL-0305, GPL-0307), so no region
 is used.
 
-Two groups of registers are seeded instead: they are placed at a chosen
+Before the outline is drawn, the floorplan stage swaps every plain flop for
+its SDFH scan twin, with the partition flow's ``scan_swap.tcl`` (4,176 flops
+and 8 clock gates on ``scan_en`` in run T08). The chains are stitched after
+placement, and until then one tie-low cell in each 10 um square drives the
+scan inputs.
+
+Two groups of registers are seeded instead of a region: they are placed at a chosen
 point and held there through global placement, then set free for repair
 and legalization. The seeds are given in the table below.
 

@@ -53,9 +53,10 @@ M2 to M6, reported no overflow at 24% usage (record P03).
 ====================
 
 The runs of the top flow are listed below in order (records
-``t01_top_placement`` and ``t02_top_ir``). Slack is at SS with placement parasitics and ideal
-clocks, from the placement stage's ``wns.rpt``, on the partition abstract
-written from the partition's placement, and is an estimate. Overflow is the
+``t01_top_placement`` and ``t02_top_ir``). Slack is at SS with placement
+parasitics and ideal clocks, from the placement stage's ``wns.rpt``, on the
+partition abstract written from the partition's placement, and is an
+estimate. Overflow is the
 placer's last figure (GPL-1001, or the iteration that GPL-0999 reverted to).
 Area is the cell area of the top's own cells, without taps, endcaps and
 blocks.
@@ -78,6 +79,7 @@ blocks.
 
 T02 and T03 stopped in global placement with a placement region (GPL-0307,
 GPL-0305). T09 halved the pitch of the M7 straps, which brought the
-estimated static drop at TT from 1.67% to 0.80% (VDD) and 0.83% (VSS). No top run has a clock tree or routing, so hold is at ideal
-clocks and no DRC count exists.
+estimated static drop at TT from 1.67% to 0.80% (VDD) and 0.83% (VSS). No
+top run has a clock tree or routing, so hold is at ideal clocks and no DRC
+count exists.
 

@@ -15,8 +15,8 @@ holds the top's supply pins. No workload exists at placement, so every
 input and register output toggles in 20% of the cycles. The partition views
 carry no power, so each copy counts 16 macros at 1.5 mW and 12 mW of logic
 (36 mW), the logic after the partition's own estimate at the same activity
-(``make part-ir``, 11.8 mW). The
-sensor's views carry no power, and none is counted. The top then draws
+(``make part-ir``, 11.8 mW). The sensor's views carry no power, and none is
+counted. The top then draws
 162 mW, 18.2 mW of it in its own cells.
 
 2. Cause
