@@ -133,7 +133,7 @@ is used.
 
 Before the outline is drawn, the floorplan stage swaps every plain flop for
 its SDFH scan twin, with the partition flow's ``scan_swap.tcl`` (4,176 flops
-and 8 clock gates on ``scan_en`` in run T08). The chains are stitched after
+and 8 clock gates on ``scan_en`` in run T09). The chains are stitched after
 placement, and until then one tie-low cell in each 10 um square drives the
 scan inputs.
 
