@@ -39,7 +39,8 @@
       "+test=regs_sensor",
       "+test=reset_core +seed=3",
       "+test=reset_sensor +seed=4",
-      "+test=reset_min +seed=5"
+      "+test=reset_min +seed=5",
+      "+test=models"
     ]
   },
   "spec": "doc/specification.rst",

@@ -207,6 +207,9 @@ module trf_tb;
   int          ld_gap_percent;
   longint      load_hold_until;
   bit          ld_fired;
+  bit          ld_eager;
+  bit          ld_spare;
+  longint      load_edges [$];
   int          st_mode;
   int          st_gap_percent;
   bit          st_waiting;
@@ -220,6 +223,10 @@ module trf_tb;
   int unsigned engine_index;
   int          wr_outstanding;
   bit          res_fired;
+  longint      result_edge;
+  longint      orphan_edge;
+  longint      pair_edge;
+  longint      pair_transfer_edge;
 
   // Register requester
   bit          reg_pending;
@@ -255,6 +262,7 @@ module trf_tb;
   longint      phase_stores;
   longint      first_op_edge;
   longint      last_op_edge;
+  longint      previous_op_edge;
   longint      first_load_edge;
   longint      last_load_edge;
   longint      first_store_edge;
@@ -275,6 +283,8 @@ module trf_tb;
     ld_gap_percent   = 0;
     load_hold_until  = 0;
     ld_fired         = 0;
+    ld_eager         = 0;
+    ld_spare         = 0;
     st_mode          = ST_ALWAYS;
     st_gap_percent   = 0;
     st_waiting       = 0;
@@ -285,6 +295,11 @@ module trf_tb;
     engine_index     = 0;
     wr_outstanding   = 0;
     res_fired        = 0;
+    result_edge      = 0;
+    orphan_edge      = 0;
+    pair_edge        = 0;
+    pair_transfer_edge = 0;
+    previous_op_edge = 0;
     reg_pending      = 0;
     reg_done         = 0;
     reg_start_cycle  = 0;
@@ -389,10 +404,13 @@ module trf_tb;
     if (ld_ready && load_rows.size() == 0)
       fail("ld_ready high with no LOAD row outstanding");
     ld_fire = ld_valid && ld_ready;
+    if (ld_fire && ld_spare)
+      fail("load row taken with no LOAD waiting");
     if (ld_fire) begin
       if (ld_data !== load_rows[0])
         fail("bench load stream out of step");
       load_rows.pop_front();
+      load_edges.push_back(cycle);
       ld_fired = 1;
       if (trace)
         $display("%0d: load row %016h", cycle, ld_data[63:0]);
@@ -439,7 +457,9 @@ module trf_tb;
                                  op_text(pair.op), pair.cycle), pair.a, opnd_a_data));
       void'(rows_match($sformatf("operand B of %s (transferred at cycle %0d)",
                                  op_text(pair.op), pair.cycle), pair.b, opnd_b_data));
-      latency = int'(cycle - pair.cycle);
+      latency            = int'(cycle - pair.cycle);
+      pair_edge          = cycle;
+      pair_transfer_edge = pair.cycle;
       if (trace)
         $display("%0d: operands of %s, latency %0d", cycle, op_text(pair.op), latency);
       if (pair.tag == 7) begin
@@ -452,8 +472,10 @@ module trf_tb;
       if (pair.tag > TAG_OBSERVE && latency != pair.tag)
         miss($sformatf("operand latency %0d, expected %0d, of %s transferred at cycle %0d",
                        latency, pair.tag, op_text(pair.op), pair.cycle));
+      // A STEP is outstanding for its result once its pair has left
       if (pair.wr) begin
         result_t result;
+        wr_outstanding++;
         result.due = cycle + result_delay;
         if (result_jitter > 0)
           result.due += random_below(result_jitter + 1);
@@ -474,13 +496,16 @@ module trf_tb;
     res_fire = res_valid && res_ready;
     if (res_fire) begin
       results.pop_front();
-      res_fired = 1;
+      res_fired   = 1;
+      result_edge = cycle;
       if (trace)
         $display("%0d: result row %016h", cycle, res_data[63:0]);
-      if (wr_outstanding == 0)
+      if (wr_outstanding == 0) begin
         model.error_res_orphan = 1;
-      else
+        orphan_edge            = cycle;
+      end else begin
         wr_outstanding--;
+      end
     end
 
     // Operations
@@ -488,7 +513,6 @@ module trf_tb;
     if (op_fire) begin
       entry_t entry;
       row_t   row;
-      bit     legal;
       if (ops.size() == 0 || op_data !== ops[0].op)
         fail("bench commit stream out of step");
       entry = ops.pop_front();
@@ -500,9 +524,7 @@ module trf_tb;
         row = random_row();
         load_rows.push_back(row);
       end
-      legal = model.execute(entry.op, row, cycle, entry.tag);
-      if (legal && entry.op[2:0] == KIND_STEP && entry.op[20])
-        wr_outstanding++;
+      void'(model.execute(entry.op, row, cycle, entry.tag));
       op_total++;
       if (first_op_pending) begin
         first_op_pending = 0;
@@ -511,7 +533,8 @@ module trf_tb;
       end
       if (phase_ops == 0)
         first_op_edge = cycle;
-      last_op_edge = cycle;
+      previous_op_edge = last_op_edge;
+      last_op_edge     = cycle;
       phase_ops++;
     end
 
@@ -550,14 +573,18 @@ module trf_tb;
     end
     op_fired = 0;
 
-    // Load rows
-    if (!(ld_valid && !ld_fired)) begin
+    // Load rows, and a spare row between LOADs from an eager L1
+    if (!(ld_valid && !ld_fired && !ld_spare)) begin
       ld_valid = 0;
+      ld_spare = 0;
       ld_data  = random_row();
       if (load_rows.size() > 0 && cycle >= load_hold_until &&
           random_below(100) >= ld_gap_percent) begin
         ld_valid = 1;
         ld_data  = load_rows[0];
+      end else if (ld_eager && load_rows.size() == 0) begin
+        ld_valid = 1;
+        ld_spare = 1;
       end
     end
     ld_fired = 0;
@@ -592,6 +619,7 @@ module trf_tb;
   always @(negedge rst_n) begin
     op_valid         = 0;
     ld_valid         = 0;
+    ld_spare         = 0;
     res_valid        = 0;
     op_fired         = 0;
     ld_fired         = 0;
@@ -1613,6 +1641,7 @@ module trf_tb;
       wait_code(code_of(level, trim), $sformatf("code after sensor reset %0d", round + 3));
       throttle_hold = 0;
     end
+
     reg_expect(REG_TRIM, 32'(trim), "TRIM after sensor resets");
 
     background_on = 0;
@@ -1673,6 +1702,231 @@ module trf_tb;
   endtask
 
   // ==========================================================================
+  // Model counterexamples
+  // ==========================================================================
+
+  // Transfer edges of the last two operations must be the given distance apart
+  task automatic expect_spacing(longint count, int distance, string what);
+    wait_ops(count);
+    if (last_op_edge - previous_op_edge != distance)
+      fail($sformatf("%s: operations transferred %0d edges apart, the test needs %0d",
+                     what, last_op_edge - previous_op_edge, distance));
+  endtask
+
+  // DR-15: a write renamed one to three cycles after a MOVE of its tile
+  task automatic move_then_write();
+    for (int gap = 1; gap <= 3; gap++)
+      for (int target = 0; target < 2; target++)
+        for (int kind = 0; kind < 2; kind++)
+          for (int row = 0; row < 3; row++) begin
+            logic [63:0] write;
+            longint      start;
+            string       what;
+
+            // T0 slice 0 takes a block through a STEP write
+            push(op_zero(0));
+            push(op_zero(1));
+            push(op_load(1, 1));
+            push(op_step(0, 0, 1, 0, 1, 0, 0));
+            push(op_load(0, 1));
+            drain();
+
+            write = kind == 0 ? op_step(1, 1, 0, 1, 1, target, row) : op_load(target, row);
+            what  = $sformatf("MOVE T1 <- T0, %0d cycle then %s", gap, op_text(write));
+            start = op_total;
+            push(op_move(1, 0));
+            tick(gap);
+            push(write);
+            expect_spacing(start + 2, gap, what);
+
+            // Both tiles, then the model's own read through a second MOVE
+            store_rows(0, 0, 3);
+            store_rows(1, 0, 3);
+            push(op_step(0, row, 1, row));
+            push(op_step(1, 0, 0, 0));
+            push(op_move(0, 1));
+            push(op_step(0, 0, 0, row));
+            store_rows(0, 0, 3);
+            drain();
+            check_quiet(what);
+          end
+  endtask
+
+  // DR-16: an in-place write to a row that a queued copy has still to read
+  task automatic copy_then_write();
+    for (int row = 0; row < 3; row++) begin
+      push(op_load(2, row));
+      push(op_load(3, row));
+    end
+    drain();
+
+    for (int delay = 1; delay <= 12; delay++)
+      for (int kind = 0; kind < 2; kind++) begin
+        string what;
+        what = $sformatf("copy of a row in flight, result delay %0d, %s", delay,
+                         kind == 0 ? "LOAD" : "STEP");
+        push(op_zero(0));
+        push(op_zero(1));
+        drain();
+
+        // T1 shares T0's block while a result for r1 is in flight
+        result_delay = delay;
+        push(op_load(0, 0));
+        push(op_move(1, 0));
+        push(op_step(2, 0, 3, 0, 1, 0, 1));
+        push(op_zero(0));
+        push(op_step(2, 1, 3, 1, 1, 0, 1));
+        push(op_move(1, 0));
+
+        // T0 moves to a new block and queues a copy of r1, and T1 writes r1 in place
+        push(op_step(2, 2, 3, 2, 1, 0, 0));
+        if (kind == 0)
+          push(op_load(1, 1));
+        else
+          push(op_step(3, 2, 2, 1, 1, 1, 1));
+        push(op_step(0, 1, 1, 1));
+        push(op_step(0, 0, 1, 0));
+        store_rows(0, 0, 3);
+        store_rows(1, 0, 3);
+        drain();
+        result_delay = 4;
+        check_quiet(what);
+      end
+  endtask
+
+  // DR-16 with the copy held behind an older copy job, whose row waits on a
+  // STEP that itself waits for a late load row. The in-place write then finds
+  // its row no longer pending and has only the queued copy to wait for.
+  task automatic copy_behind_copy();
+    for (int delay = 1; delay <= 9; delay += 4)
+      for (int kind = 0; kind < 2; kind++) begin
+        string what;
+        what = $sformatf("copy behind an older copy, result delay %0d, %s", delay,
+                         kind == 0 ? "LOAD" : "STEP");
+        push(op_zero(0));
+        push(op_zero(1));
+        push(op_zero(5));
+        push(op_zero(6));
+        push(op_load(5, 1));
+        drain();
+
+        result_delay = delay;
+        push(op_load(0, 0));
+        push(op_move(1, 0));
+        push(op_step(2, 0, 3, 0, 1, 0, 1));
+        push(op_zero(0));
+        push(op_step(2, 1, 3, 1, 1, 0, 1));
+        push(op_move(1, 0));
+
+        // The older copy job reads T5 r0, written by a STEP held behind its LOAD
+        while (ops.size() > 0 || load_rows.size() > 0)
+          tick();
+        load_hold_until = cycle + 24 + delay;
+        push(op_load(5, 2));
+        push(op_step(5, 2, 2, 0, 1, 5, 0));
+        push(op_move(6, 5));
+        push(op_load(6, 3));
+
+        push(op_step(2, 2, 3, 2, 1, 0, 0));
+        if (kind == 0)
+          push(op_load(1, 1));
+        else
+          push(op_step(3, 2, 2, 1, 1, 1, 1));
+        push(op_step(0, 1, 1, 1));
+        store_rows(0, 0, 3);
+        store_rows(1, 0, 3);
+        store_rows(6, 0, 3);
+        drain();
+        result_delay = 4;
+        check_quiet(what);
+      end
+  endtask
+
+  // DR-17: an orphan result sent before the operand pair of a STEP leaves
+  task automatic orphan_before_pair(int offset, int blocker, string what);
+    result_t orphan;
+    longint  accepted;
+    longint  start;
+
+    start = op_total;
+    if (blocker == 1) begin
+      load_hold_until = cycle + 12;
+      push(op_load(0, 3));
+      push(op_step(0, 3, 1, 5, 1, 2, 9));
+    end else if (blocker == 2) begin
+      push(op_step(4, 0, 4, 1, 1, 2, 9));
+    end else begin
+      push(op_step(0, 2, 1, 5, 1, 2, 9));
+    end
+    accepted = cycle + 1 + (blocker == 1);
+    orphan.due  = accepted + offset;
+    orphan.data = random_row();
+    results.push_back(orphan);
+    drain();
+    if (orphan_edge != accepted + offset || pair_transfer_edge != accepted ||
+        orphan_edge >= pair_edge)
+      fail($sformatf("%s: STEP transferred at %0d left at %0d, orphan at %0d, the test needs %0d",
+                     what, pair_transfer_edge, pair_edge, orphan_edge, accepted + offset));
+
+    // Row C holds the STEP's own result
+    push(op_store(2, 9));
+    push(op_step(2, 9, 1, 6));
+    drain();
+    check_quiet(what);
+    reg_write(REG_ERROR, 32'h2);
+    model.error_res_orphan = 0;
+  endtask
+
+  task automatic orphans_before_pairs();
+    load_tile(0);
+    load_tile(1);
+    push(op_load(4, 0));
+    push(op_load(4, 1));
+    drain();
+    for (int offset = 0; offset < 7; offset++)
+      orphan_before_pair(offset, 0, $sformatf("orphan %0d edges after a STEP", offset));
+    for (int offset = 0; offset < 8; offset++)
+      orphan_before_pair(offset, 2, $sformatf("orphan %0d edges after a STEP with a bank conflict",
+                                              offset));
+    for (int offset = 2; offset < 14; offset += 3)
+      orphan_before_pair(offset, 1, $sformatf("orphan %0d edges after a STEP held by its LOAD",
+                                              offset));
+  endtask
+
+  // DR-18: ld_valid held high while the next LOAD waits at issue
+  task automatic load_behind_pending();
+    for (int delay = 2; delay <= 34; delay += 4) begin
+      longint results_before;
+      int     loads_before;
+      result_delay   = delay;
+      loads_before   = load_edges.size();
+      results_before = result_edge;
+      push(op_step(3, 0, 3, 1, 1, 4, 5));
+      push(op_load(2, delay % 16));
+      push(op_load(4, 5));
+      push(op_store(4, 5));
+      drain();
+      if (load_edges.size() != loads_before + 2 || result_edge == results_before ||
+          load_edges[loads_before + 1] <= result_edge)
+        fail($sformatf("load row of LOAD T4.5 taken at %0d, before the result for that row at %0d (result delay %0d)",
+                       load_edges[load_edges.size() - 1], result_edge, delay));
+      result_delay = 4;
+    end
+    check_quiet("loads behind a pending row");
+  endtask
+
+  task automatic test_models();
+    ld_eager = 1;
+    move_then_write();
+    copy_then_write();
+    copy_behind_copy();
+    orphans_before_pairs();
+    load_behind_pending();
+    store_all();
+    check_quiet("models end");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1700,6 +1954,7 @@ module trf_tb;
       "reset_core":   test_reset_core();
       "reset_sensor": test_reset_sensor();
       "reset_min":    test_reset_min();
+      "models":       test_models();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
