@@ -40,7 +40,8 @@
       "+test=reset_core +seed=3",
       "+test=reset_sensor +seed=4",
       "+test=reset_min +seed=5",
-      "+test=models"
+      "+test=models",
+      "+test=bank_fill"
     ]
   },
   "spec": "doc/specification.rst",

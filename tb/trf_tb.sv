@@ -1927,6 +1927,129 @@ module trf_tb;
   endtask
 
   // ==========================================================================
+  // Full bank
+  // ==========================================================================
+
+  // One operation at a time, so that every bank has its free block ready
+  task automatic push_alone(logic [63:0] op);
+    longint count;
+    count = op_total + 1;
+    push(op);
+    wait_ops(count);
+    tick(3);
+  endtask
+
+  task automatic load_alone(int tile, int row);
+    push_alone(op_load(tile % 8, row));
+  endtask
+
+  task automatic move_alone(int destination, int source);
+    push_alone(op_move(destination % 8, source % 8));
+  endtask
+
+  // Rows in one bank cost a cycle. Tiles are counted from the filled bank.
+  task automatic expect_bank(int bank, int tile_a, int row_a, int tile_b, int row_b, bit same);
+    push(op_step((tile_a + bank) % 8, row_a, (tile_b + bank) % 8, row_b), same ? 8 : 7);
+    drain();
+  endtask
+
+  // Sixteen blocks of bank b in use, then a write whose preferred bank is b.
+  // Tile k + b of slice j prefers bank b when k + j is a multiple of four, and
+  // MOVEs carry the blocks of those slices into the other tiles' slices.
+  task automatic fill_bank(int bank, bit shared);
+    int tiles [16];
+    int rows [16];
+
+    for (int tile = 0; tile < 8; tile++)
+      push(op_zero(tile));
+    drain();
+
+    // T0 ends with slices 1 and 2 in bank b, slice 0 zero-coded or shared with T1
+    if (shared) begin
+      load_alone(bank + 4, 1);
+      load_alone(bank + 4, 2);
+      move_alone(bank + 2, bank + 4);
+    end
+    load_alone(bank + 2, 8);
+    move_alone(bank + 3, bank + 2);
+    load_alone(bank + 3, 4);
+    move_alone(bank, bank + 3);
+    if (shared) begin
+      move_alone(bank + 1, bank + 3);
+      push_alone(op_zero((bank + 3) % 8));
+      push_alone(op_zero((bank + 2) % 8));
+      push_alone(op_zero((bank + 4) % 8));
+      load_alone(bank + 1, 4);
+      load_alone(bank + 1, 8);
+    end else begin
+      push_alone(op_zero((bank + 3) % 8));
+      load_alone(bank + 2, 8);
+    end
+
+    // Slice 0 of T4 hands a block to each other tile
+    for (int tile = 1; tile < 8; tile++) begin
+      if (tile == 4 || (shared && tile == 1))
+        continue;
+      load_alone(bank + 4, 0);
+      move_alone(bank + tile, bank + 4);
+    end
+    load_alone(bank + 4, 0);
+
+    // Each tile's own slice in bank b
+    load_alone(bank + 1, 12);
+    load_alone(bank + 2, 8);
+    load_alone(bank + 3, 4);
+    load_alone(bank + 5, 12);
+    load_alone(bank + 6, 8);
+    load_alone(bank + 7, 4);
+
+    // T4 takes T3's slices, then each rewrites its own slice in bank b
+    move_alone(bank + 4, bank + 3);
+    load_alone(bank + 3, 4);
+    load_alone(bank + 4, 0);
+    check_quiet($sformatf("sixteen blocks in bank %0d", bank));
+
+    // Sixteen rows, one in each block of bank b
+    tiles = '{0, 0, 1, 1, 2, 2, 3, 3, 4, 4, 5, 5, 6, 6, 7, 7};
+    rows  = '{0, 8, 0, 12, 0, 8, 0, 4, 0, 4, 0, 12, 0, 8, 0, 4};
+    if (shared) begin
+      rows[0]  = 1;
+      tiles[2] = 0;
+      rows[2]  = 4;
+    end else begin
+      rows[0]  = 4;
+    end
+    for (int index = 0; index < 16; index++)
+      if (index != 8)
+        expect_bank(bank, 4, 0, tiles[index], rows[index], 1);
+
+    // The preferred bank is full, so the write takes a block of another bank
+    if (shared)
+      push(op_store(bank, 2));
+    push(op_load(bank, 0));
+    push(op_load(bank, 3));
+    push(op_step(bank, 0, (bank + 4) % 8, 1, 1, bank, 2));
+    store_rows(bank, 0, 3);
+    store_rows((bank + 1) % 8, 0, 3);
+    drain();
+    expect_bank(bank, 0, 0, 4, 0, 0);
+    expect_bank(bank, 0, 3, 2, 0, 0);
+    if (shared)
+      expect_bank(bank, 1, 1, 4, 0, 1);
+    check_quiet($sformatf("fallback from bank %0d", bank));
+    store_all();
+  endtask
+
+  task automatic test_bank_fill();
+    for (int bank = 0; bank < 4; bank++)
+      fill_bank(bank, bank % 2);
+    for (int tile = 0; tile < 8; tile++)
+      push(op_zero(tile));
+    drain();
+    check_quiet("bank_fill end");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1955,6 +2078,7 @@ module trf_tb;
       "reset_sensor": test_reset_sensor();
       "reset_min":    test_reset_min();
       "models":       test_models();
+      "bank_fill":    test_bank_fill();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
