@@ -49,3 +49,66 @@ slvt-selftest: $(PART_SYNTH)
 	fi
 	@grep "^slvt: FAIL.*over 32%" $(CHECK_BUILD)/slvt_selftest/out.log
 	@echo "slvt-selftest: PASS, the swapped netlist failed the check"
+
+# ----------------------------------------------------------------------------
+# Flat timing across both levels
+# ----------------------------------------------------------------------------
+
+# The routed netlists and parasitics of both sign-off runs are used once
+# they exist. Until then the placed databases give netlists and estimated
+# parasitics, and every figure is marked as an estimate.
+FLAT_DIR       := $(BUILD)/flat_timing
+FLAT_PART_V    := $(BUILD)/signoff/trf_part/layout/final.v
+FLAT_TOP_V     := $(BUILD)/signoff/trf_top/layout/final.v
+FLAT_SOURCE    ?= $(if $(and $(wildcard $(FLAT_PART_V)),$(wildcard $(FLAT_TOP_V))),final,estimate)
+FLAT_ESTIMATE  := $(FLAT_DIR)/estimate/trf_part.v $(FLAT_DIR)/estimate/trf_top.v
+FLAT_NEEDS     := $(if $(filter estimate,$(FLAT_SOURCE)),$(FLAT_ESTIMATE))
+
+.PHONY: flat-timing flat-timing-selftest
+
+$(FLAT_DIR)/estimate/trf_part.v: $(PART_PLACE) scripts/flat_estimate.tcl
+	@mkdir -p $(FLAT_DIR)/estimate
+	@FLAT_DB=$(PART_PLACE) FLAT_OUT=$(FLAT_DIR)/estimate $(OPENROAD) scripts/flat_estimate.tcl \
+	  > $(FLAT_DIR)/estimate/trf_part.log 2>&1 || { tail -20 $(FLAT_DIR)/estimate/trf_part.log; exit 1; }
+	@grep "^flat_estimate:" $(FLAT_DIR)/estimate/trf_part.log
+
+$(FLAT_DIR)/estimate/trf_top.v: $(TOP_PLACE) scripts/flat_estimate.tcl
+	@mkdir -p $(FLAT_DIR)/estimate
+	@FLAT_DB=$(TOP_PLACE) FLAT_OUT=$(FLAT_DIR)/estimate $(OPENROAD) scripts/flat_estimate.tcl \
+	  > $(FLAT_DIR)/estimate/trf_top.log 2>&1 || { tail -20 $(FLAT_DIR)/estimate/trf_top.log; exit 1; }
+	@grep "^flat_estimate:" $(FLAT_DIR)/estimate/trf_top.log
+
+# One corner a session, three sessions at a time
+flat-timing: $(FLAT_NEEDS)
+	@echo "flat-timing: $(FLAT_SOURCE) netlists and parasitics"
+	@for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    mkdir -p $(FLAT_DIR)/$(FLAT_SOURCE)/$$mode/$$corner; \
+	    FLAT_BUILD=$(BUILD) FLAT_SOURCE=$(FLAT_SOURCE) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	      sta -no_splash -exit scripts/flat_timing.tcl \
+	      > $(FLAT_DIR)/$(FLAT_SOURCE)/$$mode/$$corner/sta.log 2>&1 & \
+	  done; \
+	  wait; \
+	done
+	@status=0; for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    log=$(FLAT_DIR)/$(FLAT_SOURCE)/$$mode/$$corner/sta.log; \
+	    grep "^flat_timing:" $$log || { tail -5 $$log; status=1; }; \
+	    grep -q "^flat_timing: PASS" $$log || status=1; \
+	  done; \
+	done; exit $$status
+
+# A copy of the functional SDC with a 500 ps clock must fail at SS
+flat-timing-selftest: $(FLAT_NEEDS)
+	@mkdir -p $(FLAT_DIR)/selftest
+	@sed 's/^create_clock -name clk -period 1111 /create_clock -name clk -period 500 /' \
+	  constraints/trf_top_func.sdc > $(FLAT_DIR)/selftest/trf_top_func.sdc
+	@grep -q "period 500 " $(FLAT_DIR)/selftest/trf_top_func.sdc
+	@if FLAT_BUILD=$(BUILD) FLAT_SOURCE=$(FLAT_SOURCE) FLAT_MODE=func FLAT_CORNER=SS \
+	    FLAT_SDC=$(FLAT_DIR)/selftest/trf_top_func.sdc sta -no_splash -exit scripts/flat_timing.tcl \
+	    > $(FLAT_DIR)/selftest/sta.log 2>&1; then \
+	  grep "^flat_timing:" $(FLAT_DIR)/selftest/sta.log; \
+	  echo "flat-timing-selftest: the 500 ps clock passed"; exit 1; \
+	fi
+	@grep -E "^flat_timing: func SS setup WNS -[0-9]{3}" $(FLAT_DIR)/selftest/sta.log
+	@echo "flat-timing-selftest: PASS, the 500 ps clock failed flat timing"
