@@ -241,6 +241,7 @@ module trf_tb;
   longint      release_cycle;
   bit          first_op_pending;
   int          first_op_delay;
+  longint      release_op_edge;
   bit          throttle_hold;
   logic        throttle_held;
   bit          throttle_watch;
@@ -310,6 +311,7 @@ module trf_tb;
     release_cycle    = 0;
     first_op_pending = 0;
     first_op_delay   = 0;
+    release_op_edge  = 0;
     throttle_hold    = 0;
     throttle_held    = 0;
     throttle_watch   = 0;
@@ -490,9 +492,9 @@ module trf_tb;
         window_pairs++;
     end
 
-    // Result rows
-    if (res_valid && !res_ready)
-      fail("result row refused while rst_n is high");
+    // Result rows, refused only until res_ready rises after a release
+    if (res_valid && !res_ready && release_edges > 3)
+      fail($sformatf("result row refused %0d edges after the release of rst_n", release_edges));
     res_fire = res_valid && res_ready;
     if (res_fire) begin
       results.pop_front();
@@ -528,6 +530,7 @@ module trf_tb;
       op_total++;
       if (first_op_pending) begin
         first_op_pending = 0;
+        release_op_edge  = cycle;
         if (cycle - release_cycle > first_op_delay)
           first_op_delay = int'(cycle - release_cycle);
       end
@@ -1497,6 +1500,96 @@ module trf_tb;
       fail($sformatf("STATUS %08h with a fresh code above THRESHOLD", value));
   endtask
 
+  // Releases placed between 0.2 and 0.8 of a period after an edge
+  task automatic release_phase();
+    @(posedge clk);
+    #((0.2 + 0.6 * real'(random_below(1000)) / 1000.0) * period_ns);
+  endtask
+
+  // Every port offered a request in the first cycle after rst_n rises
+  task automatic core_release_round(int round);
+    result_t     orphan;
+    logic [31:0] value;
+    logic [31:0] threshold;
+    longint      count;
+    int          tile;
+
+    random_ops(10);
+    tick(8 + random_below(12));
+    #(0.05 + 0.7 * period_ns * real'(random_below(1000)) / 1000.0);
+    rst_n = 0;
+    #(1.0);
+
+    // Held through the release by commit, the L1 and the engine
+    tile = round % 8;
+    push(op_load(tile, round % 16));
+    push(op_step(tile, round % 16, (tile + 1) % 8, 3, 1, (tile + 2) % 8, 7));
+    push(op_store(tile, round % 16));
+    orphan.due  = 0;
+    orphan.data = random_row();
+    results.push_back(orphan);
+    #(RESET_MIN_NS + real'(random_below(20)));
+    release_phase();
+    count = op_total + 1;
+    rst_n = 1;
+
+    threshold = 32'h300 + 32'(round);
+    if (round % 2 == 0) begin
+      reg_write(REG_THRESHOLD, threshold);
+      reg_expect(REG_THRESHOLD, threshold, $sformatf("THRESHOLD written at release %0d", round));
+    end else begin
+      reg_read(REG_STATUS, value);
+      if (!value[0] || value[1])
+        fail($sformatf("STATUS %08h read in the first cycle after release %0d", value, round));
+    end
+    wait_ops(count);
+    if (release_op_edge - release_cycle != 4)
+      miss($sformatf("operation offered at release %0d transferred at edge %0d after it",
+                     round, release_op_edge - release_cycle));
+    drain();
+    if (!model.error_res_orphan)
+      fail($sformatf("result row offered at release %0d was matched", round));
+    check_quiet($sformatf("requests at release %0d", round));
+    reg_write(REG_ERROR, 32'h2);
+    model.error_res_orphan = 0;
+  endtask
+
+  // A register request in the first core cycle after sensor_rst_n rises
+  task automatic sensor_release_round(int round, int level, inout int trim);
+    logic [31:0] value;
+    logic [31:0] code_before;
+
+    reg_read(REG_CODE, code_before);
+    tick(random_below(40));
+    #(0.05 + 0.7 * period_ns * real'(random_below(1000)) / 1000.0);
+    sensor_rst_n = 0;
+    #(RESET_MIN_NS + real'(random_below(9000)) / 1000.0);
+    release_phase();
+    sensor_rst_n = 1;
+
+    case (round % 3)
+      0: begin
+        code_allowed = '{code_of(level, trim)};
+        trim = (trim + 8'h35) % 256;
+        reg_write(REG_TRIM, 32'(trim));
+      end
+      1: begin
+        reg_read(REG_STATUS, value);
+        if (!value[0])
+          fail($sformatf("STATUS.STALE clear in the first cycle after sensor release %0d", round));
+      end
+      default: begin
+        reg_expect(REG_CODE, code_before, $sformatf("CODE read at sensor release %0d", round));
+      end
+    endcase
+    wait_code(code_of(level, trim), $sformatf("code after sensor release %0d", round));
+
+    // No older trim comes back
+    code_allowed = '{};
+    tick(400);
+    wait_code(code_of(level, trim), $sformatf("code held after sensor release %0d", round), 60);
+  endtask
+
   // Core reset in mid-traffic
   task automatic test_reset_core();
     logic [31:0] value;
@@ -1530,6 +1623,11 @@ module trf_tb;
       check_quiet($sformatf("after core reset %0d", round));
     end
 
+    // Every port offered a request in the first cycle after release
+    ld_eager = 1;
+    for (int round = 0; round < 6; round++)
+      core_release_round(round);
+    ld_eager = 0;
     $display("FIGURE first_op_after_release_cycles %0d", first_op_delay);
 
     // Trim is sent again, with its reset value
@@ -1642,6 +1740,9 @@ module trf_tb;
       throttle_hold = 0;
     end
 
+    // Register requests in the first cycle after the release
+    for (int round = 0; round < 6; round++)
+      sensor_release_round(round, level, trim);
     reg_expect(REG_TRIM, 32'(trim), "TRIM after sensor resets");
 
     background_on = 0;
@@ -1652,6 +1753,7 @@ module trf_tb;
 
   // Both resets at their minimum length, across both handshakes
   task automatic test_reset_min();
+    logic [31:0] value;
     int level;
     int trim;
     bit core;
@@ -1659,6 +1761,7 @@ module trf_tb;
 
     level = 12'h180;
     set_level(level);
+    ld_eager = 1;
     for (int round = 0; round < 15; round++) begin
       core   = (round % 3) != 1;
       sensor = (round % 3) != 0;
@@ -1682,13 +1785,22 @@ module trf_tb;
 
       // Keep the fall clear of a clk edge, where the order of events is undefined
       #(0.7 * period_ns * real'(random_below(1000)) / 1000.0);
-      pulse_reset(core, sensor, RESET_MIN_NS);
-      tick(2);
+      fork
+        pulse_reset(core, sensor, RESET_MIN_NS);
+      join_none
+      #(1.0);
       if (core)
         trim = 0;
+
+      // Requests offered in the first cycle after the release
       push(op_store(round % 8, round % 16));
       push(op_load(round % 8, 15 - round % 16));
       push(op_store(round % 8, 15 - round % 16));
+      wait (rst_n === 1'b1 && sensor_rst_n === 1'b1);
+      reg_read(REG_STATUS, value);
+      if (!value[0])
+        fail($sformatf("STATUS.STALE clear in the first cycle after reset %0d (core %b sensor %b)",
+                       round, core, sensor));
       wait_code(code_of(level, trim), $sformatf("code after reset %0d (core %b sensor %b)",
                                                round, core, sensor));
       drain();
