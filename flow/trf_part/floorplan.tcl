@@ -128,6 +128,9 @@ foreach inst [$block getInsts] {
   }
   # Snap to the site grid so that the cut rows end on whole sites
   set x [expr {$site_width * round($x / $site_width)}]
+  # Snap up to the M4 track pitch, so that every M4 pin lies on a track.
+  # Off the tracks the detailed router found no path to them (DRT-0255).
+  set y [expr {0.048 * ceil($y / 0.048 - 1e-6)}]
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
