@@ -1,8 +1,9 @@
 # ============================================================================
-# scan_stitch.tcl    Scan chains of the placed partition
+# scan_stitch.tcl    Scan chains and ties of the placed partition
 # ============================================================================
 
 source flow/common/open.tcl
+source flow/common/procs.tcl
 
 set build_dir    $::env(PART_BUILD)
 set out_dir      $build_dir/scan_stitch
@@ -134,5 +135,43 @@ close $chain_file
 
 puts [format "scan_stitch: %d flops in %d chains, %d tie cells removed, links %.0f um in all, longest %.1f um" \
   $total $chains $removed $wire $longest]
+
+# ----------------------------------------------------------------------------
+# Write-mask ties
+# ----------------------------------------------------------------------------
+
+# One tie on all 64 wmask pins of a macro stopped the detailed router
+# (DRT-0255, no path for wmask_tie_net_11 along the pin edge). Every four
+# neighbouring pins get a tie of their own, started at their middle. The
+# ties left without a load go, which is safe here because no timing has
+# been built in this session.
+set groups       {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^wmask_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+      dict lappend groups "[$inst getName] [expr {$bit / 4}]" $iterm
+    }
+  }
+}
+split_ties $groups $tie_hi_cell wmask_bit_tie
+
+set idle         0
+foreach inst [$block getInsts] {
+  if {![string match TIEHI* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm H] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr idle
+  }
+}
+puts "scan_stitch: [dict size $groups] write-mask ties, $idle idle ties removed"
 
 write_db $out_dir/trf_part.odb
