@@ -112,3 +112,38 @@ flat-timing-selftest: $(FLAT_NEEDS)
 	fi
 	@grep -E "^flat_timing: func SS setup WNS -[0-9]{3}" $(FLAT_DIR)/selftest/sta.log
 	@echo "flat-timing-selftest: PASS, the 500 ps clock failed flat timing"
+
+# ----------------------------------------------------------------------------
+# Whole sign-off of both levels
+# ----------------------------------------------------------------------------
+
+# The partition is built and signed off first, since the top reads its
+# routed views and the top's run judges the partition's. Every step runs
+# even when an earlier one failed, and the failures close the run. Only
+# SIGNOFF PASS counts, as OPEN leaves items on the pending list. The
+# recipe is one shell line that calls make, so make -n runs it in full,
+# sign-off included.
+TOP_FINAL      := $(BUILD)/trf_top/final/trf_top.odb
+TOP_GDS        := $(BUILD)/trf_top/final/trf_top.gds
+SIGNOFF_JOBS   ?= 8
+
+signoff:
+	@mkdir -p $(CHECK_BUILD)
+	@failed=""; \
+	step() { name=$$1; shift; echo "=== $$name"; "$$@" || failed="$$failed $$name"; }; \
+	level() { \
+	  signoff run signoff/$$1.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$1 2>&1 | tee $(CHECK_BUILD)/signoff_$$1.log; \
+	  tail -n 1 $(CHECK_BUILD)/signoff_$$1.log | grep -q "^SIGNOFF PASS"; \
+	}; \
+	step part-build $(MAKE) part-final; \
+	step part-signoff level trf_part; \
+	step top-build $(MAKE) $(TOP_GDS); \
+	step top-signoff level trf_top; \
+	step part-floorplan $(MAKE) check-floorplan; \
+	step top-floorplan $(MAKE) top-check-floorplan; \
+	step fourstate $(MAKE) fourstate; \
+	step slvt $(MAKE) slvt SLVT_INPUTS="$(PART_FINAL) $(TOP_FINAL)"; \
+	step flat-timing $(MAKE) flat-timing FLAT_SOURCE=final; \
+	echo; \
+	if [ -n "$$failed" ]; then echo "signoff: not signed off, failed:$$failed"; exit 1; fi; \
+	echo "signoff: both levels SIGNOFF PASS and every own check passed"

@@ -53,6 +53,10 @@ step top-early verdict build/ci/top_early.log \
 # Floorplan and scan targets, and the check seen failing on a moved pin
 step part-floorplan-check make check-floorplan FLOW_THREADS="$threads"
 step part-floorplan-selftest make check-floorplan-selftest FLOW_THREADS="$threads"
+step fourstate make fourstate
+step fourstate-selftest make fourstate-selftest
+step slvt make slvt SLVT_INPUTS="build/trf_part/ci/trf_part.odb build/trf_top/synth/trf_top.v"
+step slvt-selftest make slvt-selftest
 
 echo
 for name in "${failures[@]}"; do
