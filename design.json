@@ -46,7 +46,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/trf_ref_model.sv",
-  "macros": ["fakeregfile_64x64", "trf_sensor"],
+  "macros": ["fakeregfile_64x64", "trf_sensor", "trf_part"],
   "platform": "asap7",
   "flow": {"config": "mk/top.mk", "sdc": ["constraints/trf_top_func.sdc"]},
   "goal": {"figure": null, "claimed": null},

@@ -154,8 +154,9 @@ operation that writes it.
 ---------------
 
 A result row is transferred at an edge where ``res_valid`` and ``res_ready``
-are both high. ``res_ready`` is low while ``rst_n`` is asserted and high
-otherwise. Result rows are matched in order to the STEPs with ``wr`` set
+are both high. ``res_ready`` is low while ``rst_n`` is asserted and rises at
+the fourth edge after its release, as ``op_ready`` does (section 8). It is
+high at all other times. Result rows are matched in order to the STEPs with ``wr`` set
 whose result has not arrived. Such a STEP is outstanding from the edge at
 which its operand pair leaves (``opnd_valid`` high), so a result that
 arrives before then is an orphan. A result row with no such STEP outstanding is
