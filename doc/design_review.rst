@@ -77,7 +77,10 @@ cycle. With a stale count of 1 the second write went in place, and a later
 read of T1 r0 returned it.
 
 DR-16 was found with a MOVE of T0 to T1, a STEP that writes T0 r0 while a
-result for T0 r1 is still in flight, and a LOAD of T1 r1. The STEP gives T0
+result for T0 r1 is still in flight, and a LOAD of T1 r1. On the RTL that
+sequence alone passes even without the wait, because the write latency
+hides it, so the ``models`` run also holds the copy behind an older copy
+that waits on a late result, which does expose a missing wait. The STEP gives T0
 a new block and queues a copy of r1, which waits for the result. T1 alone
 holds the old block, so the LOAD writes r1 in place. Without the wait at
 issue the LOAD's write landed before the copy read, and a read of T0 r1
