@@ -95,6 +95,15 @@ read_verilog $part_netlist
 read_verilog $top_netlist
 link_design trf_top
 
+# The linker turns a module it can't find into an empty black box with a
+# warning only, which would leave its paths out unseen.
+set cells        [get_cells -hierarchical *]
+foreach cell $cells {
+  if {![get_property $cell is_hierarchical] && [get_property $cell liberty_cell] eq "NULL"} {
+    stop "[get_full_name $cell] ([get_property $cell ref_name]) has no timing view"
+  }
+}
+
 set partitions   {u_part0 u_part1 u_part2 u_part3}
 proc read_parasitics {} {
   global partitions part_spef top_spef
@@ -111,6 +120,8 @@ read_parasitics
 
 # The final layout has clock trees, so the SDC counts port budgets from the
 # mean arrival and clocks are propagated. The placed estimate has none.
+# Note that the mean here covers the partitions' registers too, so the
+# top's port paths can differ from its own sign-off run, which judges them.
 if {$source eq "final"} {
   set ::clock_tree_built 1
 }
@@ -125,6 +136,68 @@ sta::set_gated_clk_checks_enabled 1
 # The SDC sets port loads after the first read of the parasitics, and a
 # net keeps its reduced model until they are read again.
 read_parasitics
+
+# ============================================================================
+# Annotation
+# ============================================================================
+
+# Only nets without a load may lack parasitics. A net that crosses a
+# partition edge is read in two parts, each level's own, and the timer joins
+# no network across the edge: the driver sees its own level's wire, and a
+# load beyond the edge gets no wire delay. Any other partial net fails.
+with_output_to_variable annotation {
+  report_parasitic_annotation -report_unannotated
+}
+set handle       [open $out_dir/annotation.rpt w]
+puts $handle $annotation
+close $handle
+
+proc level_of {name} {
+  if {[regexp {^(u_part\d)/} $name -> instance]} {
+    return $instance
+  }
+  return top
+}
+
+proc loads_of {name} {
+  set port [get_ports -quiet $name]
+  set object [expr {[llength $port] ? $port : [get_pins -quiet $name]}]
+  if {[llength $object] == 0} {
+    stop "annotation report names $name, which is neither a port nor a pin"
+  }
+  if {[llength $port]} {
+    set net [get_nets -quiet $name]
+  } else {
+    set net [get_nets -quiet -of_objects $object]
+  }
+  if {[llength $net] == 0} {
+    return 0
+  }
+  return [expr {[llength [get_pins -quiet -of_objects $net]] - ([llength $port] ? 0 : 1)}]
+}
+
+set section      ""
+set split_nets   0
+set driver       ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+    set section $kind
+  } elseif {[regexp {^  (\S+)$} $line -> load] && $section eq "partially unannotated" && $driver ne ""} {
+    if {[level_of $driver] eq [level_of [string map {\\ {}} $load]]} {
+      stop "$driver has no parasitics to $load within one level"
+    }
+  } elseif {[regexp {^ (\S+)$} $line -> driver]} {
+    set driver [string map {\\ {}} $driver]
+    if {$section eq "unannotated" && [loads_of $driver] > 0} {
+      stop "$driver drives loads without parasitics"
+    }
+    if {$section eq "partially unannotated"} {
+      incr split_nets
+    }
+  } elseif {[string trim $line] ne ""} {
+    stop "unparsed annotation line: $line"
+  }
+}
 
 # ============================================================================
 # Slack
@@ -174,8 +247,8 @@ foreach {side check} {max setup min hold} {
   if {$across eq ""} {
     stop "no $check paths across the partition edges in $mode at $corner"
   }
-  puts [format "flat_timing: %s %s %s WNS %+.1f ps TNS %.1f ps over %d endpoints, across partition edges %+.1f ps (%s)" \
-    $mode $corner $check $worst $total $count [lindex $across 0] $label]
+  puts [format "flat_timing: %s %s %s WNS %+.1f ps TNS %.1f ps over %d endpoints, across partition edges %+.1f ps (%s, %d nets split at an edge)" \
+    $mode $corner $check $worst $total $count [lindex $across 0] $label $split_nets]
   if {$worst < 0} {
     incr failures
   }
