@@ -1,0 +1,108 @@
+# ============================================================================
+# top_back.mk    Top level trf_top, scan stitch to GDS
+# ============================================================================
+
+TOP_STITCH        := $(TOP_BUILD)/scan_stitch/trf_top.odb
+TOP_CTS           := $(TOP_BUILD)/cts/trf_top.odb
+TOP_GROUTE        := $(TOP_BUILD)/groute/trf_top.odb
+TOP_FINAL         := $(TOP_BUILD)/final/trf_top.odb
+TOP_GDS           := $(TOP_BUILD)/final/trf_top.gds
+TOP_PICTURE       := doc/img/trf_top_routed.png
+TOP_BACK_THREADS  ?= 6
+TOP_BACK_CPUS     ?= 9-14
+
+# The routed partition's views once they exist, else the placed ones with
+# the partition tree's mean flop arrival and clock port load, measured on
+# its clock-tree database with placement parasitics (run P10)
+TOP_BACK_VIEWS    := $(if $(wildcard $(PART_BUILD)/abstract_final/trf_part_SS.lib),$(PART_BUILD)/abstract_final,$(PART_BUILD)/abstract)
+TOP_BACK_TREE     := $(if $(filter %/abstract,$(TOP_BACK_VIEWS)),PART_INSERTION_SS=349.3 PART_INSERTION_FF=224.6 PART_CLOCK_LOAD=21.0)
+
+TOP_BACK_ENV = FLOW_THREADS=$(TOP_BACK_THREADS) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) \
+               TOP_PLACE=$(TOP_PLACE) PART_LEF=$(TOP_PART_LEF) \
+               PART_LIB=$(TOP_BACK_VIEWS)/trf_part_SS.lib $(TOP_BACK_TREE) \
+               SENSOR_LEF=$(TOP_SENSOR_LEF) SENSOR_LIB=$(TOP_SENSOR_LIB)
+TOP_BACK_INPUTS   := flow/trf_top/corners.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_BACK_VIEWS)/trf_part_SS.lib
+
+.PHONY: top-stitch top-cts top-groute top-route top-report top-gds top-picture top-final
+
+top-stitch:  $(TOP_STITCH)
+top-cts:     $(TOP_CTS)
+top-groute:  $(TOP_GROUTE)
+top-route:   $(TOP_FINAL)
+top-report:  $(TOP_BUILD)/final_report/wns.rpt
+top-gds:     $(TOP_GDS)
+top-picture: $(TOP_PICTURE)
+top-final:   $(TOP_GDS) $(TOP_PICTURE) top-report
+
+# Run one back-end stage on its own CPUs, with its log
+#   $(call top_back_stage,SCRIPT,STAGE)
+define top_back_stage
+	@mkdir -p $(TOP_BUILD)/$(2)
+	@echo "top: $(2) ($(1), CPUs $(TOP_BACK_CPUS))"
+	@$(TOP_BACK_ENV) taskset -c $(TOP_BACK_CPUS) $(OPENROAD) $(1) > $(TOP_BUILD)/$(2)/$(2).log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/$(2)/$(2).log; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+$(eval $(call content_stamp,$(TOP_BUILD)/scan_stitch/inputs.sha,\
+  flow/trf_top/open.tcl flow/trf_top/scan_stitch.tcl $(FLOW_COMMON) $(TOP_PLACE),$(TOP_ENV)))
+
+$(TOP_STITCH): $(TOP_BUILD)/scan_stitch/inputs.sha
+	$(call top_back_stage,flow/trf_top/scan_stitch.tcl,scan_stitch)
+	@grep "^scan_stitch:" $(TOP_BUILD)/scan_stitch/scan_stitch.log
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+$(eval $(call content_stamp,$(TOP_BUILD)/cts/inputs.sha,\
+  flow/trf_top/cts.tcl $(TOP_BACK_INPUTS) $(TOP_STITCH),$(TOP_BACK_ENV)))
+
+$(TOP_CTS): $(TOP_BUILD)/cts/inputs.sha
+	$(call top_back_stage,flow/trf_top/cts.tcl,cts)
+	@grep "^cts:" $(TOP_BUILD)/cts/cts.log
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+$(eval $(call content_stamp,$(TOP_BUILD)/groute/inputs.sha,\
+  flow/trf_top/groute.tcl $(TOP_BACK_INPUTS) $(TOP_CTS),$(TOP_BACK_ENV)))
+
+$(TOP_GROUTE): $(TOP_BUILD)/groute/inputs.sha
+	$(call top_back_stage,flow/trf_top/groute.tcl,groute)
+	@grep "^groute:" $(TOP_BUILD)/groute/groute.log
+
+$(eval $(call content_stamp,$(TOP_BUILD)/droute/inputs.sha,\
+  flow/trf_top/droute.tcl $(TOP_BACK_INPUTS) $(TOP_GROUTE),$(TOP_BACK_ENV)))
+
+# The final DEF and netlist are written beside the database
+$(TOP_FINAL): $(TOP_BUILD)/droute/inputs.sha
+	$(call top_back_stage,flow/trf_top/droute.tcl,droute)
+	@grep "^droute:" $(TOP_BUILD)/droute/droute.log
+
+# Slack and clocks on extracted parasitics, in a session of their own
+$(TOP_BUILD)/final_report/wns.rpt: $(TOP_FINAL) flow/trf_top/final_report.tcl
+	$(call top_back_stage,flow/trf_top/final_report.tcl,final_report)
+	@grep "^final:" $(TOP_BUILD)/final_report/final_report.log
+
+# ----------------------------------------------------------------------------
+# GDS and picture
+# ----------------------------------------------------------------------------
+
+$(eval $(call content_stamp,$(TOP_BUILD)/gds/inputs.sha,\
+  flow/trf_top/gds.py $(TOP_FINAL) $(TOP_SENSOR_LEF) $(wildcard $(PART_BUILD)/final/trf_part.gds),VT_LIST=$(VT_LIST)))
+
+$(TOP_GDS): $(TOP_BUILD)/gds/inputs.sha
+	@mkdir -p $(TOP_BUILD)/gds
+	@echo "top: gds"
+	@$(PYTHON_EXE) flow/trf_top/gds.py $(TOP_BUILD)/final/trf_top.def $@ $(TOP_BUILD)/gds \
+	  $(TOP_PART_LEF) $(TOP_SENSOR_LEF) $(PART_BUILD)/final/trf_part.gds \
+	  > $(TOP_BUILD)/gds/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds/gds.log; exit 1; }
+	@grep "^gds:" $(TOP_BUILD)/gds/gds.log
+
+$(TOP_PICTURE): $(TOP_GDS) scripts/routed_png.py
+	@klayout -zz -r scripts/routed_png.py -rd gds=$(TOP_GDS) -rd png=$@ -rd width=900
