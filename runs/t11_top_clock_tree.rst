@@ -1,0 +1,108 @@
+.. ============================================================================
+.. t11_top_clock_tree.rst    Top clock tree against the partition trees
+.. ============================================================================
+
+=================================
+T11 Clock tree of trf_top
+=================================
+
+1. Run
+======
+
+``make top-cts`` reads the T10 database at SS and FF and builds the clk and
+``sensor_clk`` trees with ``BUFx4`` to ``BUFx12`` (LVT) on an M5 wire
+estimate. The routed partition's views did not exist, so every run below
+reads the views written from the placed partition (``abstract``), in a
+run-time copy described in section 2. Every figure here rests on that copy
+and on placement parasitics, and is an estimate.
+
+2. Partition clock model
+========================
+
+The partition's mean flop arrival was measured on its clock-tree database
+(P10) with ``mean_clock_arrival`` and placement parasitics. The load of its
+clk port is the wire to its two root buffers.
+
+.. table:: Partition clock figures used by the top
+
+   =====================================  ==========
+   Figure                                 Value
+   =====================================  ==========
+   Mean flop arrival, SS                  349.3 ps
+   Mean flop arrival, FF                  224.6 ps
+   Load at the clk pin (SS)               21.0 fF
+   =====================================  ==========
+
+The placed views carry the unbuffered clock net as their clock tree path
+(767 ps, 886 fF) and were written at an ideal clock. The first timing of a
+built tree showed that OpenSTA does not add the clock tree path to a
+block's arcs, so the partition was timed as if its flops sat on its pin:
+
+.. code-block:: text
+
+    14.7 1680.6 ^ u_part3/clk (trf_part)
+  -230.0 1415.5   library setup time
+         -469.9   slack (VIOLATED)
+
+The copy now moves every arc by the partition's arrival (clock to output
+349.3 ps later, setup 349.3 ps earlier, hold 349.3 ps later at SS) and
+sets the clock tree path and the pin load to the figures above.
+
+3. Feeding the partitions
+=========================
+
+Three ways of feeding the four clk pins were tried with the tree alone.
+
+.. table:: Partition flop arrival against the top mean, SS
+
+   ================================  =========  =========  =========  =========  ==========
+   Feed                              u_part0    u_part1    u_part2    u_part3    Top mean
+   ================================  =========  =========  =========  =========  ==========
+   Nearest register-tree net         +4.8       +6.7       +37.3      +397.6     568.3
+   Own BUFx12 trunk from the port    -23.5      +91.7      +111.8     +226.1     568.3
+   Tree builder, view's tree path    -0.4       +50.9      -9.1       +31.0      850.4
+   ================================  =========  =========  =========  =========  ==========
+
+The register tree's nets near the east pair arrive too late for a partition
+whose own tree takes 349 ps, and a trunk of 60 um stages from the port was
+too slow for them as well. The tree builder, given the clock tree path in
+the view, put the partitions on a trunk from the port and delayed the
+register trees to match, which lands every partition within 51 ps of the
+top mean. The cost is a deep top tree: registers at 717 to 982 ps at SS,
+with 60 delay buffers.
+
+4. Repair
+=========
+
+Repair with ``scan_en`` free first met the scan ports. The functional SDC
+gives them the shift mode's 3,000 ps, so ``repair_timing`` started at
+-2,925.7 ps on ``u_sensor_if.code_source[7]_reg/SI`` and made no progress.
+The repair session now sets the scan ports false, because the chains are
+timed in the shift mode.
+
+Setup then started at -358.4 ps on 401 endpoints, led by the load-row clock
+gates:
+
+.. code-block:: text
+
+   Startpoint: ld_valid (input port clocked by clk)
+   Endpoint: u_row_port.g_load[3].u_load_gate.u_icg
+      3.9 1896.8 ^ u_row_port.g_load[3].u_load_gate.u_icg/CLK (ICGx1_ASAP7_75t_R)
+   -104.6 1757.2   library setup time
+          -366.3   slack (VIOLATED)
+
+The gates are clocked 140 to 220 ps ahead of the gated flops, and
+``ld_valid`` arrives 500 ps after the mean register, so the enable has
+about 250 ps for its 580 ps of buffered wire from the notch. In two runs,
+one bounded to 20 passes, ``repair_timing -setup`` stayed in its first
+pass for more than four minutes and was stopped. The stage now repairs
+design rules and hold only.
+
+5. Open
+=======
+
+Setup at the clock-gate enables is open. It needs the gates clocked later
+(a gate placed under its own leaf buffer), or the load enable registered
+before the gate, and not route-level repair. Clock slew at the register
+pins, hold after repair and the FF arrivals were not yet read on this
+tree.
