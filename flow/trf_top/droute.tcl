@@ -1,0 +1,54 @@
+# ============================================================================
+# droute.tcl    Detailed route, fill and the final top database
+# ============================================================================
+
+set out_dir      $::env(TOP_BUILD)/droute
+set final_dir    $::env(TOP_BUILD)/final
+file mkdir $out_dir $final_dir
+set stage_input  $::env(TOP_BUILD)/groute/trf_top.odb
+source flow/trf_top/corners.tcl
+source flow/common/procs.tcl
+source flow/common/settings.tcl
+read_guides $::env(TOP_BUILD)/groute/trf_top.guide
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route \
+  -output_drc $out_dir/drc.rpt \
+  -output_maze $out_dir/maze.log \
+  -drc_report_iter_step 10 \
+  -verbose 1
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Fill and decap cells close every row gap, so that the wells run through
+# from tap to tap. The taps stay where they are.
+set fill_cells   {}
+foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+  lappend fill_cells ${name}_ASAP7_75t_$primary_vt
+}
+filler_placement $fill_cells
+check_placement -verbose
+
+global_connect
+if {[check_supply_pins]} {
+  error "droute: supply pins left unconnected"
+}
+
+# ----------------------------------------------------------------------------
+# Final database
+# ----------------------------------------------------------------------------
+
+# Written before any extraction, which drops the router's patches
+write_db  $final_dir/trf_top.odb
+write_def $final_dir/trf_top.def
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $final_dir/trf_top.v
+
+set block        [ord::get_db_block]
+set violations   [llength [regexp -all -inline -line {^violation type} \
+  [expr {[file exists $out_dir/drc.rpt] ? [read [open $out_dir/drc.rpt]] : ""}]]]
+puts "droute: final database written, $violations router violations left"
