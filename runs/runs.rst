@@ -75,6 +75,9 @@ blocks.
    T07   t01_top_placement      placement              -2.8      -5.2      +19.9    0.097     --     5,005.2
    T08   t01_top_placement      placement              -2.8      -5.2      +19.9    0.097     --     5,020.8
    T09   t02_top_ir             placement, IR          -2.8      -5.2      +19.9    0.097     --     5,020.8
+   T10   t10_top_scan_stitch    scan stitch            --        --        --       --        --     --
+   T11   t11_top_clock_tree     clock tree             -351.3    -8,385.6  -9.5     --        --     --
+   T12   t12_top_global_route   global route           -413.0    -28376.5  -11.4    0         --     --
    ====  =====================  =====================  ========  ========  =======  ========  =====  ========
 
 T02 and T03 stopped in global placement with a placement region (GPL-0307,

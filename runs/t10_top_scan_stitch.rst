@@ -34,14 +34,14 @@ its ``scan_out``. The chains are listed below, from the stage log and
 
 .. table:: Top scan chains (T10)
 
-   =====  ==========  =====  ========  ================================  ==================================
-   Chain  Clock       Flops  Polarity  First flop                        Last flop
-   =====  ==========  =====  ========  ================================  ==================================
-   16     clk         1,380  direct    ``u_sensor_if.throttle_reg``      ``u_op_queue.in_data_q[9]_reg``
-   17     clk         1,381  inverted  ``u_op_queue.entry_q[0][11]_reg`` ``u_op_queue.in_data_q[4]_reg``
-   18     clk         1,381  inverted  ``u_reg_port.rdata_q[9]_reg``     ``trim[7]_reg``
-   19     sensor_clk  34     direct    ``u_sensor_if.code_source[7]_reg`` ``u_sensor_if.code_source[12]_reg``
-   =====  ==========  =====  ========  ================================  ==================================
+   =====  ==========  =====  ========  ==================================  ===================================
+   Chain  Clock       Flops  Polarity  First flop                          Last flop
+   =====  ==========  =====  ========  ==================================  ===================================
+   16     clk         1,380  direct    ``u_sensor_if.throttle_reg``        ``u_op_queue.in_data_q[9]_reg``
+   17     clk         1,381  inverted  ``u_op_queue.entry_q[0][11]_reg``   ``u_op_queue.in_data_q[4]_reg``
+   18     clk         1,381  inverted  ``u_reg_port.rdata_q[9]_reg``       ``trim[7]_reg``
+   19     sensor_clk  34     direct    ``u_sensor_if.code_source[7]_reg``  ``u_sensor_if.code_source[12]_reg``
+   =====  ==========  =====  ========  ==================================  ===================================
 
 .. code-block:: text
 

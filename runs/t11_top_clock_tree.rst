@@ -98,11 +98,44 @@ one bounded to 20 passes, ``repair_timing -setup`` stayed in its first
 pass for more than four minutes and was stopped. The stage now repairs
 design rules and hold only.
 
-5. Open
+5. Results
+==========
+
+The table below compares the placement (T09, ideal clocks) with the tree
+stage, both at placement parasitics. Slack is the worst over SS and FF
+in the functional mode.
+
+.. table:: trf_top before and after the tree (T11)
+
+   ====================================  ==============  ==============
+   Figure                                T09 placement   T11 tree
+   ====================================  ==============  ==============
+   Worst setup slack                     -2.8 ps         -351.3 ps
+   Setup TNS                             -5.2 ps         -8,385.6 ps
+   Worst hold slack                      +19.9 ps        -9.5 ps
+   Mean top flop arrival, SS             --              847.6 ps
+   Mean top flop arrival, FF             --              510.0 ps
+   Partition flops, SS                   --              841.6 to 902.4 ps
+   Hold buffers                          --              13,400
+   ====================================  ==============  ==============
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 13400 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+   cts: setup -351.3 ps, tns -8385.6 ps, hold -9.5 ps
+
+Hold repair stopped at 30% of the cells, with most of the misses on scan
+links between registers of the deep, delay-balanced branches. At 10% it
+had stopped at -91 ps.
+
+6. Open
 =======
 
-Setup at the clock-gate enables is open. It needs the gates clocked later
-(a gate placed under its own leaf buffer), or the load enable registered
-before the gate, and not route-level repair. Clock slew at the register
-pins, hold after repair and the FF arrivals were not yet read on this
-tree.
+The tree is not fit for routing. Setup at the clock-gate enables needs the
+gates clocked later (a gate placed under its own leaf buffer), or the load
+enable registered before the gate, and not route-level repair. The 13,400
+hold buffers come from the skew between the delay-balanced branches, and a
+tree with shallower balancing (the partitions fed early by a faster trunk,
+the register trees left undelayed) should need far fewer. Clock slew at
+the register pins was not read on this tree.
