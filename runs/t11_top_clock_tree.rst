@@ -51,7 +51,7 @@ sets the clock tree path and the pin load to the figures above.
 3. Feeding the partitions
 =========================
 
-Three ways of feeding the four clk pins were tried with the tree alone.
+Four ways of feeding the four clk pins were tried with the tree alone.
 
 .. table:: Partition flop arrival against the top mean, SS
 
@@ -61,6 +61,7 @@ Three ways of feeding the four clk pins were tried with the tree alone.
    Nearest register-tree net         +4.8       +6.7       +37.3      +397.6     568.3
    Own BUFx12 trunk from the port    -23.5      +91.7      +111.8     +226.1     568.3
    Tree builder, view's tree path    -0.4       +50.9      -9.1       +31.0      850.4
+   Tree builder, no insertion delay  +317.3     +266.9     +259.7     +432.3     629.8
    ================================  =========  =========  =========  =========  ==========
 
 The register tree's nets near the east pair arrive too late for a partition
@@ -69,7 +70,10 @@ too slow for them as well. The tree builder, given the clock tree path in
 the view, put the partitions on a trunk from the port and delayed the
 register trees to match, which lands every partition within 51 ps of the
 top mean. The cost is a deep top tree: registers at 717 to 982 ps at SS,
-with 60 delay buffers.
+with 60 delay buffers. Without the insertion delay
+(``-no_insertion_delay``) the register trees are shallower, but the
+partitions land 260 to 432 ps late, and the hold repair that followed
+filled the rows until legalization failed (DPL-0036).
 
 4. Repair
 =========
@@ -131,6 +135,34 @@ had stopped at -91 ps.
 
 6. Open
 =======
+
+The functional paths that miss on this tree are listed below, from
+``find_timing_paths`` on the T11 database with placement parasitics,
+grouped by endpoint (bus indices folded).
+
+.. table:: Setup misses after the tree (T11, functional mode, SS)
+
+   ==================================================  =========  ===========
+   Endpoints                                           Count      Worst ps
+   ==================================================  =========  ===========
+   ``u_row_port.g_load[*].u_load_gate.u_icg/ENA``      4          -353.7
+   ``u_cow_seq.store_held_q[*]_reg/D``                 3          -140.6
+   ``u_part0/st_pop``, ``u_part3/st_pop``              2          -112.3
+   ``st_avail_reg/D``                                  1          -102.9
+   ``u_rename.count_q[*][*]_reg/D``                    174        -95.6
+   ``u_row_port.g_store[*].u_store_gate.u_icg/ENA``    3          -93.8
+   ``u_rename.block_q[*][*]_reg/D``                    79         -52.9
+   ==================================================  =========  ===========
+
+The same listing shows the first SI of every top chain and the four top
+``scan_out`` ports at -2,137 to -3,025 ps in the functional mode, because
+the functional SDC gives the scan ports the shift mode's 3,000 ps and
+OpenSTA keeps the SI setup check with ``scan_en`` held low. Before the
+stitch these SI pins were tied, so placement did not see it. Sign-off of
+the functional mode will fail on them until the functional SDC gives the
+scan ports a functional budget or leaves them unconstrained by a written
+exception.
+
 
 The tree is not fit for routing. Setup at the clock-gate enables needs the
 gates clocked later (a gate placed under its own leaf buffer), or the load
