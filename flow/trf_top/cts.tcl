@@ -19,8 +19,8 @@ set block        [ord::get_db_block]
 # The four partitions go on a trunk of their own from the west-edge port,
 # and the tree builder delays the register trees against it by the
 # partitions' clock tree path, so that their flops land with the top's.
-# Feeding them from the register tree instead left the east pair 62 to
-# 270 ps late, since its nets near them arrive after the partition's own
+# Feeding them from the register tree instead left the east pair 37 to
+# 398 ps late, since its nets near them arrive after the partition's own
 # tree would need (run T11). The builder's dummy loads are off, because
 # its cell (CKINVDCx20) has no physical view in the LVT library (CTS-0118).
 # sensor_clk gets a small tree of its own.

@@ -48,7 +48,10 @@ write_db  $final_dir/trf_top.odb
 write_def $final_dir/trf_top.def
 write_verilog -remove_cells [concat $fill_cells $tap_cell] $final_dir/trf_top.v
 
-set block        [ord::get_db_block]
-set violations   [llength [regexp -all -inline -line {^violation type} \
-  [expr {[file exists $out_dir/drc.rpt] ? [read [open $out_dir/drc.rpt]] : ""}]]]
+set violations   0
+if {[file exists $out_dir/drc.rpt]} {
+  set handle     [open $out_dir/drc.rpt]
+  set violations [llength [regexp -all -inline -line {^violation type} [read $handle]]]
+  close $handle
+}
 puts "droute: final database written, $violations router violations left"
