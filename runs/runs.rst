@@ -29,6 +29,10 @@ Area is ``report_design_area`` over the core of 13,036 um2.
    P06   p04_ir_estimate        placement, IR          +207.8    0.0     +6.9     --            --     --
    P07   p04_ir_estimate        placement, IR          +209.2    0.0     +6.9     --            --     6,991 (54%)
    P08   --                     placement, IR          +199.1    0.0     +6.9     12.6 (0.72%)  --     7,001 (54%)
+   P09   p11_route_stop         placement              +192.0    0.0     +6.9     11.6 (0.73%)  --     7,003 (54%)
+   P10   p10_clock_tree         clock tree, stopped    --        --      --       --            --     --
+   P11   p11_route_stop         detailed route,        +0.6      0.0     +1.7     0 (28.0%)     --     7,513 (58%)
+                                stopped
    ====  =====================  =====================  ========  ======  =======  ============  =====  ==================
 
 No run has reached routing, so no DRC count exists yet. Hold is with ideal
@@ -45,6 +49,14 @@ sign-off passed. Its rerun with the repair buffers and ties joined to the
 supply nets kept the same slack and read 0.68% and 0.66%. On that RTL,
 ``make part-ci`` from an empty build folder took 2 min 29 s on 6 threads,
 and the early sign-off of the CI database also gave SIGNOFF PARTIAL.
+
+P09 is placement on the floorplan whose macros sit on the M4 track pitch
+(record P11). From P10 on, the runs go past placement. P10 stopped in hold
+repair after the tree, with the macros hung on a gated net. For P11 the
+slack is at global route (``groute`` stage, SS setup, SS and FF hold), the
+overflow column gives global route's overflow and its usage, and the area
+is that after the tree. Its detailed route stopped with DRT-0255 at the
+macro pin edges.
 
 A global route probe on the P04 database, with a layer adjustment of 0.25 on
 M2 to M6, reported no overflow at 24% usage (record P03).
