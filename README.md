@@ -20,16 +20,19 @@ macros and brown blocks the partition instances.
 ## Status
 
 The design is not signed off. Both levels are placed at 1.111 ns on their
-designed floorplans. No clock tree, routing or GDS exists yet, and no whole
-sign-off run has been made at either level, so every layout, timing and
-deck check is still open.
+designed floorplans, with scan chains stitched. The partition has its clock
+tree and a global route with no overflow, and its detailed route was still
+running when these figures were taken. The top has a clock tree and a
+global route that miss setup by 413 ps (run T12), so it has not been
+detail-routed. No GDS exists and no whole sign-off run has been made at
+either level, so every layout, timing and deck check of the sign-off is
+still open.
 
 The targets of the specification are compared below with what has been
 measured. The bench figures come from
 `signoff run signoff/trf_top.toml --only lock,design,bench,coverage,mutants`
-at commit 237e9a9, which passed every item. The layout figures come from the
-runs named in `runs/runs.rst`, at placement with estimated wires and ideal
-clocks.
+at commit 42085c9, which passed every item. The layout figures come from the
+runs named in `runs/runs.rst`, with estimated wires, and are estimates.
 
 | Target                                  | Specification        | Measured                          | Run            |
 |-----------------------------------------|----------------------|-----------------------------------|----------------|
@@ -38,33 +41,41 @@ clocks.
 | Row writes per cycle                    | 1.0                  | 1.0 (512)                         | bench workload |
 | Operand latency without conflict        | at most 7 cycles     | 7                                 | bench workload |
 | Loads and stores per cycle, streaming   | 1.0                  | 1.0 each                          | bench workload |
-| Line and branch coverage                | 90%                  | passed                            | bench          |
-| Mutants caught                          | 26 of 30, 14 of 20   | passed                            | bench          |
+| Line and branch coverage                | 90%                  | 100% lines, 99.7% branches        | bench          |
+| Mutants caught                          | 26 of 30, 14 of 20   | 28 of 30, 19 of 20                | bench          |
 | Partition cells                         | 22,000 (planned)     | 21,935 at synthesis               | P08            |
-| Top cells                               | 16,000 (planned)     | 37,341 after placement            | T08            |
-| Partition utilization                   | 54%                  | 54%                               | P08            |
-| Partition setup at SS, placed           | WNS >= 0             | +199.1 ps (estimate)              | P08            |
-| Top setup at SS, placed on the abstract | WNS >= 0             | -2.8 ps (estimate)                | T08            |
-| SLVT share of cells                     | at most 32%          | 0% at synthesis, both levels      | P08, T08       |
-| Static IR drop, partition               | 1.0% of 2% per rail  | 0.67% VDD, 0.65% VSS (estimate)   | P08            |
-| Static IR drop, top and sensor pins     | 1.0%, 1% at sensor   | not measured                      | --             |
-| Hold at FF, routed, flat                | WNS >= 0             | not measured                      | --             |
+| Top cells                               | 16,000 (planned)     | 23,190 at synthesis, 37,674 placed | T09           |
+| Partition utilization                   | 54%                  | 54% after placement               | P08            |
+| Partition setup at SS                   | WNS >= 0             | +31.1 ps at global route          | P10            |
+| Partition hold                          | WNS >= 0             | +1.5 ps at global route           | P10            |
+| Macro clock ahead of partition flops    | 60 to 120 ps         | 94 to 110 ps at SS                | P10            |
+| Top setup at SS                         | WNS >= 0             | -2.8 ps placed, -413 ps at global route | T09, T12 |
+| Top channels                            | at most 12 um        | 6.0 um, 8.1 um under the notch    | T09            |
+| SLVT share of cells                     | at most 32%          | 0% on both placed databases       | P08, T09       |
+| Static IR drop, partition               | 1.0% of 2% per rail  | 0.67% VDD, 0.65% VSS              | P08            |
+| Static IR drop, top                     | 1.0% of 2% per rail  | 0.80% VDD, 0.83% VSS              | T09            |
+| Static IR drop at the sensor pins       | at most 1%           | about 0.001%, without sensor current | T09         |
+| Hold across partition edges at FF       | WNS >= 0             | +4.4 ps, placed, flat (DR-11)     | flat-timing    |
 | DRC, LVS                                | clean                | not run                           | --             |
 
-The cell count of the top is well over the plan's 16,000 because the
-1,024-bit load and store row registers, the scan swap and the repair
-buffers of the long spine wires are counted there. It stays under 1.5
-times the limit file's 32,000 that the size check allows. IR figures at
-placement rest on an activity estimate and on the typical-only macro view,
-so they are estimates.
+The top's cell count is over the plan's 16,000 because the 1,024-bit load
+and store row registers sit in the top, and placement adds port and repair
+buffers. The synthesized count stays under 1.5 times the limit file's
+32,000 that the size check allows. IR figures rest on an activity estimate
+and on the typical-only macro view.
 
 Open items that are known:
-- clock trees, routing, GDS and the whole sign-off run of both levels
-- scan stitching and the scan shift simulation
-- flat timing across both levels (design review DR-11)
-- gate-level simulation, equivalence and crossings on final netlists
-- the sensor supply drop from the top's voltage map
-
+- The top's clock tree. Balancing the top's registers against the
+  partitions' 349 ps of insertion delay spread them over 265 ps and cost
+  13,400 hold buffers (run T11). The tree structure needs redesign before
+  the top is routed.
+- The functional SDC of the top gives the scan ports the shift budget, which
+  fails the first scan input of each top chain once the chains are stitched
+  (run T11).
+- Detailed routing, GDS and the whole sign-off run of both levels.
+- Flat timing on routed netlists. On the placed databases it gives hold
+  -6.6 ps at FF into the macros before any clock tree (signoff/pending).
+- Gate-level simulation, equivalence and crossings on final netlists.
 ## Building and testing
 
 The tools are the machine's: Yosys (with `read_slang`), OpenROAD and
@@ -75,7 +86,8 @@ Debian package rumur.
 
 | Command                     | What it does                                                     |
 |-----------------------------|------------------------------------------------------------------|
-| `make ci`                   | the test command: function checks, partition flow to global placement, early sign-off of both levels, floorplan checks |
+| `make ci`                   | the test command: function checks, partition flow to global placement, early sign-off of both levels, floorplan, four-state and SLVT checks |
+| `make signoff`              | both levels to GDS, the whole sign-off of each, and the project's own checks (hours, outside CI) |
 | `make part-place`           | partition from RTL to a placed database                          |
 | `make top-place`            | top level placed on the partition's abstract                     |
 | `make part-abstract`        | partition LEF and Liberty per corner for the top                 |
