@@ -83,3 +83,14 @@ name      = ["scan_in*", "scan_out*"]
 modes     = ["shift"]
 input_ns  = [0.020, 3.0]
 output_ns = [0.0, 3.0]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# test_mode reaches the partition for the top's scan wiring. Every clock
+# gate here takes scan_en as its test enable, so no cell reads it.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "no cell of the partition needs test mode, since its clock gates open on scan_en"
