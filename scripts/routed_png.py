@@ -21,13 +21,18 @@ view.set_config("ghost-cells-visible", "false")
 view.load_layout(gds, False)  # noqa: F821
 view.load_layer_props(layer_props)
 
-# M3 to M6 and the die outline only. The rails and the cells' own metal
-# would hide the wires at this size.
-shown = {30, 40, 50, 60, 235}
+# Signal layers M2 to M5 in solid colours and the die outline. The rails,
+# the M6 straps and the cells' own metal would hide the wires at this size.
+colours = {20: 0x4060d0, 30: 0x30a050, 40: 0xe08020, 50: 0xc03040, 235: 0x000000}
 node = view.begin_layers()
 while not node.at_end():
     props = node.current()
-    props.visible = props.source_layer in shown and props.source_datatype == 0
+    shown = props.source_layer in colours and props.source_datatype == 0
+    props.visible = shown
+    if shown:
+        props.fill_color = colours[props.source_layer]
+        props.frame_color = colours[props.source_layer]
+        props.dither_pattern = 0 if props.source_layer != 235 else 1
     node.next()
 
 view.max_hier()
