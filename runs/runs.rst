@@ -33,6 +33,7 @@ Area is ``report_design_area`` over the core of 13,036 um2.
    P10   p10_clock_tree         clock tree, stopped    --        --      --       --            --     --
    P11   p11_route_stop         detailed route,        +0.6      0.0     +1.7     0 (28.0%)     --     7,513 (58%)
                                 stopped
+   P12   p12_routed             sign-off, FAIL         +35.2     0.0     -4.4     0 (28.1%)     0      7,436 (57%)
    ====  =====================  =====================  ========  ======  =======  ============  =====  ==================
 
 No run has reached routing, so no DRC count exists yet. Hold is with ideal
@@ -56,7 +57,9 @@ repair after the tree, with the macros hung on a gated net. For P11 the
 slack is at global route (``groute`` stage, SS setup, SS and FF hold), the
 overflow column gives global route's overflow and its usage, and the area
 is that after the tree. Its detailed route stopped with DRT-0255 at the
-macro pin edges.
+macro pin edges. P12 is the first routed run, with slack from sign-off
+(extracted, SS setup and the worst hold of SS, TT and FF) and DRC from
+sign-off's deck.
 
 A global route probe on the P04 database, with a layer adjustment of 0.25 on
 M2 to M6, reported no overflow at 24% usage (record P03).
