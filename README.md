@@ -17,22 +17,25 @@ macros and brown blocks the partition instances.
 
 ![Placed partition](doc/img/trf_part_placed.png)
 
+The routed partition (run P12, M2 to M5) is shown below.
+
+![Routed partition](doc/img/trf_part_routed.png)
+
 ## Status
 
-The design is not signed off. Both levels are placed at 1.111 ns on their
-designed floorplans, with scan chains stitched. The partition has its clock
-tree and a global route with no overflow, and its detailed route was still
-running when these figures were taken. The top has a clock tree and a
-global route that miss setup by 413 ps (run T12), so it has not been
-detail-routed. No GDS exists and no whole sign-off run has been made at
-either level, so every layout, timing and deck check of the sign-off is
-still open.
+The design is not signed off. The partition is routed to GDS and its whole
+sign-off run (run P12) passed 26 checks. It failed on hold by at most
+4.4 ps on 6 to 9 of 10,692 endpoints, and on the record check, which waits
+for that repair. The top is placed, scan-stitched and has a clock tree and
+a global route, but misses setup by 413 ps there (run T12), so it has not
+been detail-routed and has no sign-off run.
 
 The targets of the specification are compared below with what has been
 measured. The bench figures come from
 `signoff run signoff/trf_top.toml --only lock,design,bench,coverage,mutants`
 at commit 42085c9, which passed every item. The layout figures come from the
-runs named in `runs/runs.rst`, with estimated wires, and are estimates.
+runs named in `runs/runs.rst`. Figures of run P12 are sign-off's own, with
+extracted parasitics. The others use estimated wires and are estimates.
 
 | Target                                  | Specification        | Measured                          | Run            |
 |-----------------------------------------|----------------------|-----------------------------------|----------------|
@@ -46,17 +49,20 @@ runs named in `runs/runs.rst`, with estimated wires, and are estimates.
 | Partition cells                         | 22,000 (planned)     | 21,935 at synthesis               | P08            |
 | Top cells                               | 16,000 (planned)     | 23,190 at synthesis, 37,674 placed | T09           |
 | Partition utilization                   | 54%                  | 54% after placement               | P08            |
-| Partition setup at SS                   | WNS >= 0             | +31.1 ps at global route          | P10            |
-| Partition hold                          | WNS >= 0             | +1.5 ps at global route           | P10            |
-| Macro clock ahead of partition flops    | 60 to 120 ps         | 94 to 110 ps at SS                | P10            |
+| Partition setup, SS / TT / FF, routed   | WNS >= 0             | +35.2 / +181.4 / +246.6 ps        | P12            |
+| Partition hold, SS / TT / FF, routed    | WNS >= 0             | -4.4 / -1.6 / -3.8 ps             | P12            |
+| Partition router violations, DRC        | 0                    | 0, 0                              | P12            |
+| Partition clock skew, pin slew at TT    | slew at most 60 ps   | 42.0 ps skew, 42.1 ps slew        | P12            |
+| Macro clock ahead of partition flops    | 60 to 120 ps         | 82.5 ps at SS, routed             | P12            |
 | Top setup at SS                         | WNS >= 0             | -2.8 ps placed, -413 ps at global route | T09, T12 |
 | Top channels                            | at most 12 um        | 6.0 um, 8.1 um under the notch    | T09            |
 | SLVT share of cells                     | at most 32%          | 0% on both placed databases       | P08, T09       |
-| Static IR drop, partition               | 1.0% of 2% per rail  | 0.67% VDD, 0.65% VSS              | P08            |
+| Static IR drop, partition               | 1.0% of 2% per rail  | 0.62% (4.3 mV), sign-off          | P12            |
 | Static IR drop, top                     | 1.0% of 2% per rail  | 0.80% VDD, 0.83% VSS              | T09            |
 | Static IR drop at the sensor pins       | at most 1%           | about 0.001%, without sensor current | T09         |
 | Hold across partition edges at FF       | WNS >= 0             | +4.4 ps, placed, flat (DR-11)     | flat-timing    |
-| DRC, LVS                                | clean                | not run                           | --             |
+| Partition power on the workload         | --                   | 109.6 mW, 103.8 mW of it macros   | P12            |
+| Top DRC, LVS                            | clean                | not run                           | --             |
 
 The top's cell count is over the plan's 16,000 because the 1,024-bit load
 and store row registers sit in the top, and placement adds port and repair
@@ -72,7 +78,8 @@ Open items that are known:
 - The functional SDC of the top gives the scan ports the shift budget, which
   fails the first scan input of each top chain once the chains are stitched
   (run T11).
-- Detailed routing, GDS and the whole sign-off run of both levels.
+- A post-route hold repair of the partition (signoff/pending).
+- Detailed routing, GDS and the whole sign-off run of the top.
 - Flat timing on routed netlists. On the placed databases it gives hold
   -6.6 ps at FF into the macros before any clock tree (signoff/pending).
 - Gate-level simulation, equivalence and crossings on final netlists.
