@@ -30,7 +30,8 @@ for that repair. The top is placed, scan-stitched and has a clock tree and
 a global route, but misses setup by 413 ps there (run T12), so it has not
 been detail-routed and has no sign-off run.
 
-The targets of the specification are compared below with what has been
+The figures below stand as of commit 9539df9. The targets of the
+specification are compared with what has been
 measured. The bench figures come from
 `signoff run signoff/trf_top.toml --only lock,design,bench,coverage,mutants`
 at commit 42085c9, which passed every item. The layout figures come from the
