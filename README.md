@@ -54,7 +54,7 @@ extracted parasitics. The others use estimated wires and are estimates.
 | Partition hold, SS / TT / FF, routed    | WNS >= 0             | -4.4 / -1.6 / -3.8 ps             | P12            |
 | Partition router violations, DRC        | 0                    | 0, 0                              | P12            |
 | Partition clock skew, pin slew at TT    | slew at most 60 ps   | 42.0 ps skew, 42.1 ps slew        | P12            |
-| Macro clock ahead of partition flops    | 60 to 120 ps         | 82.5 ps at SS, routed             | P12            |
+| Macro clock ahead of partition flops    | 60 to 120 ps         | 94 to 110 ps at SS, placed estimate | P10          |
 | Top setup at SS                         | WNS >= 0             | -2.8 ps placed, -413 ps at global route | T09, T12 |
 | Top channels                            | at most 12 um        | 6.0 um, 8.1 um under the notch    | T09            |
 | SLVT share of cells                     | at most 32%          | 0% on both placed databases       | P08, T09       |
