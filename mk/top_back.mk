@@ -106,3 +106,54 @@ $(TOP_GDS): $(TOP_BUILD)/gds/inputs.sha
 
 $(TOP_PICTURE): $(TOP_GDS) scripts/routed_png.py
 	@klayout -zz -r scripts/routed_png.py -rd gds=$(TOP_GDS) -rd png=$@ -rd width=900
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+
+TOP_SCAN_SIM      := $(TOP_BUILD)/scan_sim/pass
+TOP_SCAN_CHAINS   := $(TOP_BUILD)/scan_stitch/chains.txt
+TOP_SCAN_OPTIONS  := --top trf_top --chain-clock 19=sensor_clk \
+                     --lef $(TOP_PART_LEF) --lef $(TOP_SENSOR_LEF)
+
+.PHONY: top-scan-sim top-scan-sim-selftest top-scan-sim-dev
+
+top-scan-sim: $(TOP_SCAN_SIM)
+
+# Shift chains 16 to 19 through a netlist
+#   $(call top_scan_shift,NETLIST,WORK)
+define top_scan_shift
+	@scripts/scan_shift_sim $(1) $(TOP_SCAN_CHAINS) $(2) $(TOP_SCAN_OPTIONS)
+endef
+
+# Chain 16 with the SI of its last flop tied low must fail, and only there.
+# Exit 1 is the mismatch verdict. Any other exit means the run did not finish.
+#   $(call top_scan_broken,NETLIST,WORK)
+define top_scan_broken
+	@mkdir -p $(2)
+	@scripts/scan_shift_sim $(1) $(TOP_SCAN_CHAINS) $(2) $(TOP_SCAN_OPTIONS) --break-chain 16 \
+	  > $(2)/selftest.log 2>&1; status=$$?; cat $(2)/selftest.log; \
+	failed=$$(sed -n 's/^scan_shift_sim: chain \([0-9]*\) of .*, [1-9][0-9]* mismatches$$/\1/p' $(2)/selftest.log); \
+	if [ $$status -ne 1 ] || [ "$$failed" != 16 ]; then \
+	  echo "top-scan-sim-selftest: FAIL, exit $$status and failed chains '$$failed' with chain 16 broken"; exit 1; \
+	fi
+	@echo "top-scan-sim-selftest: PASS, the broken chain 16 failed the simulation and the others passed"
+endef
+
+$(eval $(call content_stamp,$(TOP_BUILD)/scan_sim/inputs.sha,\
+  scripts/scan_shift_sim views/fakeregfile_64x64.v $(TOP_FINAL) $(TOP_PART_LEF) $(TOP_SENSOR_LEF),VT_LIST=$(VT_LIST)))
+
+$(TOP_SCAN_SIM): $(TOP_BUILD)/scan_sim/inputs.sha
+	@echo "top: scan shift simulation"
+	$(call top_scan_shift,$(TOP_BUILD)/final/trf_top.v,$(TOP_BUILD)/scan_sim)
+	@touch $@
+
+top-scan-sim-selftest: $(TOP_FINAL)
+	$(call top_scan_broken,$(TOP_BUILD)/final/trf_top.v,$(TOP_BUILD)/scan_sim_broken)
+
+# Both runs on another netlist, such as one written from the stitch database
+#   make top-scan-sim-dev TOP_SCAN_NETLIST=build/trf_top/scan_sim_dev/trf_top.v
+top-scan-sim-dev:
+	@test -f "$(TOP_SCAN_NETLIST)" || { echo "top-scan-sim-dev: FAIL, no netlist '$(TOP_SCAN_NETLIST)'"; exit 1; }
+	$(call top_scan_shift,$(TOP_SCAN_NETLIST),$(TOP_BUILD)/scan_sim_dev/shift)
+	$(call top_scan_broken,$(TOP_SCAN_NETLIST),$(TOP_BUILD)/scan_sim_dev/broken)
