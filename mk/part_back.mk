@@ -5,20 +5,22 @@
 PART_STITCH    := $(PART_BUILD)/scan_stitch/trf_part.odb
 PART_CTS       := $(PART_BUILD)/cts/trf_part.odb
 PART_GROUTE    := $(PART_BUILD)/groute/trf_part.odb
-PART_FINAL     := $(PART_BUILD)/final/trf_part.odb
-PART_GDS       := $(PART_BUILD)/final/trf_part.gds
+PART_ROUTED    := $(PART_BUILD)/final/trf_part.odb
+PART_FINAL     := $(PART_BUILD)/eco/trf_part.odb
+PART_GDS       := $(PART_BUILD)/eco/trf_part.gds
 PART_SCAN_SIM  := $(PART_BUILD)/scan_sim/pass
 PART_VIEWS     := $(PART_BUILD)/abstract_final/trf_part.lef
 PART_CLOCKS    := $(PART_BUILD)/clock_report/clock_FF.rpt
 PART_CORNERS   := flow/common/corners.tcl
 
-.PHONY: part-stitch part-cts part-groute part-route part-gds part-scan-sim \
+.PHONY: part-stitch part-cts part-groute part-route part-eco part-gds part-scan-sim \
         part-scan-sim-selftest part-views part-clocks part-final part-signoff
 
 part-stitch:    $(PART_STITCH)
 part-cts:       $(PART_CTS)
 part-groute:    $(PART_GROUTE)
-part-route:     $(PART_FINAL)
+part-route:     $(PART_ROUTED)
+part-eco:       $(PART_FINAL)
 part-gds:       $(PART_GDS)
 part-scan-sim:  $(PART_SCAN_SIM)
 part-views:     $(PART_VIEWS)
@@ -61,10 +63,21 @@ $(PART_GROUTE): $(PART_BUILD)/groute/inputs.sha
 $(eval $(call content_stamp,$(PART_BUILD)/droute/inputs.sha,\
   flow/trf_part/droute.tcl $(PART_CORNERS) $(FLOW_COMMON) $(PART_SDC) $(PART_GROUTE),))
 
-# The final DEF and netlist are written beside the database
-$(PART_FINAL): $(PART_BUILD)/droute/inputs.sha
+# The routed DEF and netlist are written beside the database
+$(PART_ROUTED): $(PART_BUILD)/droute/inputs.sha
 	$(call part_stage,flow/trf_part/droute.tcl,droute)
 	@grep "Total Number of violations\|^worst\|^tns" $(PART_BUILD)/droute/droute.log | tail -4
+
+# ----------------------------------------------------------------------------
+# Hold repair on the routed database (ECO); its output is the final layout
+# ----------------------------------------------------------------------------
+
+$(eval $(call content_stamp,$(PART_BUILD)/eco/inputs.sha,\
+  flow/trf_part/eco.tcl $(FLOW_COMMON) $(PART_SDC) $(PART_ROUTED),))
+
+$(PART_FINAL): $(PART_BUILD)/eco/inputs.sha
+	$(call part_stage,flow/trf_part/eco.tcl,eco)
+	@grep "^eco:" $(PART_BUILD)/eco/eco.log
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -76,7 +89,7 @@ $(eval $(call content_stamp,$(PART_BUILD)/gds/inputs.sha,\
 $(PART_GDS): $(PART_BUILD)/gds/inputs.sha
 	@mkdir -p $(PART_BUILD)/gds
 	@echo "part: gds"
-	@$(PYTHON_EXE) flow/trf_part/gds.py $(PART_BUILD)/final/trf_part.def $@ \
+	@$(PYTHON_EXE) flow/trf_part/gds.py $(PART_BUILD)/eco/trf_part.def $@ \
 	  $(PART_BUILD)/gds/klayout.lyt > $(PART_BUILD)/gds/gds.log 2>&1 \
 	  || { tail -20 $(PART_BUILD)/gds/gds.log; exit 1; }
 	@grep "^gds:" $(PART_BUILD)/gds/gds.log
@@ -90,13 +103,13 @@ $(eval $(call content_stamp,$(PART_BUILD)/scan_sim/inputs.sha,\
 
 $(PART_SCAN_SIM): $(PART_BUILD)/scan_sim/inputs.sha
 	@echo "part: scan shift simulation"
-	@scripts/scan_shift_sim $(PART_BUILD)/final/trf_part.v \
+	@scripts/scan_shift_sim $(PART_BUILD)/eco/trf_part.v \
 	  $(PART_BUILD)/scan_stitch/chains.txt $(PART_BUILD)/scan_sim
 	@touch $@
 
 # Chain 1 with the SI of its last flop tied low must fail
 part-scan-sim-selftest: $(PART_FINAL)
-	@if scripts/scan_shift_sim $(PART_BUILD)/final/trf_part.v \
+	@if scripts/scan_shift_sim $(PART_BUILD)/eco/trf_part.v \
 	    $(PART_BUILD)/scan_stitch/chains.txt $(PART_BUILD)/scan_sim_broken --break-chain 1; then \
 	  echo "part-scan-sim-selftest: the broken chain was not caught"; exit 1; \
 	fi

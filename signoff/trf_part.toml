@@ -7,8 +7,8 @@ design  = "designs/trf_part.json"
 
 [files]
 synth = "build/trf_part/synth/trf_part.v"
-odb   = "build/trf_part/final/trf_part.odb"
-gds   = "build/trf_part/final/trf_part.gds"
+odb   = "build/trf_part/eco/trf_part.odb"
+gds   = "build/trf_part/eco/trf_part.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

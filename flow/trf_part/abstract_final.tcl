@@ -8,7 +8,7 @@ set build_dir    $::env(PART_BUILD)
 set out_dir      $build_dir/abstract_final
 file mkdir $out_dir
 
-read_db $build_dir/final/trf_part.odb
+read_db $build_dir/eco/trf_part.odb
 source flow/common/settings.tcl
 
 # No port driving cells, since write_timing_model would count the clock

@@ -8,7 +8,7 @@ set build_dir    $::env(PART_BUILD)
 set out_dir      $build_dir/clock_report
 file mkdir $out_dir
 
-read_db $build_dir/final/trf_part.odb
+read_db $build_dir/eco/trf_part.odb
 source flow/common/settings.tcl
 set ::clock_tree_built 1
 read_sdc constraints/trf_part_func.sdc
