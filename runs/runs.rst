@@ -34,6 +34,7 @@ Area is ``report_design_area`` over the core of 13,036 um2.
    P11   p11_route_stop         detailed route,        +0.6      0.0     +1.7     0 (28.0%)     --     7,513 (58%)
                                 stopped
    P12   p12_routed             sign-off, FAIL         +35.2     0.0     -4.4     0 (28.1%)     0      7,436 (57%)
+   P13   p13_hold_eco           sign-off, PASS         +9.9      0.0     +5.4     --            0      7,536 (58%)
    ====  =====================  =====================  ========  ======  =======  ============  =====  ==================
 
 No run has reached routing, so no DRC count exists yet. Hold is with ideal
@@ -59,7 +60,8 @@ overflow column gives global route's overflow and its usage, and the area
 is that after the tree. Its detailed route stopped with DRT-0255 at the
 macro pin edges. P12 is the first routed run, with slack from sign-off
 (extracted, SS setup and the worst hold of SS, TT and FF) and DRC from
-sign-off's deck.
+sign-off's deck. P13 repaired hold on the routed database and routed it
+again, and its whole sign-off run passed.
 
 A global route probe on the P04 database, with a layer adjustment of 0.25 on
 M2 to M6, reported no overflow at 24% usage (record P03).

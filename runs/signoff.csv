@@ -1,0 +1,34 @@
+name,figure,value
+trf_part,bench_backpressure_store_rate_x1000,1000
+trf_part,bench_backpressure_store_rename_rate_x1000,1000
+trf_part,bench_copy_wait_operand_latency_cycles,10
+trf_part,bench_cow_operand_latency_cycles,7
+trf_part,bench_cow_rename_rate_x1000,1000
+trf_part,bench_cycles,1059
+trf_part,bench_first_op_after_release_cycles,4
+trf_part,bench_load_rate_x1000,1000
+trf_part,bench_load_rename_rate_x1000,1000
+trf_part,bench_operand_latency_cycles,7
+trf_part,bench_steady_operand_latency_cycles,7
+trf_part,bench_store_rate_x1000,1000
+trf_part,bench_store_rename_rate_x1000,1000
+trf_part,bench_sustained_cycles,512
+trf_part,bench_sustained_renames,512
+trf_part,bench_sustained_row_reads,1024
+trf_part,bench_sustained_row_writes,512
+trf_part,bench_tracked_pairs,656
+trf_part,bench_trim_write_spacing_cycles,56
+trf_part,bench_zero_load_rate_x1000,1000
+trf_part,bench_zero_load_rename_rate_x1000,1000
+trf_part,cell_area_um2,3725.53
+trf_part,core_area_um2,13040.4
+trf_part,die_area_um2,13557.7
+trf_part,excepted_endpoints,0
+trf_part,exceptions,4
+trf_part,hold_slack_ns,0.005386
+trf_part,period_ns,1.111
+trf_part,power_mw,109.689
+trf_part,setup_slack_ns,0.009922
+trf_part,synth_cells,21919
+trf_part,timed_endpoints,22928
+trf_part,wire_length_um,217094
