@@ -155,3 +155,13 @@ part-final: $(PART_GDS) $(PART_SCAN_SIM) $(PART_VIEWS) $(PART_CLOCKS)
 
 part-signoff: part-final
 	signoff run signoff/trf_part.toml -j 8 --out $(BUILD)/signoff/trf_part
+
+# ----------------------------------------------------------------------------
+# Layout picture of the routed partition
+# ----------------------------------------------------------------------------
+
+PART_PICTURE   := doc/img/trf_part_routed.png
+
+.PHONY: part-picture
+part-picture: $(PART_GDS) scripts/routed_png.py
+	@klayout -zz -r scripts/routed_png.py -rd gds=$(PART_GDS) -rd png=$(PART_PICTURE) -rd width=640

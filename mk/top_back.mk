@@ -20,8 +20,11 @@ TOP_BACK_TREE     := $(if $(filter %/abstract,$(TOP_BACK_VIEWS)),PART_INSERTION_
 TOP_BACK_ENV = FLOW_THREADS=$(TOP_BACK_THREADS) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) \
                TOP_PLACE=$(TOP_PLACE) PART_LEF=$(TOP_PART_LEF) \
                PART_LIB=$(TOP_BACK_VIEWS)/trf_part_SS.lib $(TOP_BACK_TREE) \
-               SENSOR_LEF=$(TOP_SENSOR_LEF) SENSOR_LIB=$(TOP_SENSOR_LIB)
-TOP_BACK_INPUTS   := flow/trf_top/corners.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_BACK_VIEWS)/trf_part_SS.lib
+               SENSOR_LEF=$(TOP_SENSOR_LEF) SENSOR_LIB=$(TOP_SENSOR_LIB) \
+               PART_CLOCKS=$(PART_BUILD)/clock_report
+TOP_BACK_INPUTS   := flow/trf_top/corners.tcl flow/trf_top/clock_groups.tcl $(FLOW_COMMON) $(TOP_SDC) \
+                     $(TOP_BACK_VIEWS)/trf_part_SS.lib \
+                     $(if $(TOP_BACK_TREE),,$(PART_BUILD)/clock_report/clock_SS.rpt $(PART_CLOCKS))
 
 .PHONY: top-stitch top-cts top-groute top-route top-report top-gds top-picture top-final
 
@@ -94,13 +97,13 @@ $(TOP_BUILD)/final_report/wns.rpt: $(TOP_FINAL) flow/trf_top/final_report.tcl
 # ----------------------------------------------------------------------------
 
 $(eval $(call content_stamp,$(TOP_BUILD)/gds/inputs.sha,\
-  flow/trf_top/gds.py $(TOP_FINAL) $(TOP_SENSOR_LEF) $(wildcard $(PART_BUILD)/final/trf_part.gds),VT_LIST=$(VT_LIST)))
+  flow/trf_top/gds.py $(TOP_FINAL) $(TOP_SENSOR_LEF) $(wildcard $(PART_BUILD)/eco/trf_part.gds),VT_LIST=$(VT_LIST)))
 
 $(TOP_GDS): $(TOP_BUILD)/gds/inputs.sha
 	@mkdir -p $(TOP_BUILD)/gds
 	@echo "top: gds"
 	@$(PYTHON_EXE) flow/trf_top/gds.py $(TOP_BUILD)/final/trf_top.def $@ $(TOP_BUILD)/gds \
-	  $(TOP_PART_LEF) $(TOP_SENSOR_LEF) $(PART_BUILD)/final/trf_part.gds \
+	  $(TOP_PART_LEF) $(TOP_SENSOR_LEF) $(PART_BUILD)/eco/trf_part.gds \
 	  > $(TOP_BUILD)/gds/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds/gds.log; exit 1; }
 	@grep "^gds:" $(TOP_BUILD)/gds/gds.log
 

@@ -90,7 +90,7 @@ reason = "code held from request to acknowledge, taken on the synchronised reque
 [[macro]]
 name = "trf_part"
 lef  = "$part_views/trf_part.lef"
-gds  = "build/trf_part/final/trf_part.gds"
+gds  = "build/trf_part/eco/trf_part.gds"
 lib  = { slow = "$part_views/trf_part_SS.lib", typical = "$part_views/trf_part_TT.lib", fast = "$part_views/trf_part_FF.lib" }
 
 # ----------------------------------------------------------------------------
@@ -106,6 +106,13 @@ load_ff = 4
 
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.10]
+output_ns = [0.0, 0.10]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
 input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 

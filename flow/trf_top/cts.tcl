@@ -13,42 +13,106 @@ read_sdc $::env(TOP_SDC)
 set block        [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Trees
+# Register trees
 # ----------------------------------------------------------------------------
 
-# The four partitions go on a trunk of their own from the west-edge port,
-# and the tree builder delays the register trees against it by the
-# partitions' clock tree path, so that their flops land with the top's.
-# Feeding them from the register tree instead left the east pair 37 to
-# 398 ps late, since its nets near them arrive after the partition's own
-# tree would need (run T11). The builder's dummy loads are off, because
-# its cell (CKINVDCx20) has no physical view in the LVT library (CTS-0118).
-# sensor_clk gets a small tree of its own.
-set_wire_rc -clock -layer M5
+# The partitions' clk pins leave the clk net before the tree is built, so
+# that the tree builder balances only the top's own registers and gates.
+# The partitions get a trunk of their own below. The builder balances the
+# levels under the row clock gates against the free registers, which left
+# the gated flops within 10 ps of the others and their gates' enables
+# with 90 to 330 ps to repair in place of 200 to 680 ps (run T13). Its
+# dummy loads are off, because its cell (CKINVDCx20) has no physical view
+# in the LVT library (CTS-0118). sensor_clk gets a small tree of its own.
+set partitions   {u_part0 u_part1 u_part2 u_part3}
+set clk_net      [$block findNet clk]
+foreach part $partitions {
+  [[$block findInst $part] findITerm clk] disconnect
+}
 
+set_wire_rc -clock -layer M5
 set tree_buffers [list BUFx4_ASAP7_75t_$primary_vt BUFx8_ASAP7_75t_$primary_vt BUFx12_ASAP7_75t_$primary_vt]
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_$primary_vt \
   -buf_list $tree_buffers \
   -sink_clustering_enable \
   -dont_use_dummy_load \
+  -balance_levels \
   -repair_clock_nets
 
+# ----------------------------------------------------------------------------
+# Partition trunk
+# ----------------------------------------------------------------------------
+
+# The four clk pins sit on the partitions' north edge, symmetric about the
+# spine: u_part1 and u_part2 20 um from its middle, u_part0 and u_part3
+# 180 um. A trunk of BUFx12 every 110 um runs from the west-edge port along
+# the row above the partitions to the middle of the spine, which drives an
+# H of two branch buffers, each 90 um out and 70 and 90 um from its two
+# pins. Every stage is under 115 um of M5 estimate.
+set dbu          [$block getDbUnitsPerMicron]
+set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$primary_vt]
+set clock_cells  {}
+
+proc clock_buffer {name master x y input} {
+  global block dbu clock_cells
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  lappend clock_cells $inst
+  return $output
+}
+
+set trunk        $clk_net
+set stage        0
+foreach x {2.0 112.0 224.0 336.0} {
+  set trunk [clock_buffer clk_part_trunk_$stage $trunk_master $x 100.0 $trunk]
+  incr stage
+}
+set west         [clock_buffer clk_part_branch_w $trunk_master 246.0 99.0 $trunk]
+set east         [clock_buffer clk_part_branch_e $trunk_master 426.0 99.0 $trunk]
+dict for {part branch} [dict create u_part0 $west u_part1 $west u_part2 $east u_part3 $east] {
+  [[$block findInst $part] findITerm clk] connect $branch
+}
+
+# ----------------------------------------------------------------------------
+# Delays at the root
+# ----------------------------------------------------------------------------
+
+source flow/trf_top/clock_groups.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+lappend clock_cells {*}[balance_groups cts {estimate_parasitics -placement}]
+
 write_db $out_dir/tree.odb
 
-# Partition flops see their clk pin's arrival plus the view's clock tree
-# path, taken here from the settings that made the view's copy
-set inside       [expr {[info exists ::env(PART_INSERTION_SS)] ? $::env(PART_INSERTION_SS) : 0.0}]
+# Mean, least and greatest arrival of the top's registers, those behind a
+# clock gate apart, and the partitions' flops
 proc arrival_report {label} {
-  global corners inside
+  global corners partitions inside gated_flops
+  lassign [::clock_arrival::measure clk] name pins means
   foreach corner $corners {
-    puts [format "cts: %s, mean top flop arrival %.1f ps at %s" $label [mean_clock_arrival clk $corner] $corner]
-  }
-  foreach part {u_part0 u_part1 u_part2 u_part3} {
-    puts [format "cts: %s, %s flops at %.1f ps at SS" $label $part \
-      [expr {[get_property [get_pins $part/clk] arrival_max_rise] + $inside}]]
+    set groups [dict create free {} gated {}]
+    dict for {pin times} $pins {
+      set inst  [[sta::sta_to_db_inst [$pin instance]] getName]
+      set group [expr {[dict exists $gated_flops $inst] ? "gated" : "free"}]
+      dict lappend groups $group [sta::time_sta_ui [dict get $times $corner]]
+    }
+    dict for {group values} $groups {
+      if {[llength $values] == 0} continue
+      puts [format "cts: %s, %s top registers at %s: %d, mean %.1f, %.1f to %.1f ps" $label $group $corner \
+        [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+    puts [format "cts: %s, mean top register arrival %.1f ps at %s" $label [mean_clock_arrival clk $corner] $corner]
+    foreach part $partitions {
+      puts [format "cts: %s, %s clk pin %.1f ps, flops %.1f ps at %s" $label $part \
+        [pin_arrival $part/clk $corner] \
+        [expr {[pin_arrival $part/clk $corner] + [dict get $inside $corner]}] $corner]
+    }
   }
 }
 arrival_report "tree built"
@@ -65,6 +129,14 @@ if {[info exists ::env(CTS_TREE_ONLY)]} {
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
+puts [format "cts: before repair setup %.1f ps, tns %.1f ps, hold %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_checks -path_delay max -group_path_count 30 -format end -digits 1 \
+  > $out_dir/setup_before_repair.rpt
+report_checks -path_delay min -group_path_count 30 -format end -digits 1 \
+  > $out_dir/hold_before_repair.rpt
 
 # ----------------------------------------------------------------------------
 # Repair at SS and FF
@@ -77,22 +149,17 @@ estimate_parasitics -placement
 set_max_transition 150 [current_design]
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# The functional SDC gives the scan ports the shift mode's 3,000 ps, which
-# no clk path of 1,111 ps can meet once scan_en is free (-2,926 ps at
-# scan_in[19], which stalled repair_timing). The chains are timed in the
-# shift mode, so the repair session drops the scan ports.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to   [get_ports {scan_out[*]}]
 repair_design -max_wire_length 100
 
-# Setup is not repaired here. repair_timing stayed in its first pass for
-# six minutes, bounded or not, on -358 ps at the load gates' enables, whose
-# clock pins lead the gated flops by 140 to 220 ps (run T11).
+# Setup is repaired ahead of hold. In run T11 this stalled on the load
+# gates' enables, whose clock led the gated flops by 140 to 220 ps.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+puts [format "cts: after setup repair %.1f ps, tns %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 
-# At 10% of the cells hold repair stopped at its buffer limit (RSZ-0060)
-# with -91 ps left, mostly on scan links between branches of the deep
-# tree. The limit is that of the partition, and a miss left over is
-# reported rather than fatal.
+# A hold miss left over at the buffer limit is reported rather than fatal
+# (run T11 stopped there at 13,400 buffers on a deeper tree).
 if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 30} message]} {
   puts "cts: hold repair stopped: $message"
 }

@@ -26,10 +26,13 @@ detailed_route \
 # ----------------------------------------------------------------------------
 
 # Fill and decap cells close every row gap, so that the wells run through
-# from tap to tap. The taps stay where they are.
+# from tap to tap. The taps stay where they are. Each flavour needs its
+# own fill beside its cells (DPL-0050 otherwise).
 set fill_cells   {}
-foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-  lappend fill_cells ${name}_ASAP7_75t_$primary_vt
+foreach vt $vt_list {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fill_cells
 check_placement -verbose

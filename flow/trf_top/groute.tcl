@@ -13,11 +13,6 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 set_max_transition 150 [current_design]
 
-# The scan ports carry the shift mode's 3,000 ps, which no clk path can
-# meet once scan_en is left free for repair. The chains are timed in the
-# shift mode, so this session drops the scan ports, as the tree stage does.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to   [get_ports {scan_out[*]}]
 
 set block        [ord::get_db_block]
 
@@ -57,15 +52,32 @@ proc report_slack {label} {
 }
 report_slack "before repair"
 
+# The routed clock wires move the three clock groups apart (at global
+# route the top's registers came 130 ps later than the partitions' flops
+# in run T13), so the groups are balanced again on the guides. Each step
+# legalises the new buffer and routes it before timing.
+source flow/trf_top/clock_groups.tcl
+set clock_estimate {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+global_route -start_incremental
+balance_groups groute $clock_estimate
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_slack "after clock balance"
+
 # A small miss is repaired on the routed guides, with scan_en and
 # test_mode free so that the shift links keep their hold buffers. A setup
-# miss beyond 50 ps is left for the tree stage, since route-level repair
+# miss beyond 150 ps is left for the tree stage, since route-level repair
 # cannot recover it and stalled there (run T11).
 for {set round 1} {$round <= 2} {incr round} {
   if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
     break
   }
-  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < -50.0} {
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < -150.0} {
     puts "groute: setup miss too large for repair on the guides"
     break
   }

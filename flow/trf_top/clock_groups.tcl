@@ -1,0 +1,222 @@
+# ============================================================================
+# clock_groups.tcl    Balance the top's three clock groups at the port
+# ============================================================================
+
+# Three groups of flops hang on the clk port: the top's free registers,
+# the registers behind the row clock gates, and the partitions' flops,
+# which see their clk pin's arrival plus their own tree's mean insertion
+# (the routed partition's clock report, PART_CLOCKS, or PART_INSERTION_SS
+# and _FF with the placed partition's views). The tree builder balances
+# none of them against the others, so a buffer at a time goes ahead of
+# the earliest group at SS while the spread of the three means at SS and
+# FF shrinks. The caller sets the parasitics (estimate_command).
+
+set inside       {}
+foreach corner $corners {
+  if {[info exists ::env(PART_INSERTION_$corner)]} {
+    dict set inside $corner $::env(PART_INSERTION_$corner)
+    continue
+  }
+  set handle [open $::env(PART_CLOCKS)/clock_$corner.rpt]
+  set text   [read $handle]
+  close $handle
+  if {![regexp {flops \d+ insertion ([0-9.]+)} $text -> value]} {
+    error "clock_groups: no flop insertion in $::env(PART_CLOCKS)/clock_$corner.rpt"
+  }
+  dict set inside $corner $value
+}
+set partitions   {u_part0 u_part1 u_part2 u_part3}
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_vt]
+
+proc pin_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set times  [::clock_arrival::at_vertex $vertex rise]
+  return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Instances reached from a net through the tree's buffers and inverters
+proc tree_sinks {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        set output [output_net $inst]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      } else {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+proc sink_kinds {inst} {
+  return [lsort -unique [lmap sink [tree_sinks [output_net $inst]] {
+    expr {[string match ICG* [[$sink getMaster] getName]] ? "gated" : (
+          [[$sink getMaster] isBlock] ? "part" : "free")}
+  }]]
+}
+
+# Registers behind the row clock gates
+proc find_gated_flops {} {
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      foreach sink [tree_sinks [[$inst findITerm GCLK] getNet]] {
+        dict set found [$sink getName] 1
+      }
+    }
+  }
+  return $found
+}
+
+# The loads where the three groups part: below the port's net, through
+# any buffer that feeds more than one group
+proc find_roots {} {
+  set net   [[ord::get_db_block] findNet clk]
+  set roots [dict create free {} gated {} part {}]
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst  [$iterm getInst]
+      set kinds [sink_kinds $inst]
+      if {[llength $kinds] == 1} {
+        dict lappend roots [lindex $kinds 0] $iterm
+      } elseif {[llength $kinds] > 1} {
+        lappend queue [output_net $inst]
+      }
+    }
+  }
+  return $roots
+}
+
+# Mean arrival of each group at each corner
+proc group_means {} {
+  global corners partitions inside gated_flops
+  lassign [::clock_arrival::measure clk] name pins means
+  set result {}
+  foreach corner $corners {
+    set sums [dict create free {0.0 0} gated {0.0 0}]
+    dict for {pin times} $pins {
+      set inst  [[sta::sta_to_db_inst [$pin instance]] getName]
+      set group [expr {[dict exists $gated_flops $inst] ? "gated" : "free"}]
+      lassign [dict get $sums $group] sum count
+      dict set sums $group [list [expr {$sum + [sta::time_sta_ui [dict get $times $corner]]}] [incr count]]
+    }
+    dict for {group entry} $sums {
+      lassign $entry sum count
+      if {$count > 0} {
+        dict set result $corner $group [expr {$sum / $count}]
+      }
+    }
+    set sum 0.0
+    foreach part $partitions {
+      set sum [expr {$sum + [pin_arrival $part/clk $corner]}]
+    }
+    dict set result $corner part [expr {$sum / [llength $partitions] + [dict get $inside $corner]}]
+  }
+  return $result
+}
+
+proc spread {means} {
+  set worst 0.0
+  dict for {corner values} $means {
+    set list [dict values $values]
+    set worst [expr {max($worst, [tcl::mathfunc::max {*}$list] - [tcl::mathfunc::min {*}$list])}]
+  }
+  return $worst
+}
+
+proc show {label means} {
+  set text {}
+  dict for {corner values} $means {
+    lappend text "$corner [join [lmap {group value} $values {format "%s %.1f" $group $value}] {, }]"
+  }
+  puts "clock_groups: $label, group means (ps) [join $text {; }]"
+}
+
+# One buffer ahead of a group's roots, beside the first of them
+proc delay_group {group roots name} {
+  global delay_master
+  set block  [ord::get_db_block]
+  set first  [lindex $roots 0]
+  set source [$first getNet]
+  set inst   [odb::dbInst_create $block $delay_master $name]
+  lassign [[$first getInst] getLocation] x y
+  $inst setLocation $x [expr {$y + 270}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $source
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  foreach iterm $roots {
+    $iterm connect $net
+  }
+  return $inst
+}
+
+proc undo_delay {inst roots} {
+  set source [[$inst findITerm A] getNet]
+  set net    [[$inst findITerm Y] getNet]
+  foreach iterm $roots {
+    $iterm connect $source
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
+# Greedy balance; returns the buffers added
+proc balance_groups {prefix estimate_command} {
+  global gated_flops
+  set gated_flops [find_gated_flops]
+  set roots  [find_roots]
+  puts "clock_groups: roots [dict map {group loads} $roots {llength $loads}]"
+  eval $estimate_command
+  set means  [group_means]
+  set best   [spread $means]
+  set added  {}
+  show "$prefix, no delay" $means
+  for {set step 0} {$step < 40} {incr step} {
+    set early ""
+    dict for {group value} [dict get $means SS] {
+      if {[llength [dict get $roots $group]] == 0} continue
+      if {$early eq "" || $value < [dict get $means SS $early]} {
+        set early $group
+      }
+    }
+    if {$early eq ""} break
+    set inst  [delay_group $early [dict get $roots $early] clk_delay_${prefix}_$step]
+    eval $estimate_command
+    set trial [group_means]
+    if {[spread $trial] >= $best} {
+      undo_delay $inst [dict get $roots $early]
+      eval $estimate_command
+      break
+    }
+    lappend added $inst
+    set means $trial
+    set best  [spread $trial]
+    show "$prefix, delay on $early" $means
+  }
+  puts [format "clock_groups: %s, %d buffers added, spread of the group means %.1f ps" \
+    $prefix [llength $added] $best]
+  return $added
+}
