@@ -48,7 +48,11 @@ after the repair (functional mode).
    FF      +249.8          +235.8          -3.8            +5.4
    ======  ==============  ==============  ==============  ==============
 
-The repair added 1,379 buffers (1.4% of the cell area). Setup at SS lost
+The stage reads the SDC before extraction, so its port budgets take their
+reference register at the mean arrival without wires. Its hold figures are
+therefore lower than sign-off's (-12.7 ps against -4.4 ps at SS before the
+repair), and the repair kept more than its 10 ps margin on the command
+inputs. The repair added 1,379 buffers (1.4% of the cell area). Setup at SS lost
 25 ps in the new route. Its worst endpoint is now a register file's write
 data input (``g_bank[1].g_group[1].u_ram.u_macro/wdata_in[6]``, +9.9 ps).
 

@@ -7,13 +7,14 @@ file mkdir $out_dir
 set stage_input  $::env(TOP_BUILD)/final/trf_top.odb
 source flow/trf_top/corners.tcl
 source flow/common/settings.tcl
+# The kit has one set of extraction rules for every corner. The SDC is
+# read after extraction, because its port budgets take their reference
+# register at the mean clock arrival of that moment.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-
-# The kit has one set of extraction rules for every corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
 # Slack by corner

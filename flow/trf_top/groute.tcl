@@ -8,11 +8,6 @@ set stage_input  $::env(TOP_BUILD)/cts/trf_top.odb
 source flow/trf_top/corners.tcl
 source flow/common/procs.tcl
 source flow/common/settings.tcl
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
-set_max_transition 150 [current_design]
-
 
 set block        [ord::get_db_block]
 
@@ -42,7 +37,14 @@ global_route -congestion_iterations 50 \
 # Timing with routed parasitics
 # ----------------------------------------------------------------------------
 
+# The SDC is read once the routed parasitics stand, since its port budgets
+# take their reference register at the mean clock arrival of that moment
+# (read before the route, the reference sat 110 ps after the routed mean)
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+set_max_transition 150 [current_design]
 
 proc report_slack {label} {
   puts [format "groute: %s setup %.1f ps, tns %.1f ps, hold %.1f ps" $label \
@@ -52,46 +54,52 @@ proc report_slack {label} {
 }
 report_slack "before repair"
 
-# The routed clock wires move the three clock groups apart (at global
-# route the top's registers came 130 ps later than the partitions' flops
-# in run T13), so the groups are balanced again on the guides. Each step
-# legalises the new buffer and routes it before timing.
-source flow/trf_top/clock_groups.tcl
-set clock_estimate {
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-}
-global_route -start_incremental
-balance_groups groute $clock_estimate
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_slack "after clock balance"
-
-# A small miss is repaired on the routed guides, with scan_en and
-# test_mode free so that the shift links keep their hold buffers. A setup
-# miss beyond 150 ps is left for the tree stage, since route-level repair
-# cannot recover it and stalled there (run T11).
-for {set round 1} {$round <= 2} {incr round} {
-  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
-    break
-  }
-  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < -150.0} {
-    puts "groute: setup miss too large for repair on the guides"
-    break
-  }
+# Setup is repaired on the routed guides first, with scan_en and test_mode
+# free, since repair_timing stopped (EST-0104) in a second incremental
+# route after the clock balance below.
+# Hold is not: on these parasitics repair_timing -hold spent ten minutes in
+# its first iteration over 1,266 endpoints (run T13), so the hold misses
+# that the route leaves are read at sign-off. A setup miss beyond 150 ps is
+# left for the tree stage, since route-level repair stalled there (T11).
+if {[sta::worst_slack_cmd max] < 0 && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= -150.0} {
   global_route -start_incremental
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_timing -setup -setup_margin 10 -skip_buffer_removal
-  repair_timing -hold -hold_margin 5 -setup_margin 5
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   detailed_placement
   global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
   global_connect
   estimate_parasitics -global_routing
-  report_slack "after repair round $round"
+  report_slack "after repair"
 }
+
+# The routed clock wires move the three clock groups apart again (the
+# gated registers 28 ps after the partitions' flops at SS in run T13).
+# From the means on the guides, each early group gets one delay buffer
+# (about 25 ps at SS) for every 25 ps that it leads the latest group, all
+# in one incremental route.
+source flow/trf_top/clock_groups.tcl
+set gated_flops  [find_gated_flops]
+set means        [group_means]
+show "groute, routed" $means
+set roots        [find_roots]
+set latest       [tcl::mathfunc::max {*}[dict values [dict get $means SS]]]
+global_route -start_incremental
+dict for {group value} [dict get $means SS] {
+  set count [expr {int(round(($latest - $value) / 25.0))}]
+  for {set step 0} {$step < $count && [llength [dict get $roots $group]] > 0} {incr step} {
+    set inst [delay_group $group [dict get $roots $group] clk_delay_groute_${group}_$step]
+    dict set roots $group [list [$inst findITerm A]]
+  }
+  puts "groute: $count delay buffers ahead of the $group group"
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_balance.rpt
+global_connect
+estimate_parasitics -global_routing
+show "groute, balanced" [group_means]
+report_slack "after clock balance"
+
 check_placement -verbose
 if {[check_supply_pins]} {
   error "groute: supply pins left unconnected"
