@@ -283,11 +283,14 @@ the table below.
    ``ld_*``, ``st_*``                        500     500
    ``opnd_*``, ``eng_throttle``              --      390
    ``res_*``                                 440     440
-   ``scan_in``, ``scan_out``                 3000    3000
+   ``scan_in``, ``scan_out`` (``func``)      100     100
+   ``scan_in``, ``scan_out`` (``shift``)     3000    3000
    ========================================  ======  =======
 
-In shift mode the functional ports keep these budgets, and chain 19 is timed
-against ``sensor_clk``. The exceptions are given in the table below, each
+The scan ports carry no data in ``func``, and their short budget there
+leaves room for the chains of the east partitions, which cross the die to
+the west edge. In shift mode the functional ports keep these budgets, and
+chain 19 is timed against ``sensor_clk``. The exceptions are given in the table below, each
 with its written reason in the SDC.
 
 .. table:: Exceptions
@@ -306,8 +309,25 @@ The sensor's own timing (trim set up 300 ps before ``sensor_clk``, code and
 valid 1.2 ns after it) is in its Liberty views, so the SDC adds nothing for
 it.
 
-9. Floorplan check
-==================
+9. Clock tree
+=============
+
+The partitions' ``clk`` pins sit on their north edges, symmetric about the
+spine (20 um and 180 um from its middle). They are fed by a trunk of their
+own: BUFx12 every 110 um from the west-edge port along the row above the
+partitions to the middle of the spine, then an H of two branch buffers,
+each within 90 um of its two pins. The top's registers get the tree
+builder's tree, with balanced levels under the eight row clock gates.
+
+Three groups of flops then hang on the port: the top's free registers, the
+registers behind the row clock gates, and the partitions' flops, which see
+their pin's arrival plus the partition's own mean insertion (195.1 ps at
+SS, 113.1 ps at FF). Delay buffers ahead of the early groups bring the
+three means together, on the tree's wire estimate and again on the global
+route's parasitics. The figures are in run record T13.
+
+10. Floorplan check
+===================
 
 ``scripts/check_top_floorplan`` holds a floorplan or placed database to the
 rules of this document, and fails on the first broken rule of each kind. It
