@@ -23,8 +23,9 @@ lef_files += [part_lef, sensor_lef]
 cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in vt_list]
 
 # The sensor is a black box and stays an empty instance, as does the
-# partition until its own GDS exists
-allow_empty = {"trf_sensor"}
+# partition until its own GDS exists. The kit's register file, inside the
+# partition, ships with no GDS either.
+allow_empty = {"trf_sensor", "fakeregfile_64x64"}
 if not os.path.exists(part_gds):
     allow_empty.add("trf_part")
     part_gds = None
