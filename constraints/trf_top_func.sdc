@@ -116,10 +116,27 @@ set_output_delay {*}$outside -min 0   $result_outputs
 # Scan ports carry no data while scan_en is held low. They keep a short
 # outside budget here, since the chains from the east partitions cross the
 # die to the west edge, and the shift mode times the chains themselves.
-set_input_delay  {*}$outside -max 100 [get_ports {scan_in[*]}]
-set_input_delay  {*}$outside -min 0   [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
+# Chain 19 holds sensor_clk flops and is timed against that clock, as in
+# the shift mode.
+set clk_scan_inputs     {}
+set clk_scan_outputs    {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend clk_scan_inputs  {*}[get_ports "scan_in\[$chain\]"]
+  lappend clk_scan_outputs {*}[get_ports "scan_out\[$chain\]"]
+}
+set sensor_scan_inputs  [get_ports {scan_in[19]}]
+set sensor_scan_outputs [get_ports {scan_out[19]}]
+set sensor_outside      [at_mean_arrival sensor_clk]
+
+set_input_delay  {*}$outside -max 100 $clk_scan_inputs
+set_input_delay  {*}$outside -min 0   $clk_scan_inputs
+set_output_delay {*}$outside -max 100 $clk_scan_outputs
+set_output_delay {*}$outside -min 0   $clk_scan_outputs
+
+set_input_delay  {*}$sensor_outside -max 100 $sensor_scan_inputs
+set_input_delay  {*}$sensor_outside -min 0   $sensor_scan_inputs
+set_output_delay {*}$sensor_outside -max 100 $sensor_scan_outputs
+set_output_delay {*}$sensor_outside -min 0   $sensor_scan_outputs
 
 # ============================================================================
 # Resets

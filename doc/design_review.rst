@@ -42,8 +42,8 @@ the run that covers it.
             or is lost                                         transfer is idle
    DR-10    a reserve stage would put the engine's   medium    all seven cycles used, every stage closes      latency figure of the ``workload`` run,
             sample at edge 8                                   in one cycle by placement                      placed timing
-   DR-11    port budgets from the far instances      medium    one window per port, maximum from the          flat timing at FF in both modes, open: its
-            leave hold in the near ones unbudgeted             farthest, minimum from the nearest             script is not yet written
+   DR-11    port budgets from the far instances      medium    one window per port, maximum from the          flat timing (run T14), open: hold -51.2 ps
+            leave hold in the near ones unbudgeted             farthest, minimum from the nearest             at FF and -66.0 ps at SS across the edges
    DR-12    one load holding register, busy two      high      four-row load buffer with credits              LOAD phase of the ``workload`` run, one row
             cycles per row, halves the LOAD rate                                                              per cycle with ``ld_valid`` always high
    DR-13    after a sensor reset, a code converted   medium    epoch rule, codes of older conversions         ``reset_sensor`` run with a stub whose code

@@ -96,11 +96,14 @@ blocks.
    T11   t11_top_clock_tree     clock tree             -351.3    -8,385.6  -9.5     --        --     --
    T12   t12_top_global_route   global route           -413.0    -28376.5  -11.4    0         --     --
    T13   t13_top_clock_tree     global route           -38.6     -113.5    -10.1    0         --     --
+   T14   t14_top_routed         sign-off, FAIL         +2.6      0.0       -32.0    0         0      5,209
    ====  =====================  =====================  ========  ========  =======  ========  =====  ========
 
 T02 and T03 stopped in global placement with a placement region (GPL-0307,
 GPL-0305). From T11 on, slack is with propagated clocks, and from T12 on,
-on the global route's parasitics. T09 halved the pitch of the M7 straps, which brought the
+on the global route's parasitics. T14 is the first routed top, with slack
+and DRC from its whole sign-off run (SS setup, worst hold of SS, TT and
+FF). T09 halved the pitch of the M7 straps, which brought the
 estimated static drop at TT from 1.67% to 0.80% (VDD) and 0.83% (VSS). No
 top run has a clock tree or routing, so hold is at ideal clocks and no DRC
 count exists.

@@ -31,6 +31,28 @@ lib   = { slow = "views/trf_sensor_ss.lib", typical = "views/trf_sensor_tt.lib",
 model = ["views/trf_sensor_model.sv"]
 
 # ----------------------------------------------------------------------------
+# Scan and unused register bits
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become SDFH scan flops after synthesis, and the top's chains are stitched by location after placement"
+
+# The register map's fields end at bit 14 on read and bit 11 on write, and
+# the other bits of the 32-bit bus read as zero and are ignored on write.
+[[allow]]
+what   = "constant_output"
+names  = ["reg_rdata[15]", "reg_rdata[16]", "reg_rdata[17]", "reg_rdata[18]", "reg_rdata[19]", "reg_rdata[20]", "reg_rdata[21]", "reg_rdata[22]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
+reason = "reg_rdata bits 31 to 15 carry no register field and read as zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "reg_wdata bits 31 to 12 reach no register field and are ignored on write"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
@@ -87,9 +109,11 @@ reason = "code held from request to acknowledge, taken on the synchronised reque
 # Hardened partition
 # ----------------------------------------------------------------------------
 
+# The top is placed and routed on the abstract written from the placed
+# partition, whose pins and outline equal those of the routed one.
 [[macro]]
 name = "trf_part"
-lef  = "$part_views/trf_part.lef"
+lef  = "build/trf_part/abstract/trf_part.lef"
 gds  = "build/trf_part/eco/trf_part.gds"
 lib  = { slow = "$part_views/trf_part_SS.lib", typical = "$part_views/trf_part_TT.lib", fast = "$part_views/trf_part_FF.lib" }
 

@@ -20,21 +20,29 @@ macros and brown blocks the partition instances.
 ## Status
 
 The partition `trf_part` is signed off: its whole run
-`signoff run signoff/trf_part.toml` gave SIGNOFF PASS (run P13, recorded in
-`runs/signoff.csv`). The top `trf_top` is not signed off. It is placed,
-scan-stitched, has its redesigned clock tree and a global route with setup
--38.6 ps and hold -10.1 ps on estimated parasitics (run T13), and is being
-detail-routed.
+`signoff run signoff/trf_part.toml` gave SIGNOFF PASS (run P13). The top
+`trf_top` is routed to GDS with 0 router violations, and its whole run
+`signoff run signoff/trf_top.toml` gave SIGNOFF FAIL (run T14). DRC, LVS,
+equivalence with the synthesized netlist and the RTL, gate-level
+simulation, crossings and setup at every corner passed there. It failed on
+hold (up to 32.0 ps at FF), on the slew of 17 nets that cross a partition,
+on static IR drop (2.54% against 1%) and on the port registers' clock skew
+and one clock pin's slew. Each miss stands in `signoff/pending` with its
+cause. Both runs are recorded in `runs/signoff.csv`.
 
 The RTL is frozen at commit 237e9a9, the last change to `rtl/`. From here
 on, an RTL change needs a reason from a report, a review finding or a
 failing test, written in its commit.
 
-The figures below stand as of commit 6739099. The bench figures come from
+The figures below stand as of the commit that adds run record T14. The
+top's layout was made at commit 6739099 and signed off with the SDC and
+configuration of the T14 commit, whose only change to the layout's inputs
+is the functional budget of the sensor scan chain's ports. The bench
+figures come from
 `signoff run signoff/trf_top.toml --only lock,design,bench,coverage,mutants`
 at commit 42085c9, which passed every item, and were repeated by the
-partition's whole run P13. Figures of runs P12 and P13 are sign-off's own,
-with extracted parasitics. The others use estimated wires and are
+whole runs P13 and T14. Figures of runs P12, P13 and T14 are sign-off's
+own, with extracted parasitics. The others use estimated wires and are
 estimates. Paths through the register file rest on its typical-only view.
 
 | Target                                  | Specification        | Measured                          | Run            |
@@ -47,7 +55,7 @@ estimates. Paths through the register file rest on its typical-only view.
 | Line and branch coverage                | 90%                  | 100% lines, 99.7% branches        | bench          |
 | Mutants caught                          | 26 of 30, 14 of 20   | 28 of 30, 19 of 20 (top)          | bench          |
 | Partition cells                         | 22,000 (planned)     | 21,919 at synthesis, 26,013 placed | P13           |
-| Top cells                               | 16,000 (planned)     | 23,190 at synthesis               | T09            |
+| Top cells                               | 16,000 (planned)     | 23,185 at synthesis, 41,163 placed | T14           |
 | Partition utilization                   | 54%                  | 54% placed, 57.8% routed          | P08, P13       |
 | Partition setup, SS / TT / FF           | WNS >= 0             | +9.9 / +164.1 / +232.6 ps         | P13            |
 | Partition hold, SS / TT / FF            | WNS >= 0             | +13.7 / +10.8 / +5.4 ps           | P13            |
@@ -55,14 +63,15 @@ estimates. Paths through the register file rest on its typical-only view.
 | Partition clock latency, skew, slew     | slew at most 60 ps   | 275.4 ps, 39.4 ps, 38.7 ps        | P13            |
 | Partition static IR drop                | 1.0% of 2% per rail  | 0.62% (4.3 mV)                    | P13            |
 | Partition power on the workload         | --                   | 109.7 mW, 103.8 mW of it macros   | P13            |
-| Top setup / hold, global route          | WNS >= 0             | -38.6 / -10.1 ps                  | T13            |
-| Top clock groups, spread of the means   | --                   | 12 ps SS, 14 ps FF at global route | T13           |
+| Top setup, SS / TT / FF                 | WNS >= 0             | +2.6 / +150.6 / +229.3 ps         | T14            |
+| Top hold, SS / TT / FF                  | WNS >= 0             | -23.6 / -25.8 / -32.0 ps          | T14            |
+| Top clock latency, skew, port skew      | port skew at most 55.6 ps | 526.8 ps, 142.6 ps, 83.1 ps  | T14            |
 | Top channels                            | at most 12 um        | 6.0 um, 8.1 um under the notch    | T09            |
-| SLVT share of cells                     | at most 32%          | 0% on both placed databases       | P08, T09       |
-| Static IR drop, top                     | 1.0% of 2% per rail  | 0.80% VDD, 0.83% VSS              | T09            |
+| SLVT share of cells                     | at most 32%          | 0% on both final databases        | P13, T14       |
+| Static IR drop, top                     | 1.0% of 2% per rail  | 2.45% VDD, 2.54% VSS              | T14            |
 | Static IR drop at the sensor pins       | at most 1%           | about 0.001%, without sensor current | T09         |
-| Hold across partition edges at FF       | WNS >= 0             | +4.4 ps, placed, flat (DR-11)     | flat-timing    |
-| Top DRC, LVS                            | clean                | not run                           | --             |
+| Flat timing across partition edges      | WNS >= 0             | setup -116.9 ps SS, hold -66.0 ps SS, -51.2 ps FF (DR-11) | T14 |
+| Top DRC, LVS (sign-off's)               | clean                | 0, pass                           | T14            |
 
 The top's cell count is over the plan's 16,000 because the 1,024-bit load
 and store row registers sit in the top, and placement adds port and repair
@@ -72,20 +81,29 @@ and on the typical-only macro view.
 
 ![Routed partition, M2 to M5 (run P13)](doc/img/trf_part_routed.png)
 
-Open items that are known:
-- The top's detailed route, GDS and whole sign-off run.
-- The worst top path runs from `st_ready` through the store pop logic to
-  the `st_pop` pins of the outer partitions, which the RTL keeps
-  combinational across the top (-38.6 ps at global route).
-- Hold on the top is repaired at the tree stage only; about 10 ps of hold
-  miss remains on the global route's parasitics (run T13).
-- Flat timing on routed netlists. On the placed databases it gives hold
-  -6.6 ps at FF into the macros before any clock tree (signoff/pending).
+![Routed top level, M2 to M5 (run T14)](doc/img/trf_top_routed.png)
+
+Open items that are known (each with its figure in `signoff/pending`):
+- Top hold. The top's hold was repaired at the tree stage on placement
+  parasitics only; a post-route hold repair of the top, as the partition
+  has (`flow/trf_part/eco.tcl`), is the next step.
+- Top static IR drop. The top grid over the partitions was sized on an
+  estimate of 36 mW a partition, against 109.7 mW from the partition's
+  own run.
+- Slew on 17 nets that repair buffers in the south strip drive across a
+  partition, and the clock skew of the store path's port registers.
+- Flat timing across the partition edges (DR-11): setup -116.9 ps at SS
+  and hold -66.0 ps, where the flat clock arrivals differ from the
+  partition's views.
+- The path from `st_ready` through the store pop logic to the partitions'
+  `st_pop` pins is combinational across the top and met setup by 2.6 ps.
 - Three mutants of the partition survive its mutation check. They add
   bank reads that no port sees (`cmd_cp_en_q` and the A/B read hit stuck
   at 1) or hold a stale stage-3 result that no write uses; they are
   equivalent at the top's ports, and the specification's rule that a zero
   read touches no bank has no check.
+- The top's own extracted report (`make top-report`) stopped with a
+  segmentation fault after extraction.
 
 ## Building and testing
 
