@@ -92,3 +92,11 @@ min    = 1.0
 [[goal]]
 figure = "bench_operand_latency_cycles"
 max    = 7
+
+# ------------------------------------------------------------------------------
+# Outline: four partitions, channels of at most 12 um and the spine
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 141000
