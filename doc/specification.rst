@@ -36,8 +36,10 @@ repeated here. The sizes of the implementation are given in the table below.
    ============================  ===================================================
    Levels                        ``trf_top``, four instances of ``trf_part``
    Macros                        64 ``fakeregfile_64x64``, 16 in each partition
-   Standard cells, estimated     22,000 per partition, 16,000 in the top,
-                                 about 104,000 in all
+   Standard cells, estimated     22,000 per partition and 23,000 in the top
+                                 at synthesis, about 111,000 in all
+   Standard cells, placed        26,013 per partition and 41,163 in the top,
+                                 145,215 in all (runs P13 and T14)
    Banks per partition           4 (2 to 4 accepted, set at first synthesis)
    ============================  ===================================================
 
@@ -340,12 +342,23 @@ voltage map, because the drop there sets its accuracy. For the analysis each
 macro draws 1.5 mW at full activity, which is 24 mW for each partition and
 96 mW in all.
 
+The sensor's current is not yet known, so the sensor is taken to draw
+1.0 mW (1.43 mA at 0.70 V), an assumption that the analog team must
+confirm. Its reference, bias and front end, and a 12-bit converter that
+completes a conversion every 160 ns, are estimated at about 0.5 mW together.
+The figure doubles that estimate, because the drop at the sensor's pins grows
+with its current. The sensor's Liberty views carry no internal or leakage
+power, so sign-off adds the figure to ``u_sensor``.
+
 7.5 Cells
 ---------
 
-At most 32% of the cells of each level may be SLVT. The estimate is 22,000
-cells for each partition and 16,000 for the top. The store and copy buffers
-are counted in the partitions.
+At most 32% of the cells of each level may be SLVT. The cell estimates of
+section 1 are counted at synthesis. The store and copy buffers are counted
+in the partitions, and the 1,024-bit load and store row registers of the
+row ports in the top, which brings the top close to a partition. Placement
+adds port, repair, hold and clock buffers, which make up 27% of a
+partition's placed cells and 48% of the top's (runs P13 and T14).
 
 8. Throughput
 =============
