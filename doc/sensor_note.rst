@@ -64,6 +64,13 @@ The straps are listed below, in block coordinates.
    VDD     6.800 um   0.288 um        12.000 um
    ======  =========  ==============  ==========
 
+For the drop analysis the sensor is taken to draw 1.0 mW (1.43 mA at
+0.70 V), as in the Phrae-TRF specification, section 7.4. The figure is an
+assumption that covers a reference, its bias, a front end and a 12-bit
+converter with a margin of two, and the analog team must confirm it or give
+its own. ``make sensor-drop`` reads the drop at the pins of ``u_sensor`` from
+the voltage maps of the top's sign-off run, and fails above 1% (7.0 mV).
+
 4. Signal pins
 ==============
 

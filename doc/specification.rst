@@ -342,6 +342,14 @@ voltage map, because the drop there sets its accuracy. For the analysis each
 macro draws 1.5 mW at full activity, which is 24 mW for each partition and
 96 mW in all.
 
+The sensor's current is not yet known, so the sensor is taken to draw
+1.0 mW (1.43 mA at 0.70 V), an assumption that the analog team must
+confirm. Its reference, bias and front end, and a 12-bit converter that
+completes a conversion every 160 ns, are estimated at about 0.5 mW together.
+The figure doubles that estimate, because the drop at the sensor's pins grows
+with its current. The sensor's Liberty views carry no internal or leakage
+power, so sign-off adds the figure to ``u_sensor``.
+
 7.5 Cells
 ---------
 

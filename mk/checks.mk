@@ -51,6 +51,35 @@ slvt-selftest: $(PART_SYNTH)
 	@echo "slvt-selftest: PASS, the swapped netlist failed the check"
 
 # ----------------------------------------------------------------------------
+# Static drop at the sensor's supply pins
+# ----------------------------------------------------------------------------
+
+SENSOR_IR      ?= $(BUILD)/signoff/trf_top/ir
+SENSOR_TEST    := $(CHECK_BUILD)/sensor_drop_selftest
+
+.PHONY: sensor-drop sensor-drop-selftest
+
+sensor-drop:
+	@python3 scripts/sensor_drop.py $(SENSOR_IR)
+
+# A copy of the maps with the sensor's VDD pin 10 mV lower must fail
+sensor-drop-selftest:
+	@rm -rf $(SENSOR_TEST) && mkdir -p $(SENSOR_TEST)/ir
+	@cp $(SENSOR_IR)/VSS.voltage.csv $(SENSOR_TEST)/ir/
+	@awk -F, -v OFS=, '$$1 == "u_sensor" && $$2 == "VDD" { $$6 = sprintf("%.6f", $$6 - 0.010) } 1' \
+	  $(SENSOR_IR)/VDD.voltage.csv > $(SENSOR_TEST)/ir/VDD.voltage.csv
+	@if cmp -s $(SENSOR_IR)/VDD.voltage.csv $(SENSOR_TEST)/ir/VDD.voltage.csv; then \
+	  echo "sensor-drop-selftest: the map holds no VDD row of u_sensor to lower"; exit 1; \
+	fi
+	@python3 scripts/sensor_drop.py $(SENSOR_TEST)/ir > $(SENSOR_TEST)/out.log 2>&1; status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	  cat $(SENSOR_TEST)/out.log; \
+	  echo "sensor-drop-selftest: exit $$status, the lowered pin was not failed on its drop"; exit 1; \
+	fi
+	@grep "^sensor_drop: FAIL, VDD drop .* over 1%" $(SENSOR_TEST)/out.log
+	@echo "sensor-drop-selftest: PASS, the lowered pin failed the check"
+
+# ----------------------------------------------------------------------------
 # Flat timing across both levels
 # ----------------------------------------------------------------------------
 
@@ -139,6 +168,7 @@ signoff:
 	step part-signoff level trf_part; \
 	step top-build $(MAKE) $(TOP_GDS); \
 	step top-signoff level trf_top; \
+	step sensor-drop $(MAKE) sensor-drop; \
 	step part-floorplan $(MAKE) check-floorplan; \
 	step top-floorplan $(MAKE) top-check-floorplan; \
 	step fourstate $(MAKE) fourstate; \

@@ -30,6 +30,11 @@ lef   = "views/trf_sensor.lef"
 lib   = { slow = "views/trf_sensor_ss.lib", typical = "views/trf_sensor_tt.lib", fast = "views/trf_sensor_ff.lib" }
 model = ["views/trf_sensor_model.sv"]
 
+# The sensor's Liberty views carry no internal or leakage power, so the
+# assumed draw of the specification is added to u_sensor for power and drop
+[power]
+macro_mw = { trf_sensor = 1.0 }
+
 # ----------------------------------------------------------------------------
 # Scan and unused register bits
 # ----------------------------------------------------------------------------
