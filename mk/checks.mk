@@ -174,6 +174,7 @@ signoff:
 	step fourstate $(MAKE) fourstate; \
 	step slvt $(MAKE) slvt SLVT_INPUTS="$(PART_FINAL) $(TOP_FINAL)"; \
 	step flat-timing $(MAKE) flat-timing FLAT_SOURCE=final; \
+	step handoff $(MAKE) handoff; \
 	echo; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off, failed:$$failed"; exit 1; fi; \
 	echo "signoff: both levels SIGNOFF PASS and every own check passed"
