@@ -147,6 +147,12 @@ $(PART_CLOCKS): $(PART_BUILD)/clock_report/inputs.sha
 	  cat $(PART_BUILD)/clock_report/clock_$$corner.rpt; \
 	done
 
+# The views and reports of the other corners come with the last one
+$(addprefix $(PART_BUILD)/abstract_final/trf_part_,SS.lib TT.lib FF.lib): $(PART_VIEWS)
+	@test -f $@
+$(addprefix $(PART_BUILD)/clock_report/clock_,SS.rpt TT.rpt): $(PART_CLOCKS)
+	@test -f $@
+
 # ----------------------------------------------------------------------------
 # Whole partition and sign-off
 # ----------------------------------------------------------------------------

@@ -6,8 +6,8 @@ TOP_BUILD       := $(BUILD)/trf_top
 TOP_THREADS     ?= 4
 TOP_RTL         := $(call design_files,design.json)
 TOP_SDC         := constraints/trf_top_func.sdc
-TOP_PART_LEF    ?= $(PART_BUILD)/abstract/trf_part.lef
-TOP_PART_LIB    ?= $(PART_BUILD)/abstract/trf_part_SS.lib
+TOP_PART_LEF    ?= $(PART_BUILD)/abstract_final/trf_part.lef
+TOP_PART_LIB    ?= $(PART_BUILD)/abstract_final/trf_part_SS.lib
 TOP_SENSOR_LEF  ?= views/trf_sensor.lef
 TOP_SENSOR_LIB  ?= views/trf_sensor_ss.lib
 
@@ -19,7 +19,8 @@ TOP_VIEWS       := $(TOP_PART_LEF) $(TOP_PART_LIB) $(TOP_SENSOR_LEF) $(TOP_SENSO
 
 TOP_ENV = FLOW_THREADS=$(TOP_THREADS) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) \
           PART_LEF=$(TOP_PART_LEF) PART_LIB=$(TOP_PART_LIB) \
-          SENSOR_LEF=$(TOP_SENSOR_LEF) SENSOR_LIB=$(TOP_SENSOR_LIB)
+          SENSOR_LEF=$(TOP_SENSOR_LEF) SENSOR_LIB=$(TOP_SENSOR_LIB) \
+          PART_CLOCKS=$(PART_BUILD)/clock_report
 
 .PHONY: top-synth top-floorplan top-place top-ir top-check-floorplan top-check-floorplan-fails
 
@@ -79,7 +80,8 @@ $(TOP_PDN): $(TOP_BUILD)/floorplan/pdn_inputs.sha
 # ----------------------------------------------------------------------------
 
 $(eval $(call content_stamp,$(TOP_BUILD)/place/inputs.sha,\
-  flow/trf_top/open.tcl flow/trf_top/place.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_PDN),$(TOP_ENV)))
+  flow/trf_top/open.tcl flow/trf_top/place.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_PDN) \
+  $(PART_BUILD)/clock_report/clock_SS.rpt,$(TOP_ENV)))
 
 $(TOP_PLACE): $(TOP_BUILD)/place/inputs.sha
 	$(call top_stage,flow/trf_top/place.tcl,place,place)

@@ -5,33 +5,29 @@
 TOP_STITCH        := $(TOP_BUILD)/scan_stitch/trf_top.odb
 TOP_CTS           := $(TOP_BUILD)/cts/trf_top.odb
 TOP_GROUTE        := $(TOP_BUILD)/groute/trf_top.odb
+TOP_ROUTED        := $(TOP_BUILD)/droute/trf_top.odb
 TOP_FINAL         := $(TOP_BUILD)/final/trf_top.odb
 TOP_GDS           := $(TOP_BUILD)/final/trf_top.gds
 TOP_PICTURE       := doc/img/trf_top_routed.png
 TOP_BACK_THREADS  ?= 6
 TOP_BACK_CPUS     ?= 9-14
 
-# The routed partition's views once they exist, else the placed ones with
-# the partition tree's mean flop arrival and clock port load, measured on
-# its clock-tree database with placement parasitics (run P10)
-TOP_BACK_VIEWS    := $(if $(wildcard $(PART_BUILD)/abstract_final/trf_part_SS.lib),$(PART_BUILD)/abstract_final,$(PART_BUILD)/abstract)
-TOP_BACK_TREE     := $(if $(filter %/abstract,$(TOP_BACK_VIEWS)),PART_INSERTION_SS=349.3 PART_INSERTION_FF=224.6 PART_CLOCK_LOAD=21.0)
-
 TOP_BACK_ENV = FLOW_THREADS=$(TOP_BACK_THREADS) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) \
                TOP_PLACE=$(TOP_PLACE) PART_LEF=$(TOP_PART_LEF) \
-               PART_LIB=$(TOP_BACK_VIEWS)/trf_part_SS.lib $(TOP_BACK_TREE) \
+               PART_LIB=$(TOP_PART_LIB) \
                SENSOR_LEF=$(TOP_SENSOR_LEF) SENSOR_LIB=$(TOP_SENSOR_LIB) \
                PART_CLOCKS=$(PART_BUILD)/clock_report
 TOP_BACK_INPUTS   := flow/trf_top/corners.tcl flow/trf_top/clock_groups.tcl $(FLOW_COMMON) $(TOP_SDC) \
-                     $(TOP_BACK_VIEWS)/trf_part_SS.lib \
-                     $(if $(TOP_BACK_TREE),,$(PART_BUILD)/clock_report/clock_SS.rpt $(PART_CLOCKS))
+                     $(TOP_PART_LIB) $(PART_BUILD)/clock_report/clock_SS.rpt $(PART_CLOCKS)
 
-.PHONY: top-stitch top-cts top-groute top-route top-report top-gds top-picture top-final
+.PHONY: top-stitch top-cts top-groute top-droute top-route top-eco top-report top-gds top-picture top-final
 
 top-stitch:  $(TOP_STITCH)
 top-cts:     $(TOP_CTS)
 top-groute:  $(TOP_GROUTE)
+top-droute:  $(TOP_ROUTED)
 top-route:   $(TOP_FINAL)
+top-eco:     $(TOP_FINAL)
 top-report:  $(TOP_BUILD)/final_report/wns.rpt
 top-gds:     $(TOP_GDS)
 top-picture: $(TOP_PICTURE)
@@ -82,10 +78,18 @@ $(TOP_GROUTE): $(TOP_BUILD)/groute/inputs.sha
 $(eval $(call content_stamp,$(TOP_BUILD)/droute/inputs.sha,\
   flow/trf_top/droute.tcl $(TOP_BACK_INPUTS) $(TOP_GROUTE),$(TOP_BACK_ENV)))
 
-# The final DEF and netlist are written beside the database
-$(TOP_FINAL): $(TOP_BUILD)/droute/inputs.sha
+$(TOP_ROUTED): $(TOP_BUILD)/droute/inputs.sha
 	$(call top_back_stage,flow/trf_top/droute.tcl,droute)
 	@grep "^droute:" $(TOP_BUILD)/droute/droute.log
+
+# Hold repair on the extracted routed top. The final DEF and netlist are
+# written beside the database.
+$(eval $(call content_stamp,$(TOP_BUILD)/eco/inputs.sha,\
+  flow/trf_top/eco.tcl $(TOP_BACK_INPUTS) $(TOP_ROUTED),$(TOP_BACK_ENV)))
+
+$(TOP_FINAL): $(TOP_BUILD)/eco/inputs.sha
+	$(call top_back_stage,flow/trf_top/eco.tcl,eco)
+	@grep "^eco:" $(TOP_BUILD)/eco/eco.log
 
 # Slack and clocks on extracted parasitics, in a session of their own
 $(TOP_BUILD)/final_report/wns.rpt: $(TOP_FINAL) flow/trf_top/final_report.tcl

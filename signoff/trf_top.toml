@@ -114,11 +114,10 @@ reason = "code held from request to acknowledge, taken on the synchronised reque
 # Hardened partition
 # ----------------------------------------------------------------------------
 
-# The top is placed and routed on the abstract written from the placed
-# partition, whose pins and outline equal those of the routed one.
+# The top is placed and routed on the routed partition's abstract and views
 [[macro]]
 name = "trf_part"
-lef  = "build/trf_part/abstract/trf_part.lef"
+lef  = "build/trf_part/abstract_final/trf_part.lef"
 gds  = "build/trf_part/eco/trf_part.gds"
 lib  = { slow = "$part_views/trf_part_SS.lib", typical = "$part_views/trf_part_TT.lib", fast = "$part_views/trf_part_FF.lib" }
 

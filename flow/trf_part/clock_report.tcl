@@ -10,6 +10,9 @@ file mkdir $out_dir
 
 read_db $build_dir/eco/trf_part.odb
 source flow/common/settings.tcl
+# No port driving cells, as for the views the top is timed with, so the
+# insertion starts at the clk pin that the top's trunk drives
+set abstract_view 1
 set ::clock_tree_built 1
 read_sdc constraints/trf_part_func.sdc
 set_propagated_clock [all_clocks]

@@ -5,18 +5,13 @@
 # Three groups of flops hang on the clk port: the top's free registers,
 # the registers behind the row clock gates, and the partitions' flops,
 # which see their clk pin's arrival plus their own tree's mean insertion
-# (the routed partition's clock report, PART_CLOCKS, or PART_INSERTION_SS
-# and _FF with the placed partition's views). The tree builder balances
-# none of them against the others, so a buffer at a time goes ahead of
-# the earliest group at SS while the spread of the three means at SS and
-# FF shrinks. The caller sets the parasitics (estimate_command).
+# from the routed partition's clock report (PART_CLOCKS). The tree
+# builder balances none of them against the others, so a buffer at a
+# time goes ahead of the earliest group at SS while the spread of the
+# three means at SS and FF shrinks. The caller sets the parasitics (estimate_command).
 
 set inside       {}
 foreach corner $corners {
-  if {[info exists ::env(PART_INSERTION_$corner)]} {
-    dict set inside $corner $::env(PART_INSERTION_$corner)
-    continue
-  }
   set handle [open $::env(PART_CLOCKS)/clock_$corner.rpt]
   set text   [read $handle]
   close $handle
@@ -33,6 +28,15 @@ proc pin_arrival {pin corner} {
   set vertex [lindex [[get_pins $pin] vertices] 0]
   set times  [::clock_arrival::at_vertex $vertex rise]
   return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+
+proc output_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
 
 proc output_net {inst} {
@@ -219,4 +223,150 @@ proc balance_groups {prefix estimate_command} {
   puts [format "clock_groups: %s, %d buffers added, spread of the group means %.1f ps" \
     $prefix [llength $added] $best]
   return $added
+}
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Registers on the paths of the clk ports with budgets, found through at
+# most 12 gates of logic from each port
+proc port_registers {} {
+  set skip  {clk sensor_clk rst_n sensor_rst_n scan_en test_mode scan_in* scan_out*}
+  set found [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    set held 0
+    foreach pattern $skip {
+      if {[string match $pattern $name]} {
+        set held 1
+      }
+    }
+    set net [$bterm getNet]
+    if {$held || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set queue   [list [list $net 0]]
+    set seen    [dict create]
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue entry]
+      lassign $entry net depth
+      if {[dict exists $seen [$net getName]] || $depth > 12} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master isSequential]} {
+          dict set found [$inst getName] $inst
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set next [$other getNet]
+          if {$next eq "NULL" || [$next getSigType] ne "SIGNAL"} continue
+          if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
+            lappend queue [list $next [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Clock arrival at SS, or nothing where clk does not reach the pin
+proc clk_arrival {pin} {
+  if {[catch {pin_arrival $pin SS} value]} {
+    return ""
+  }
+  return $value
+}
+
+# The tree's buffers below the row clock gates
+proc gated_buffers {} {
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set queue [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue net]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        set sink [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$sink getMaster] getName]]} {
+          dict set found [$sink getName] 1
+          lappend queue [output_net $sink]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# A free port register that sits over limit ps from the free group's mean
+# at SS has its clock pin moved to the net of the free tree, within reach
+# um, whose driver's arrival is nearest the shift it needs. Only the
+# driver of a clock pin changes, and the tree keeps its buffers. Registers
+# behind a row clock gate stay, and the report gives their worst offset.
+proc retap_port_registers {prefix limit reach} {
+  global gated_flops
+  set gated_flops [find_gated_flops]
+  set skip    [gated_buffers]
+  set mean    [dict get [group_means] SS free]
+  set reach   [ord::microns_to_dbu $reach]
+  set taps    {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [output_net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    if {[dict exists $skip [$driver getName]]} continue
+    set arrival [clk_arrival [$driver getName]/Y]
+    if {$arrival eq ""} continue
+    lassign [$driver getLocation] x y
+    lappend taps [list $net $x $y $arrival]
+  }
+  set shifts  [dict create]
+  set gated_left 0.0
+  foreach inst [port_registers] {
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
+    set arrival [clk_arrival [$inst getName]/CLK]
+    if {$arrival eq ""} continue
+    set offset [expr {$arrival - $mean}]
+    if {abs($offset) <= $limit} continue
+    if {[dict exists $gated_flops [$inst getName]]} {
+      set gated_left [expr {max($gated_left, abs($offset))}]
+      continue
+    }
+    dict lappend shifts [$inst getName] $offset
+  }
+  set moved   0
+  set left    0.0
+  dict for {name offsets} $shifts {
+    set inst   [[ord::get_db_block] findInst $name]
+    set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    set clock  [$inst findITerm CLK]
+    set source [output_net_driver [$clock getNet]]
+    if {$source eq ""} continue
+    set now    [clk_arrival [$source getName]/Y]
+    if {$now eq ""} continue
+    set wanted [expr {$now - $offset}]
+    lassign [$inst getLocation] rx ry
+    set best   ""
+    foreach tap $taps {
+      lassign $tap net x y arrival
+      if {abs($x - $rx) + abs($y - $ry) > $reach || $net eq [$clock getNet]} continue
+      if {$best eq "" || abs($arrival - $wanted) < abs([lindex $best 3] - $wanted)} {
+        set best $tap
+      }
+    }
+    if {$best eq "" || abs([lindex $best 3] - $wanted) >= abs($offset) - 5.0} {
+      set left [expr {max($left, abs($offset))}]
+      continue
+    }
+    $clock connect [lindex $best 0]
+    incr moved
+  }
+  puts [format "clock_groups: %s, %d of %d free port registers moved, %.1f ps left on the others, %.1f ps on the gated ones (free mean %.1f ps)" \
+    $prefix $moved [dict size $shifts] $left $gated_left $mean]
+  return $moved
 }

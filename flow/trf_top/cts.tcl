@@ -86,6 +86,8 @@ dict for {part branch} [dict create u_part0 $west u_part1 $west u_part2 $east u_
 source flow/trf_top/clock_groups.tcl
 set_propagated_clock [all_clocks]
 lappend clock_cells {*}[balance_groups cts {estimate_parasitics -placement}]
+estimate_parasitics -placement
+retap_port_registers cts 25.0 60.0
 
 write_db $out_dir/tree.odb
 

@@ -1,10 +1,9 @@
 # ============================================================================
-# droute.tcl    Detailed route, fill and the final top database
+# droute.tcl    Detailed route and fill of the top
 # ============================================================================
 
 set out_dir      $::env(TOP_BUILD)/droute
-set final_dir    $::env(TOP_BUILD)/final
-file mkdir $out_dir $final_dir
+file mkdir $out_dir
 set stage_input  $::env(TOP_BUILD)/groute/trf_top.odb
 source flow/trf_top/corners.tcl
 source flow/common/procs.tcl
@@ -47,9 +46,7 @@ if {[check_supply_pins]} {
 # ----------------------------------------------------------------------------
 
 # Written before any extraction, which drops the router's patches
-write_db  $final_dir/trf_top.odb
-write_def $final_dir/trf_top.def
-write_verilog -remove_cells [concat $fill_cells $tap_cell] $final_dir/trf_top.v
+write_db  $out_dir/trf_top.odb
 
 set violations   0
 if {[file exists $out_dir/drc.rpt]} {
@@ -57,4 +54,4 @@ if {[file exists $out_dir/drc.rpt]} {
   set violations [llength [regexp -all -inline -line {^violation type} [read $handle]]]
   close $handle
 }
-puts "droute: final database written, $violations router violations left"
+puts "droute: routed database written, $violations router violations left"

@@ -85,6 +85,7 @@ show "groute, routed" $means
 set roots        [find_roots]
 set latest       [tcl::mathfunc::max {*}[dict values [dict get $means SS]]]
 global_route -start_incremental
+retap_port_registers groute 25.0 60.0
 dict for {group value} [dict get $means SS] {
   set count [expr {int(round(($latest - $value) / 25.0))}]
   for {set step 0} {$step < $count && [llength [dict get $roots $group]] > 0} {incr step} {

@@ -46,10 +46,9 @@ foreach lib [corner_libs $corner] {
 }
 read_liberty $sensor_lib
 
-# The partition's views are written from its placement, before its clock
-# tree, so their clock tree path is the delay of an unbuffered net. Until
-# the top's tree is built, a run-time copy without that path is read, and
-# the partition pins are timed at the ideal clock, as the top's registers.
+# The partition's views come from its routed database and carry its clock
+# tree. Until the top's tree is built, a run-time copy without the tree's
+# path groups is read, so the partition pins are timed at the ideal clock.
 set handle [open $part_lib]
 set part_view [read $handle]
 close $handle

@@ -10,6 +10,17 @@ source flow/common/procs.tcl
 source flow/common/settings.tcl
 read_sdc $::env(TOP_SDC)
 
+# The partition views' arcs hold the partition's own clock tree, which the
+# top's tree will balance against its registers. Until then the clk pins
+# are set early by that tree's mean flop insertion at SS.
+set handle [open $::env(PART_CLOCKS)/clock_SS.rpt]
+set text   [read $handle]
+close $handle
+if {![regexp {flops \d+ insertion ([0-9.]+)} $text -> part_insertion]} {
+  error "place: no flop insertion in $::env(PART_CLOCKS)/clock_SS.rpt"
+}
+set_clock_latency -$part_insertion [get_pins {u_part*/clk}]
+
 set block [ord::get_db_block]
 
 # ============================================================================
@@ -45,6 +56,36 @@ proc fanin_registers {net depth} {
   return $found
 }
 
+# Registers in the fan-out cone of a net, through at most depth gates
+proc fanout_registers {net depth} {
+  set found {}
+  if {$net eq "NULL" || $depth == 0} {
+    return $found
+  }
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal]} {
+      continue
+    }
+    set inst [$sink getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[$master isSequential]} {
+      if {[$master findMTerm RESETN] eq "NULL"} {
+        lappend found $inst
+      }
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} {
+        lappend found {*}[fanout_registers [$output getNet] [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $found
+}
+
 # Seeded registers are held through global placement and then set free.
 set seeded {}
 proc seed {registers x y} {
@@ -69,14 +110,31 @@ foreach part {u_part0 u_part1 u_part2 u_part3} {
   seed [fanin_registers [[[$block findInst $part] findITerm st_pop] getNet] 8] $corner_x $corner_y
 }
 
-# The throttle register follows the register port to the west edge, 470 um
-# from eng_throttle, so it starts beside the sensor, next to its pin.
+# The sensor's registers and the throttle register start at the north end
+# of the spine, so that the wires to the sensor and to eng_throttle run
+# down the spine. Left free, the sensor's registers followed the register
+# port to the west edge, and the nets from the sensor crossed u_part1,
+# whose repair buffers then landed on both of its sides (run T14). Beside
+# the sensor, the throttle register had a 72 ps clock slew at the end of
+# a long leaf (run T14).
 set sensor_box [[$block findInst u_sensor] getBBox]
-set throttle_x [expr {[$sensor_box xMax] + [ord::microns_to_dbu 4.0]}]
-set throttle_y [$sensor_box yMin]
-seed [fanin_registers [[$block findBTerm eng_throttle] getNet] 8] $throttle_x $throttle_y
-
-puts "place: [llength $seeded] registers seeded at the notch corner and beside the sensor"
+set spine_x [expr {([$sensor_box xMin] + [$sensor_box xMax]) / 2}]
+set spine_y [expr {[$part2_box yMax] + [ord::microns_to_dbu 2.0]}]
+seed [fanin_registers [[$block findBTerm eng_throttle] getNet] 8] $spine_x $spine_y
+set sensor_registers {}
+foreach iterm [[$block findInst u_sensor] getITerms] {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[$iterm isInputSignal]} {
+    lappend sensor_registers {*}[fanin_registers $net 8]
+  } else {
+    lappend sensor_registers {*}[fanout_registers $net 3]
+  }
+}
+seed $sensor_registers $spine_x $spine_y
+puts "place: [llength $seeded] registers seeded at the notch corner and at the north end of the spine"
 
 # ============================================================================
 # Global placement

@@ -1,0 +1,199 @@
+# ============================================================================
+# eco.tcl    Hold repair on the routed top, on extracted parasitics
+# ============================================================================
+
+source flow/common/platform.tcl
+source flow/common/procs.tcl
+
+set max_route_layer M7
+set threads      [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
+set_thread_count $threads
+
+set out_dir      $::env(TOP_BUILD)/eco
+set final_dir    $::env(TOP_BUILD)/final
+file mkdir $out_dir $final_dir
+
+# Hold at the partitions' pins reads a few ps worse in flat timing than at
+# the top alone, so the repair aims 10 ps above zero. Setup keeps 5 ps.
+set hold_margin  10
+set setup_margin 5
+
+# ----------------------------------------------------------------------------
+# Views of all three corners
+# ----------------------------------------------------------------------------
+
+read_db $::env(TOP_BUILD)/droute/trf_top.odb
+source $platform_dir/liberty_suppressions.tcl
+set corners      {SS TT FF}
+define_corners {*}$corners
+foreach corner $corners {
+  set lower [string tolower $corner]
+  foreach lib [corner_libs $corner] {
+    read_liberty -corner $corner $lib
+  }
+  read_liberty -corner $corner [regsub {_ss\.lib$} $::env(SENSOR_LIB) _$lower.lib]
+  read_liberty -corner $corner [regsub {_SS\.lib$} $::env(PART_LIB) _$corner.lib]
+}
+source flow/common/settings.tcl
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# Via resistances of the extraction (ohm a cut), as the kit's rules file
+# leaves them out
+set cut_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+dict for {layer ohms} $cut_ohms {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
+# One extraction, read into every corner by name, since a multi-corner
+# session otherwise annotates only the first
+proc extract_all {spef} {
+  global platform_dir corners
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_slack {label} {
+  global corners
+  set line "eco: $label"
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    append line [format " %s setup %.1f hold %.1f" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  puts $line
+}
+
+# The SDC is read once the parasitics stand, because its port budgets take
+# their reference register at the mean clock arrival of that moment.
+extract_all $out_dir/before.spef
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+report_slack "before repair (func)"
+report_checks -path_delay min -group_path_count 20 -format end -digits 1 \
+  > $out_dir/hold_before.rpt
+report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical_before.rpt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set block        [ord::get_db_block]
+set old_insts    [dict create]
+foreach inst [$block getInsts] {
+  dict set old_insts [$inst getName] 1
+}
+
+remove_fillers
+global_route -start_incremental
+
+# scan_en and test_mode are left free, so that the shift links get their
+# hold buffers together with the functional paths
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -max_wire_length 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+  -max_buffer_percent 10 -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# New cells and the nets on their pins
+set new_insts    {}
+set touched      [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $old_insts [$inst getName]]} {
+    lappend new_insts $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+puts "eco: [llength $new_insts] new cells on [dict size $touched] nets"
+
+# Only the new cells move: every other cell is locked around legalisation
+foreach inst [$block getInsts] {
+  if {[dict exists $old_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Route the changed nets
+# ----------------------------------------------------------------------------
+
+# The wires of every net on a new cell are taken off, and the incremental
+# global route gives them guides. The detailed router keeps the wires of
+# the other nets and routes the open ones.
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+
+detailed_route \
+  -output_drc $out_dir/drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose 1
+
+# ----------------------------------------------------------------------------
+# Fill and final database
+# ----------------------------------------------------------------------------
+
+set fill_cells   {}
+foreach vt $vt_list {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+if {[check_supply_pins]} {
+  error "eco: supply pins left unconnected"
+}
+
+write_db  $final_dir/trf_top.odb
+write_def $final_dir/trf_top.def
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $final_dir/trf_top.v
+
+set violations   0
+if {[file exists $out_dir/drc.rpt]} {
+  set handle     [open $out_dir/drc.rpt]
+  set violations [llength [regexp -all -inline -line {^violation type} [read $handle]]]
+  close $handle
+}
+puts "eco: final database written, $violations router violations left"
+
+# ----------------------------------------------------------------------------
+# Timing after the repair
+# ----------------------------------------------------------------------------
+
+extract_all $out_dir/after.spef
+report_slack "after repair (func)"
+utl::teeFileBegin $out_dir/wns.rpt
+foreach corner $corners {
+  report_checks -path_delay min_max -scenes $corner -format end -group_path_count 1 -digits 1
+}
+utl::teeFileEnd
+report_checks -path_delay min -group_path_count 20 -format end -digits 1 \
+  > $out_dir/hold_after.rpt
+report_checks -path_delay max -group_path_count 10 -digits 1 > $out_dir/setup_paths.rpt
+report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical_after.rpt
