@@ -117,7 +117,7 @@ reason = "code held from request to acknowledge, taken on the synchronised reque
 # The top is placed and routed on the routed partition's abstract and views
 [[macro]]
 name = "trf_part"
-lef  = "build/trf_part/abstract_final/trf_part.lef"
+lef  = "$part_views/trf_part.lef"
 gds  = "build/trf_part/eco/trf_part.gds"
 lib  = { slow = "$part_views/trf_part_SS.lib", typical = "$part_views/trf_part_TT.lib", fast = "$part_views/trf_part_FF.lib" }
 
