@@ -94,3 +94,19 @@ output_ns = [0.0, 3.0]
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "no cell of the partition needs test mode, since its clock gates open on scan_en"
+
+# ----------------------------------------------------------------------------
+# Bank read check
+# ----------------------------------------------------------------------------
+
+# The design's bench sees the ports alone, and extra bank reads change none.
+# This bench repeats its runs with every macro read enable counted against
+# the commands that the partitions register.
+[[extra_bench]]
+top      = "trf_bank_tb"
+files    = ["rtl/trf_sync.sv", "rtl/trf_reset_sync.sv", "rtl/trf_op_queue.sv", "rtl/trf_rename.sv",
+            "rtl/trf_cow_seq.sv", "rtl/trf_row_port.sv", "rtl/trf_reg_port.sv", "rtl/trf_sensor_if.sv",
+            "rtl/trf_sensor.sv", "rtl/trf_top.sv", "tb/trf_ref_model.sv", "tb/trf_tb.sv", "tb/trf_bank_tb.sv"]
+plusargs = ["+test=workload", "+test=cow", "+test=zero_mask", "+test=conflict +seed=1",
+            "+test=backpressure +seed=2", "+test=protocol", "+test=regs_sensor", "+test=reset_core +seed=3",
+            "+test=reset_sensor +seed=4", "+test=reset_min +seed=5", "+test=models", "+test=bank_fill"]
