@@ -54,6 +54,7 @@ $(foreach copy,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(copy))))
 
 HANDOFF_TOP_LEF  := $(HANDOFF_DIR)/lef/trf_top.lef
 HANDOFF_TOP_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/trf_top_$(corner).lib)
+HANDOFF_ARRIVALS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/trf_top_$(corner).clock)
 HANDOFF_SPEFS    := $(foreach level,trf_top trf_part,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(level)_$(corner).spef))
 
 $(HANDOFF_TOP_LEF): $(HANDOFF_TOP_ODB) flow/handoff/top_abstract.tcl flow/common/platform.tcl
@@ -63,8 +64,9 @@ $(HANDOFF_TOP_LEF): $(HANDOFF_TOP_ODB) flow/handoff/top_abstract.tcl flow/common
 	  > $(HANDOFF_WORK)/top_abstract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/top_abstract.log; exit 1; }
 	@grep "^top_abstract:" $(HANDOFF_WORK)/top_abstract.log
 
-# One corner a session, which writes the model and the parasitics
-$(HANDOFF_DIR)/lib/trf_top_%.lib $(HANDOFF_DIR)/spef/trf_top_%.spef: $(HANDOFF_TOP_ODB) $(HANDOFF_PARTS)/trf_part_%.lib \
+# One corner a session, which writes the model, its mean clock arrivals and
+# the parasitics
+$(HANDOFF_DIR)/lib/trf_top_%.lib $(HANDOFF_DIR)/lib/trf_top_%.clock $(HANDOFF_DIR)/spef/trf_top_%.spef: $(HANDOFF_TOP_ODB) $(HANDOFF_PARTS)/trf_part_%.lib \
     flow/handoff/top_views.tcl flow/common/platform.tcl constraints/trf_top_func.sdc $(wildcard views/trf_sensor_*.lib)
 	@mkdir -p $(HANDOFF_WORK)
 	@echo "handoff: top timing model and parasitics $*"
@@ -86,11 +88,12 @@ $(HANDOFF_DIR)/spef/trf_part_%.spef: $(HANDOFF_PART_ODB) flow/handoff/part_spef.
 HANDOFF_MADE := \
   lef/trf_top.lef=$(HANDOFF_TOP_ODB):flow/handoff/top_abstract.tcl \
   $(foreach corner,$(HANDOFF_CORNERS),lib/trf_top_$(corner).lib=$(HANDOFF_TOP_ODB):flow/handoff/top_views.tcl:CORNER=$(corner)) \
+  $(foreach corner,$(HANDOFF_CORNERS),lib/trf_top_$(corner).clock=$(HANDOFF_TOP_ODB):flow/handoff/top_views.tcl:CORNER=$(corner)) \
   $(foreach corner,$(HANDOFF_CORNERS),spef/trf_top_$(corner).spef=$(HANDOFF_TOP_ODB):flow/handoff/top_views.tcl:CORNER=$(corner)) \
   $(foreach corner,$(HANDOFF_CORNERS),spef/trf_part_$(corner).spef=$(HANDOFF_PART_ODB):flow/handoff/part_spef.tcl:CORNER=$(corner))
 
 HANDOFF_FILES := $(foreach copy,$(HANDOFF_COPIES),$(call handoff_file,$(copy))) \
-                 $(HANDOFF_TOP_LEF) $(HANDOFF_TOP_LIBS) $(HANDOFF_SPEFS)
+                 $(HANDOFF_TOP_LEF) $(HANDOFF_TOP_LIBS) $(HANDOFF_ARRIVALS) $(HANDOFF_SPEFS)
 
 # Outputs that make would rebuild from the final databases, as LATER,EARLIER.
 # Since the handoff does not run their rules, a stale one stops it.
@@ -121,7 +124,8 @@ HANDOFF_CHECK = python3 scripts/check_handoff.py --handoff $(HANDOFF_DIR) \
 handoff-check: handoff
 	@$(HANDOFF_CHECK)
 
-# A copy of the LEF with one pin dropped and one of the SS model with a
-# setup arc past its budget must each fail
+# Copies with a LEF pin dropped, an SS setup and an SS clock-to-output arc
+# past their budgets, and the SS mean arrivals missing or garbled must each
+# fail. A copy with an output arc just inside its budget must not.
 handoff-check-selftest: handoff
 	@$(HANDOFF_CHECK) --selftest $(HANDOFF_WORK)/selftest

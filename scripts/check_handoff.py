@@ -188,6 +188,29 @@ def liberty_ports(library, path):
 
 
 # ============================================================================
+# Mean clock arrival
+# ============================================================================
+
+ARRIVAL_LINE = re.compile(r'\s*(\S+)\s+(-?\d+(?:\.\d+)?)\s+(ps|ns)\s*')
+
+
+def read_arrivals(path):
+    """Returns {clock: mean register arrival in ps} from a model's side file."""
+    text = read_text(path)
+    means = {}
+    for number, line in enumerate(text.split("\n"), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        match = ARRIVAL_LINE.fullmatch(line)
+        if not match or match.group(1) in means:
+            unparsed(path, number, line)
+        means[match.group(1)] = float(match.group(2)) * {"ps": 1.0, "ns": 1000.0}[match.group(3)]
+    if not means:
+        raise Unreadable(f"{path}: no mean clock arrival")
+    return means
+
+
+# ============================================================================
 # LEF
 # ============================================================================
 
@@ -750,7 +773,20 @@ def interface(port):
     return port.split("_")[0]
 
 
-def check_budgets(corner, arcs, clocks, delays, report):
+# write_timing_model measures every arc from the edge at the clock pin, at
+# nominal delay and without clock uncertainty. A clock-to-output arc holds the
+# launching register's clock insertion, and a setup arc is the data delay less
+# the capturing register's insertion, plus its setup time. The SDC counts each
+# port delay from the register nearest the clock's mean arrival M (midway
+# between early and late), so an output meets its budget when
+#   clock to output - M <= period - output delay
+# and an input when
+#   setup + M <= period - input delay.
+# Derates and uncertainty are left to the chip's own timing.
+ARRIVAL_SIGN = {"input": 1.0, "output": -1.0}
+
+
+def check_budgets(corner, arcs, clocks, delays, means, report):
     faults = []
     clock_of_port = {}
     for clock, (period, sources) in clocks.items():
@@ -758,31 +794,41 @@ def check_budgets(corner, arcs, clocks, delays, report):
             clock_of_port.setdefault(source, []).append(clock)
     groups = {}
     unbudgeted = set()
-    for (port, related, side), (figure, _) in sorted(arcs.items()):
+    unmeasured = set()
+    for (port, related, side), (arc, _) in sorted(arcs.items()):
         found = False
         for clock in clock_of_port.get(related, []):
             delay = delays[side].get((port, clock))
             if delay is None:
                 continue
             found = True
+            if clock not in means:
+                unmeasured.add(clock)
+                continue
+            figure = arc + ARRIVAL_SIGN[side] * means[clock]
             budget = clocks[clock][0] - delay
             group = groups.setdefault((interface(port), side), {"worst": None, "over": [], "ports": set()})
             group["ports"].add(port)
-            entry = (budget - figure, figure, budget, port, clock)
+            entry = (budget - figure, arc, figure, budget, port, clock)
             if group["worst"] is None or entry < group["worst"]:
                 group["worst"] = entry
             if figure > budget:
                 group["over"].append(entry)
         if not found:
             unbudgeted.add(port)
+    for clock in sorted(unmeasured):
+        faults.append(f"{corner} has budgets on {clock} and no mean arrival of {clock} beside the model")
     for (prefix, side), group in sorted(groups.items()):
-        margin, figure, budget, port, clock = group["worst"]
+        margin, arc, figure, budget, port, clock = group["worst"]
         title = "setup" if side == "input" else "clock to output"
+        sign = "+" if side == "input" else "-"
         verdict = "over" if group["over"] else "ok"
         report(f"handoff_check: {corner} {prefix + '_*':<8} {side + 's':<8} {len(group['ports']):>5} ports, "
-               f"worst {title} {figure:7.1f} ps at {port} ({clock}), budget {budget:7.1f} ps, {verdict}")
-        for margin, figure, budget, port, clock in sorted(group["over"]):
-            faults.append(f"{corner} {port} {title} {figure:.1f} ps over its budget {budget:.1f} ps "
+               f"worst {title:<15} {arc:7.1f} {sign} mean arrival {means[clock]:6.1f} = {figure:7.1f} ps, "
+               f"budget {budget:7.1f} ps, {verdict} ({port}, {clock})")
+        for margin, arc, figure, budget, port, clock in sorted(group["over"]):
+            faults.append(f"{corner} {port} {title} {arc:.1f} ps {sign} {clock} mean arrival "
+                          f"{means[clock]:.1f} ps = {figure:.1f} ps, over its budget {budget:.1f} ps "
                           f"({clock} period less the SDC {side} delay)")
     if unbudgeted:
         names = sorted(unbudgeted)
@@ -850,7 +896,11 @@ def run_check(arguments):
                 fail(problem)
             arcs = liberty_arcs(library, pins, loads, lib_path)
             report(f"handoff_check: {corner} Liberty {lib_path}, {len(pins)} pins, {len(arcs)} budgeted arcs")
-            for problem in check_budgets(corner, arcs, clocks, delays, report):
+            arrivals_path = os.path.join(handoff, "lib", f"{TOP}_{corner}.clock")
+            means = read_arrivals(arrivals_path)
+            report(f"handoff_check: {corner} mean clock arrival from {arrivals_path}: "
+                   + ", ".join(f"{clock} {mean:.1f} ps" for clock, mean in sorted(means.items())))
+            for problem in check_budgets(corner, arcs, clocks, delays, means, report):
                 fail(problem)
         except (Unreadable, OSError) as error:
             fail(str(error))
@@ -884,11 +934,18 @@ def run_selftest(arguments):
     lef_path = os.path.join(handoff, "lef", f"{TOP}.lef")
     corner = arguments.corners[0]
     lib_path = os.path.join(handoff, "lib", f"{TOP}_{corner}.lib")
+    arrivals_path = os.path.join(handoff, "lib", f"{TOP}_{corner}.clock")
 
-    def copy_set(name):
+    def copy_set(name, file_name=None, text=None):
         folder = os.path.join(work, name)
         for part in ("lef", "lib", "netlist"):
             shutil.copytree(os.path.join(handoff, part), os.path.join(folder, part))
+        if file_name is not None:
+            target = os.path.join(folder, file_name)
+            os.remove(target)
+            if text is not None:
+                with open(target, "w") as handle:
+                    handle.write(text)
         return folder
 
     try:
@@ -898,14 +955,16 @@ def run_selftest(arguments):
         library = read_liberty(lib_path)
         _, pins, _ = liberty_ports(library, lib_path)
         arcs = liberty_arcs(library, pins, loads, lib_path)
+        means = read_arrivals(arrivals_path)
+        time_scale, _ = liberty_unit(library, lib_path)
     except (Unreadable, subprocess.TimeoutExpired, OSError) as error:
         print(f"handoff-check-selftest: FAIL, the views are not readable: {error}")
         return 1
+    cases = []
 
     # A bus bit dropped from the LEF
     dropped = next(name for name, pin in macro["pins"].items()
                    if pin["use"] == "SIGNAL" and re.fullmatch(r'.+\[\d+\]', name))
-    folder = copy_set("dropped_pin")
     with open(lef_path) as handle:
         text = handle.read()
     block = re.compile(r'^  PIN ' + re.escape(dropped) + r'\n.*?^  END ' + re.escape(dropped) + r'\n',
@@ -914,60 +973,96 @@ def run_selftest(arguments):
     if count != 1:
         print(f"handoff-check-selftest: FAIL, pin {dropped} not found in {lef_path}")
         return 1
-    with open(os.path.join(folder, "lef", f"{TOP}.lef"), "w") as handle:
-        handle.write(text)
+    cases.append(("dropped pin", copy_set("dropped_pin", f"lef/{TOP}.lef", text), dropped, True,
+                  lambda line: dropped in line and f"{TOP}.lef" in line))
 
-    # A setup arc within its budget moved 1 ns past it
-    late = None
-    for (port, related, side), (figure, numbers_at) in sorted(arcs.items()):
-        if port.startswith(dropped.split("[")[0]):
-            continue
-        clock = next((clock for clock, (_, sources) in clocks.items()
-                      if related in sources and (port, clock) in delays[side]), None)
-        if side == "input" and clock is not None:
-            budget = clocks[clock][0] - delays[side][(port, clock)]
-            if figure < budget:
-                late = (port, budget + 1000.0, numbers_at)
-                break
-    if late is None:
-        print(f"handoff-check-selftest: FAIL, no input arc within its budget in {lib_path}")
-        return 1
-    port, value, numbers_at = late
-    time_scale, _ = liberty_unit(library, lib_path)
-    folder_late = copy_set("late_arc")
+    # Arcs within their budget moved 10 ps past it or 10 ps inside it, the
+    # mean arrival counted. The values are worked out here apart from the
+    # check's rule, so that a check which left the mean out would pass the
+    # late setup and fail the output inside its budget.
     with open(lib_path) as handle:
-        lines = handle.read().split("\n")
-    for number in numbers_at:
-        lines[number - 1] = re.sub(r'values\(.*\)', f'values("{value / time_scale:.5f}")', lines[number - 1])
-    with open(os.path.join(folder_late, "lib", f"{TOP}_{corner}.lib"), "w") as handle:
-        handle.write("\n".join(lines))
+        lib_lines = handle.read().split("\n")
+    used = {dropped.split("[")[0]}
+    for side, offset in (("input", 10.0), ("output", 10.0), ("output", -10.0)):
+        chosen = None
+        for (port, related, arc_side), (arc, numbers_at) in sorted(arcs.items()):
+            if arc_side != side or port.split("[")[0] in used:
+                continue
+            clock = next((clock for clock, (_, sources) in clocks.items()
+                          if related in sources and (port, clock) in delays[side]), None)
+            if clock is None or clock not in means:
+                continue
+            budget = clocks[clock][0] - delays[side][(port, clock)]
+            mean = means[clock]
+            if side == "input" and arc + mean < budget:
+                chosen = (port, budget - mean + offset, numbers_at)
+            elif side == "output" and arc - mean < budget:
+                chosen = (port, budget + mean + offset, numbers_at)
+            if chosen:
+                break
+        if chosen is None:
+            print(f"handoff-check-selftest: FAIL, no {side} arc within its budget in {lib_path}")
+            return 1
+        port, value, numbers_at = chosen
+        used.add(port.split("[")[0])
+        lines = list(lib_lines)
+        for number in numbers_at:
+            count = len(re.search(r'values\("([^"]*)"\)', lines[number - 1]).group(1).split(","))
+            lines[number - 1] = re.sub(r'values\(.*\)', 'values("%s")' % ",".join(
+                [f"{value / time_scale:.5f}"] * count), lines[number - 1])
+        title = "setup" if side == "input" else "clock to output"
+        late = offset > 0
+        label = f"{'late' if late else 'early'} {title}"
+        folder = copy_set(label.replace(" ", "_"), f"lib/{TOP}_{corner}.lib", "\n".join(lines))
+        if late:
+            cases.append((label, folder, port, True,
+                          lambda line, port=port, title=title: line.startswith(f"FAIL {corner} {port} {title} ")))
+        else:
+            cases.append((label, folder, port, False, lambda line, port=port: f" {port} " in line))
 
-    # The views as built must not name either, the broken copies must
+    # The mean arrivals missing or unreadable
+    with open(arrivals_path) as handle:
+        text = handle.read()
+    garbled = re.sub(r'^(clk\s+)\S+', r'\1n/a', text, count=1, flags=re.M)
+    if garbled == text:
+        print(f"handoff-check-selftest: FAIL, no clk line in {arrivals_path}")
+        return 1
+    side_file = f"{TOP}_{corner}.clock"
+    for label, replacement in (("missing arrivals", None), ("garbled arrivals", garbled)):
+        folder = copy_set(label.replace(" ", "_"), f"lib/{side_file}", replacement)
+        cases.append((label, folder, side_file, True, lambda line: side_file in line))
+
+    # The views as built must name none of them, the broken copies must
+    # each fail on their own fault, and the arc inside its budget must not
     status = 0
-    cases = [("as built", handoff, None, None),
-             ("dropped pin", folder, dropped, lambda line: dropped in line and f"{TOP}.lef" in line),
-             ("late arc", folder_late, port, lambda line: line.startswith(f"FAIL {corner} {port} setup"))]
-    for label, folder, name, expected in cases:
+    log = os.path.join(work, "as_built.log")
+    code, failures = run_copy(arguments, handoff, log)
+    named = [line for line in failures if any(test(line) for _, _, _, _, test in cases)]
+    if code not in (0, 1) or named:
+        print(f"handoff-check-selftest: FAIL, the views as built gave exit {code} and "
+              f"{len(named)} faults on the altered ports or files")
+        status = 1
+    else:
+        print(f"handoff-check-selftest: views as built, exit {code}, {len(failures)} faults, "
+              f"none on the altered ports or files")
+    for label, folder, name, should_fail, expected in cases:
         log = os.path.join(work, label.replace(" ", "_") + ".log")
         code, failures = run_copy(arguments, folder, log)
-        if expected is None:
-            named = [line for line in failures if any(test(line) for _, _, _, test in cases[1:])]
-            if code not in (0, 1) or named:
-                print(f"handoff-check-selftest: FAIL, the views as built gave exit {code} "
-                      f"and {len(named)} faults on {dropped} or {port}")
-                status = 1
-            else:
-                print(f"handoff-check-selftest: views as built, exit {code}, "
-                      f"{len(failures)} faults, none on {dropped} or {port}")
-            continue
         hits = [line for line in failures if expected(line)]
-        if code != 1 or not hits:
+        if should_fail and (code != 1 or not hits):
             print(f"handoff-check-selftest: FAIL, {label} ({name}) gave exit {code} and no fault on it")
             status = 1
-        else:
+        elif not should_fail and (code not in (0, 1) or hits):
+            print(f"handoff-check-selftest: FAIL, {label} ({name}) gave exit {code} and "
+                  f"{len(hits)} faults on it")
+            status = 1
+        elif should_fail:
             print(f"handoff-check-selftest: {label}, exit {code}: {hits[0]}")
+        else:
+            print(f"handoff-check-selftest: {label}, exit {code}, no fault on {name}")
     if status == 0:
-        print("handoff-check-selftest: PASS, the dropped pin and the late arc each failed the check")
+        print("handoff-check-selftest: PASS, each broken copy failed on its own fault "
+              "and the arc inside its budget passed")
     return status
 
 

@@ -66,7 +66,25 @@ set ::clock_tree_built 1
 read_sdc $sdc_copy
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
-puts [format "top_views: %s mean clk register arrival %.1f ps" $corner [mean_clock_arrival clk]]
+
+# ----------------------------------------------------------------------------
+# Mean clock arrival
+# ----------------------------------------------------------------------------
+
+# The model's arcs start at the clock pins, and the SDC budgets start at the
+# mean register arrival. The mean of every clock is written beside the model,
+# so that its arcs can be judged against those budgets.
+set unit     [sta::unit_scale_abbreviation time][sta::unit_suffix time]
+set arrivals $out_dir/lib/trf_top_$corner.clock
+set handle   [open $arrivals w]
+puts $handle "# trf_top $corner mean register clock arrival, propagated on extracted parasitics"
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set mean [mean_clock_arrival $name]
+  puts $handle [format "%-12s %9.3f %s" $name $mean $unit]
+  puts [format "top_views: %s mean %s register arrival %.1f %s" $corner $name $mean $unit]
+}
+close $handle
 
 write_timing_model -library_name trf_top_$corner -cell_name trf_top \
   $out_dir/lib/trf_top_$corner.lib
