@@ -87,8 +87,9 @@ the whole runs P13 and T14, whose RTL and bench files are unchanged.
    trf_top    control  19 of 20 (103 survives)              19 of 20 (103 survives)
    =========  =======  ===================================  ===================================
 
-Mutants 91 and 109 were caught by the bank bench's ``protocol`` run, with
-the partition still in its power-on reset:
+Mutants 91 and 109 were caught by the first bank bench run tried
+(``workload``, and ``protocol`` in an earlier run of the check, which takes
+the shortest run first), with the partition still in its power-on reset:
 
 .. code-block:: text
 
