@@ -12,8 +12,8 @@ Phrae-TRF design review
 The plan (Phrae-TRF architecture) was reviewed against the requirements
 before design work began, and the findings are numbered as in the Phrae-TRF
 design review of the plan. DR-12 to DR-14 come from a second reading of the
-plan, and DR-15 on from the Murphi models (Phrae-TRF specification,
-section 11). Each finding is listed below with its failing case, its fix and
+plan, DR-15 to DR-18 from the Murphi models (Phrae-TRF specification,
+section 11), and DR-19 on from the closure of the routed top. Each finding is listed below with its failing case, its fix and
 the run that covers it.
 
 .. table:: Review findings
@@ -63,6 +63,22 @@ the run that covers it.
    DR-18    ``ld_ready`` loaded from the counts      high      ``ld_ready`` loaded from the counts after the  ``make model`` (streams variant 1), two
             before the edge takes a row with no                edge's own transfers                           LOADs with ``ld_valid`` held high and the
             LOAD waiting                                                                                      second held at issue
+   DR-19    the top was placed on shifted views of   high      the top built on the routed partition's        flat timing on the routed netlists
+            the placed partition, balanced against             views, and its groups balanced against the     (``make flat-timing FLAT_SOURCE=final``),
+            195.1 ps and signed off on the routed              routed tree's insertion measured as the views  run T15
+            views, so flat timing missed setup by              are written (186.2 ps at SS)
+            116.9 ps and hold by 66.0 ps
+   DR-20    static analysis enters each partition's  high      a comb of narrow M7 pairs over each            sign-off's static drop, run T15
+            157 mA at its centre on every M6 strip,            partition's and the sensor's centre, a strap
+            1.7 um from the nearest strap, so the              of each net within 0.2 um
+            top dropped 2.54%
+   DR-21    the sensor's nets crossed ``u_part1``,   medium    the sensor's and throttle registers seeded at  ``make top-crossings`` on the final
+            and repair buffers, which have no site             the north end of the spine                     database and sign-off's electrical item,
+                                                                                                              run T15
+            over a partition, landed on both sides
+            (599 ps slew)
+   DR-22    the store path's port registers sat      medium    free port registers moved to a clock net       sign-off's port skew, run T15
+            83 ps after the mean clock arrival                 nearer the mean after each balance
    =======  =======================================  ========  =============================================  ============================================
 
 2. Model counterexamples

@@ -112,8 +112,12 @@ Its keep-outs are given in the table below.
 
 The sensor's signal pins are M5 stubs along its north edge (0.144 um deep),
 so the M5 blockage stops 0.192 um short of that edge and the pins are
-reached from the north. The capture and trim registers of ``trf_sensor_if``
-are pulled to the edge of the halo by their nets to the sensor pins. The
+reached from the north. The registers on the sensor's pins and the throttle
+register are seeded at the north end of the spine (section 4), so the
+sensor's nets run up the spine. Left to the placer in run T14, they
+followed the register port to the west edge, 22 nets from the sensor
+crossed ``u_part1``, and their repair buffers, which have no sites over a
+partition, landed on both of its sides, with slews up to 599 ps. The
 sensor leaves 12 um of spine on each side for the broadcast and the load
 rows.
 
@@ -137,7 +141,7 @@ and 8 clock gates on ``scan_en`` in run T09). The chains are stitched after
 placement, and until then one tie-low cell in each 10 um square drives the
 scan inputs.
 
-Two groups of registers are seeded instead of a region: they are placed at a chosen
+Three groups of registers are seeded instead of a region: they are placed at a chosen
 point and held there through global placement, then set free for repair
 and legalization. The seeds are given in the table below.
 
@@ -148,13 +152,19 @@ and legalization. The seeds are given in the table below.
    ==========================================  ===========================  =======================================
    fan-in of ``st_pop`` of every partition     notch corner, 12 um west of  ``st_ready`` enters there and reaches
    (``st_avail_reg``, ``u_row_port.st_full``)  ``u_part2``, 4 um above it   all four partitions in the cycle
-   fan-in of ``eng_throttle``                  4 um east of the sensor      the throttle register otherwise follows
-   (``u_sensor_if.throttle_reg``)                                           the register port to the west edge
+   fan-in of ``eng_throttle``                  north end of the spine,      the throttle register otherwise follows
+   (``u_sensor_if.throttle_reg``)              over the sensor, 2 um above  the register port to the west edge, and
+                                               the partitions               beside the sensor its clock pin sits at
+                                                                            the end of a long leaf
+   fan-in of the sensor's inputs, fan-out of   north end of the spine, as   the sensor's nets run up the spine and
+   its outputs (trim and capture registers)    above                        cross no partition
    ==========================================  ===========================  =======================================
 
-The registers are found by tracing the fan-in of the partition pins and of
-the port, through at most eight gates, and the reset synchronizers are left
-out because their fan-out covers the die.
+The registers are found by tracing the fan-in of the partition pins, of the
+port and of the sensor's inputs through at most eight gates, and the
+fan-out of the sensor's outputs through at most three. The reset
+synchronizers are left out because their fan-out covers the die. Run T15
+seeds 23 registers.
 
 The load and store bits of ``u_part2`` and ``u_part3`` cross the 8.1 um
 notch channel straight to the notch's south face. Those of ``u_part0`` and
@@ -213,6 +223,9 @@ in the table below.
    M2      0.018       0.540       horizontal  rails over M1, joined to M7
    M6      --          --          horizontal  partition straps and sensor pins (their own)
    M7      0.544       5.4         vertical    VDD and VSS straps 2.7 um apart, supply pins
+   M7      0.288       0.8         vertical    comb of four VDD and VSS pairs, 0.4 um apart,
+                                               over the centre of each partition and of the
+                                               sensor, supply pins
    ======  ==========  ==========  ==========  ==============================================
 
 The M2 rails are joined to the M7 straps directly, and the partitions' M6
@@ -220,6 +233,17 @@ straps and the sensor's M6 pins are joined to the M7 straps above them. The
 M6 to M7 joins use a cut pitch of 80 nm, because the default V6 array stands
 its cuts 34 nm apart against the 45 nm that the DRC deck wants. Every 12 um
 span has both nets, so the sensor is always under a VDD and a VSS strap.
+
+Static analysis enters a macro's current at the macro's centre on every
+one of its M6 pin strips. A partition strip is 0.288 um wide and carries
+1.32 ohm/um, and its share of a partition's 157 mA is 9.8 mA. In run T14 the
+nearest VDD strap stood 1.7 um from the centre of ``u_part1``, and 14.7 mV
+of its 17.2 mV drop was lost on that length of M6. The comb puts a strap of
+each net within 0.2 um of the centre, with three more of each net within
+1.8 um. The regular pairs stop 0.3 um short of each comb. With the T14
+currents the partitions' supply nodes then drop 1.8 mV (0.26%), against
+17.2 mV before. The grid's worst nodes before and after are given in run
+record T15.
 
 The static drop budget is 1.0% in the top, on top of the partition's 1.0%,
 and 1% at the sensor's supply pins. ``make top-ir`` estimates it on the
@@ -321,10 +345,41 @@ builder's tree, with balanced levels under the eight row clock gates.
 
 Three groups of flops then hang on the port: the top's free registers, the
 registers behind the row clock gates, and the partitions' flops, which see
-their pin's arrival plus the partition's own mean insertion (195.1 ps at
-SS, 113.1 ps at FF). Delay buffers ahead of the early groups bring the
-three means together, on the tree's wire estimate and again on the global
-route's parasitics. The figures are in run record T13.
+their pin's arrival plus the partition's own mean insertion. Delay buffers
+ahead of the early groups bring the three means together, on the tree's
+wire estimate and again on the global route's parasitics.
+
+The clock budget follows from the partition. Its mean flop insertion is
+read from the routed partition's extracted timing, with its ``clk`` port
+driven by no cell, as its views are written (``make part-clocks``). The top
+trunk then sets the arrival at the partitions' pins, and the top's own
+register groups are balanced to the sum. The budget is given in the table
+below, with the figures of run T15 at the clock tree stage (placement
+parasitics).
+
+.. table:: Clock budget (run T15, clock tree stage)
+
+   ==============================================  ==========  ==========
+   Item                                            SS (ps)     FF (ps)
+   ==============================================  ==========  ==========
+   Partition mean flop insertion from its ``clk``  186.2       108.7
+   Top trunk, port to the partitions' ``clk``      368 to 376  242 to 250
+   Partition flops, mean                           558         355
+   Top free registers, mean (target)               570         349
+   Top gated registers, mean (target)              560         359
+   ==============================================  ==========  ==========
+
+The latency of about 560 ps at SS is the trunk's 370 ps across 340 um from
+the west-edge port to the spine, plus the partition's 186 ps. Every top path
+whose two ends sit on different branches carries 5% of it in OCV, about
+28 ps at SS. A lower figure needs the clock port nearer the spine or a
+partition with a shallower tree, neither of which this layout changes.
+
+Port registers must arrive within 55.6 ps (5% of the period) of the mean.
+After each balance, a free port register more than 25 ps from the mean
+moves to the clock net of the free tree, within 60 um, whose driver's
+arrival is nearest the shift it needs. Registers behind a row clock gate
+stay on their gate's tree.
 
 10. Floorplan check
 ===================

@@ -80,6 +80,28 @@ sensor-drop-selftest:
 	@echo "sensor-drop-selftest: PASS, the lowered pin failed the check"
 
 # ----------------------------------------------------------------------------
+# Nets across the partitions
+# ----------------------------------------------------------------------------
+
+.PHONY: top-crossings top-crossings-selftest
+
+top-crossings:
+	@mkdir -p $(CHECK_BUILD)
+	@CROSSINGS_DB=$(BUILD)/trf_top/final/trf_top.odb $(OPENROAD) scripts/partition_crossings.tcl \
+	  2>&1 | tee $(CHECK_BUILD)/crossings.log | grep "^partition_crossings:"
+	@grep -q "^partition_crossings: PASS" $(CHECK_BUILD)/crossings.log
+
+# A driver moved from north of the partitions into the south strip must fail
+top-crossings-selftest:
+	@mkdir -p $(CHECK_BUILD)
+	@CROSSINGS_SELFTEST=1 CROSSINGS_DB=$(BUILD)/trf_top/final/trf_top.odb $(OPENROAD) \
+	  scripts/partition_crossings.tcl > $(CHECK_BUILD)/crossings_selftest.log 2>&1; true
+	@grep "^partition_crossings:" $(CHECK_BUILD)/crossings_selftest.log
+	@grep -q "^partition_crossings: FAIL, [1-9][0-9]* nets cross" $(CHECK_BUILD)/crossings_selftest.log \
+	  || { echo "top-crossings-selftest: FAIL, the moved driver was not caught"; exit 1; }
+	@echo "top-crossings-selftest: PASS, the moved driver failed the check"
+
+# ----------------------------------------------------------------------------
 # Flat timing across both levels
 # ----------------------------------------------------------------------------
 
@@ -169,6 +191,7 @@ signoff:
 	step top-build $(MAKE) $(TOP_GDS); \
 	step top-signoff level trf_top; \
 	step sensor-drop $(MAKE) sensor-drop; \
+	step top-crossings $(MAKE) top-crossings; \
 	step part-floorplan $(MAKE) check-floorplan; \
 	step top-floorplan $(MAKE) top-check-floorplan; \
 	step fourstate $(MAKE) fourstate; \

@@ -93,14 +93,19 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
 global_route -start_incremental
 
 # scan_en and test_mode are left free, so that the shift links get their
 # hold buffers together with the functional paths
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -max_wire_length 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
-  -max_buffer_percent 10 -verbose
+# A repair that reaches the buffer limit keeps what it inserted, and the
+# misses left are reported below
+if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+              -max_buffer_percent 20 -verbose} message]} {
+  puts "eco: hold repair stopped: $message"
+}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # New cells and the nets on their pins
@@ -148,10 +153,19 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 
-detailed_route \
-  -output_drc $out_dir/drc.rpt \
-  -drc_report_iter_step 10 \
-  -verbose 1
+# Should the incremental detailed route stop, as on a pin without access
+# point (DRT-1231), every signal wire is taken off and the top is routed
+# again from its new placement, as in the groute and droute stages.
+if {[catch {detailed_route -output_drc $out_dir/drc.rpt -drc_report_iter_step 10 -verbose 1} message]} {
+  puts "eco: incremental detailed route stopped: $message"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -congestion_iterations 50 -congestion_report_file $out_dir/congestion_full.rpt
+  detailed_route -output_drc $out_dir/drc.rpt -drc_report_iter_step 10 -verbose 1
+}
 
 # ----------------------------------------------------------------------------
 # Fill and final database
