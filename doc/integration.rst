@@ -6,6 +6,16 @@
 Phrae-TRF integration notes
 ============================
 
+``trf_top`` is a hard block in ASAP7 of 672.360 x 209.520 um, shaped as an L
+around a notch at its north-east corner that is left to the core's L1 data
+cache. Four ``trf_part`` partitions sit in a row along the south edge, with
+the top logic and the sensor ``u_sensor`` in a spine between ``u_part1`` and
+``u_part2``. The block routes on M1 to M7 and brings its supply up to M7
+straps, which are its supply pins. Outline, pins, keep-outs and grid are
+made at the floorplan stage, and the coordinates below were read from the
+global-route database of run T15. Coordinates are in um from the die's
+south-west corner.
+
 1. Resets
 =========
 
@@ -21,12 +31,147 @@ port can be made in the first cycle after release.
 ``sensor_rst_n`` resets the sensor domain alone, and the core keeps running.
 Both resets are asserted asynchronously and must be held for at least 40 ns
 with both clocks running (Phrae-TRF specification, section 5). The two
-resets need no order between them.
+resets need no order between them. Each is released inside the block through
+its own two-flop synchronizer, so the chip need not time the release against
+either clock. The wire from each reset pin to its synchronizer is held within
+one core period (1,111 ps) and has no hold check.
 
-2. Clocks
-=========
+2. Outline and notch
+====================
 
-The block takes two clocks at its west edge, as listed below.
+The outline and the blocks inside it are given in the table below.
+
+.. table:: Outline and placed blocks
+
+   ==========================  ===========  ====================================
+   Item                        Orientation  Lower left to upper right (um)
+   ==========================  ===========  ====================================
+   Die box                     --           (0, 0) to (672.360, 209.520)
+   Notch                       --           (354.180, 104.760) to
+                                            (672.360, 209.520)
+   ``u_part0``                 R0           (6.000, 8.100) to (159.090, 96.660)
+   ``u_part1``                 R0           (165.120, 8.100) to (318.210, 96.660)
+   ``u_part2``                 MY           (354.198, 8.100) to (507.288, 96.660)
+   ``u_part3``                 MY           (513.270, 8.100) to (666.360, 96.660)
+   ``u_sensor``                R0           (330.192, 9.990) to (342.192, 17.990)
+   ==========================  ===========  ====================================
+
+The notch carries a hard placement blockage and a routing obstruction on
+every layer from M1 to M7, each over exactly the notch rectangle, and holds
+no row, cell or wire of the block. It is left to the cache on every layer,
+and the chip can route over the whole block on M8 and above. The block's
+rows stop 1.08 um inside the die edge and the notch faces. Note that the
+abstract covers the notch as well (section 12).
+
+3. Pins
+=======
+
+Signal pins are 0.300 um deep from their edge and 0.024 um wide on M4 and
+M5, 0.032 um on M6. The positions below are pin centres along the edge.
+
+3.1 West edge
+-------------
+
+The west edge holds the clocks, resets, operations, register port and scan
+in the north-west quarter. Every pin is on M4 at x = 0, 0.48 um apart, in the
+order given below (187 pins).
+
+.. table:: West edge pins, M4
+
+   ============================================  ======  =======================
+   Ports                                         Dir     y (um)
+   ============================================  ======  =======================
+   ``sensor_clk``                                in      108.780
+   ``sensor_rst_n``                              in      109.260
+   ``clk``                                       in      109.740
+   ``rst_n``                                     in      110.220
+   ``op_valid``                                  in      110.700
+   ``op_ready``                                  out     111.180
+   ``op_data[0]`` to ``op_data[63]``             in      111.660 to 141.900
+   ``reg_req``, ``reg_we``                       in      142.380, 142.860
+   ``reg_ack``                                   out     143.340
+   ``reg_addr[0]`` to ``reg_addr[7]``            in      143.820 to 147.180
+   ``reg_wdata[i]`` then ``reg_rdata[i]``,       in,     147.660 to 177.900
+   i = 0 to 31                                   out
+   ``scan_en``, ``test_mode``                    in      178.380, 178.860
+   ``scan_in[i]`` then ``scan_out[i]``,          in,     179.340 to 198.060
+   i = 0 to 19                                   out
+   ============================================  ======  =======================
+
+3.2 Notch west face
+-------------------
+
+The west face of the notch (x = 354.180) carries the handshakes of both row
+streams at its south end and the load and store bits of ``u_part0`` and
+``u_part1`` above them. Bit 511 is the lowest, and each ``st_data`` bit is
+followed by the ``ld_data`` bit of the same index, 0.192 um per bit, so that
+the rows turn south to the partitions without crossing. The pins are given
+below.
+
+.. table:: Notch west face pins
+
+   ====================================  ======  ======  =====================
+   Ports                                 Dir     Layer   y (um)
+   ====================================  ======  ======  =====================
+   ``ld_valid``                          in      M4      105.756
+   ``ld_ready``                          out     M4      106.236
+   ``st_valid``                          out     M4      106.716
+   ``st_ready``                          in      M4      107.196
+   ``st_data[511]`` to ``st_data[0]``    out     M4      108.156 to 206.268
+   ``ld_data[511]`` to ``ld_data[0]``    in      M6      108.240 to 206.352
+   ====================================  ======  ======  =====================
+
+3.3 Notch south face
+--------------------
+
+The south face of the notch (y = 104.760) carries the load and store bits of
+``u_part2`` and ``u_part3``, each on M5 straight above its partition pin.
+Bits rise from west to east, and each ``st_data`` pin is followed 0.240 um
+east by the ``ld_data`` pin of the same bit, 0.528 um per bit. The pins are
+given below.
+
+.. table:: Notch south face pins, M5
+
+   ======================================  ======  =====================
+   Ports                                   Dir     x (um)
+   ======================================  ======  =====================
+   ``st_data[512]`` to ``st_data[767]``    out     372.012 to 506.652
+   ``ld_data[512]`` to ``ld_data[767]``    in      372.252 to 506.892
+   ``st_data[768]`` to ``st_data[1023]``   out     531.084 to 665.724
+   ``ld_data[768]`` to ``ld_data[1023]``   in      531.324 to 665.964
+   ======================================  ======  =====================
+
+3.4 South edge
+--------------
+
+The south edge (y = 0) carries the engine's operand and result rows, each bit
+on M5 straight under its partition pin. A bit takes three pins 0.192 um
+apart, 0.576 um per bit, with bits rising from west to east. Under
+``u_part0`` and ``u_part1`` the order within a bit is ``opnd_a_data``,
+``opnd_b_data``, ``res_data`` from west to east, and under the mirrored
+``u_part2`` and ``u_part3`` it is reversed. The single-bit engine ports sit
+in the spine beside the sensor. The pins are given below (3,076 pins).
+
+.. table:: South edge pins, M5
+
+   ========================================  ======  =====================
+   Ports                                     Dir     x (um)
+   ========================================  ======  =====================
+   bits 0 to 255, under ``u_part0``          both    8.508 to 155.772
+   bits 256 to 511, under ``u_part1``        both    167.628 to 314.892
+   ``opnd_valid``                            out     323.292
+   ``res_valid``                             in      324.252
+   ``res_ready``                             out     325.212
+   ``eng_throttle``                          out     347.196
+   bits 512 to 767, under ``u_part2``        both    357.516 to 504.780
+   bits 768 to 1023, under ``u_part3``       both    516.588 to 663.852
+   ========================================  ======  =====================
+
+4. Clocks and port timing
+=========================
+
+The block takes two clocks at its west edge, as listed below. They are
+asynchronous to each other.
 
 .. table:: Clock inputs
 
@@ -34,25 +179,152 @@ The block takes two clocks at its west edge, as listed below.
    Port             Source                                 ``func``    ``shift``
    ===============  =====================================  ==========  ===========
    ``clk``          the core clock                         900 MHz     100 MHz
-   ``sensor_clk``   the sensor's reference, asynchronous   100 MHz     100 MHz
+   ``sensor_clk``   the sensor's reference                 100 MHz     100 MHz
    ===============  =====================================  ==========  ===========
 
-Every port of the core domain is timed against ``clk`` at the west edge. The
-block holds its own clock tree, with the macros clocked ahead of the
-partitions' flops, so the integrator balances only to the ``clk`` pin.
+4.1 Clock latency at the pins
+-----------------------------
 
-3. Scan
+The block holds its own clock trees. Every port budget counts from the mean
+register arrival of its clock, the average latency from the clock pin to the
+active edge at the top's own registers (``at_mean_arrival`` in the SDC). The
+partitions' flops are balanced to the same mean but are not counted in it.
+Chip timing must take the ``clk`` pin as a sink whose insertion delay is
+that mean, and balance the neighbours' registers to the pin's arrival plus
+the mean, not to the pin.
+
+At the clock tree stage of run T15 the mean was about 560 ps at SS and 355
+ps at FF, from the clock budget in Phrae-TRF top-level floorplan, section 9.
+These figures rest on placement parasitics, so they are estimates, and they
+stand until the final layout's are filled in. ``make handoff`` writes the
+mean of every clock at each corner beside the timing models. On the final
+layout of run T15 it gives
+[T15: mean register arrival of clk and sensor_clk at SS, TT and FF].
+The Liberty models count their arcs from the clock pins, so a chip flow that
+times the block on them sees the insertion already and needs the mean only
+to compare arcs with budgets.
+
+4.2 Port budgets
+----------------
+
+A budget is the delay that the chip may spend outside the block. An input
+must arrive within its budget after the clock edge at the mean register
+arrival, and the chip may take an output's budget from the pin to the next
+such edge. Every minimum is 0, so an input must not change before that
+edge. The budgets of the functional mode are given below, in ps. In shift
+mode the functional ports keep them against the 10 ns shift clock.
+
+.. table:: Port budgets
+
+   ====================================================  ==============  ======  =======
+   Ports                                                 Clock           Input   Output
+   ====================================================  ==============  ======  =======
+   ``op_valid``, ``op_data``, ``op_ready``               ``clk``         450     450
+   ``reg_*``                                             ``clk``         550     550
+   ``ld_*``, ``st_*``                                    ``clk``         500     500
+   ``opnd_valid``, ``opnd_a_data``, ``opnd_b_data``,     ``clk``         --      390
+   ``eng_throttle``
+   ``res_valid``, ``res_data``, ``res_ready``            ``clk``         440     440
+   ``scan_in[18:0]``, ``scan_out[18:0]``, ``func``       ``clk``         100     100
+   ``scan_in[18:0]``, ``scan_out[18:0]``, ``shift``      ``clk``         3000    3000
+   ``scan_in[19]``, ``scan_out[19]``, ``func``           ``sensor_clk``  100     100
+   ``scan_in[19]``, ``scan_out[19]``, ``shift``          ``sensor_clk``  3000    3000
+   ====================================================  ==============  ======  =======
+
+The budgets assume a ``BUFx4_ASAP7_75t_R`` driving every input and 4 fF on
+every output. Clock uncertainty is 35 ps for setup and 8 ps for hold on both
+clocks, with 5% early and late derates. The reset pins and the crossings
+between the two clocks carry a maximum delay of one core period with the
+clock latency ignored, and no hold check.
+
+5. Supply
+=========
+
+VDD and VSS enter on M7 straps that run north and south over the whole L,
+and every strap is a supply pin of the block. The straps east of x = 354.180
+stop at y = 104.688, below the notch. Regular pairs cover the L, and over
+the centre of each partition and of the sensor a comb of narrow pairs brings
+a strap of each net close to the point where static analysis enters the
+macro's current. The straps are given below.
+
+.. table:: M7 supply straps
+
+   ==============  ==========  ==============  =====================================
+   Straps          Width (um)  Pitch (um)      Place
+   ==============  ==========  ==============  =====================================
+   Regular pairs   0.544       5.4, VDD and    whole L outside the combs
+                               VSS 2.7 apart
+   Comb            0.288       0.8, VDD and    four pairs over the centre of each
+                               VSS 0.4 apart   partition and of the sensor
+   ==============  ==========  ==============  =====================================
+
+The combs lie at the x ranges below.
+
+.. table:: Comb positions
+
+   ============  ======================
+   Centre of     Comb x (um)
+   ============  ======================
+   ``u_part0``   80.457 to 83.545
+   ``u_part1``   239.577 to 242.665
+   ``u_sensor``  334.104 to 337.192
+   ``u_part2``   428.655 to 431.743
+   ``u_part3``   587.727 to 590.815
+   ============  ======================
+
+Each net has 142 strap pins. The chip's grid must land on the straps from M8
+across the whole L, so that every strap is fed as sign-off assumes.
+
+The static drop inside the block may be 2% of the supply on each rail, 1.0%
+in the partition and 1.0% in the top (Phrae-TRF specification, section 7.4).
+Sign-off feeds every M7 strap at the nominal supply, so these figures count
+from the pins, and the drop of the chip's grid down to the pins comes on top
+of them. The partition's own drop is 0.62% (4.3 mV) in run P13. In run T15
+the top drops [T15: worst static drop of the top, VDD and VSS], read from
+the voltage maps ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of the
+top's sign-off run. Both figures rest on an activity estimate and on the
+register file's typical-only power, so they are estimates.
+
+6. Scan
 =======
 
-The block has 20 chains. Chains 0 to 15 run through the partitions (chain
-4k+j is chain j of ``u_partk``), chains 16 to 18 through the top's ``clk``
-registers and chain 19 through the ``sensor_clk`` registers, so chain 19 is
-shifted with ``sensor_clk``. In shift mode ``scan_en`` and ``test_mode`` are
-both 1 and both clocks run at 100 MHz. Reset synchronizers are not on the
-chains. The chains are stitched after placement, so their lengths are given
-by the run records of the flow and not here.
+The block has 20 chains, listed below. Chain 4k+j is chain j of
+``u_partk`` (k = 0 to 3). Reset synchronizers are on no chain. Six chains
+leave their ``scan_out`` inverted, which pattern generation must take into
+account.
 
-4. Row streams
+.. table:: Scan chains
+
+   =================  ===============  ========  ==============  ==============
+   Chains             Registers        Length    Shift clock     ``scan_out``
+   =================  ===============  ========  ==============  ==============
+   4k, 4k+1, 4k+2     ``u_partk``      1,178     ``clk``         direct
+   4k+3               ``u_partk``      1,179     ``clk``         inverted
+   16                 top              1,380     ``clk``         direct
+   17, 18             top              1,381     ``clk``         inverted
+   19                 top, sensor      34        ``sensor_clk``  direct
+                      domain
+   =================  ===============  ========  ==============  ==============
+
+The chains of the partitions come from the partition's stitch, and those of
+the top from the top's stitch on the T15 placement. Chain 19 holds every
+register on ``sensor_clk``, so it shifts with ``sensor_clk`` and its ports
+are timed against that clock.
+
+The test pins set the mode as below. In shift mode the clock gates are held
+open.
+
+.. table:: Modes
+
+   ==========  ===========  =============  ====================================
+   Mode        ``scan_en``  ``test_mode``  Clocks
+   ==========  ===========  =============  ====================================
+   ``func``    0            0              ``clk`` 900 MHz, ``sensor_clk``
+                                           100 MHz
+   ``shift``   1            1              both at 100 MHz
+   ==========  ===========  =============  ====================================
+
+7. Row streams
 ==============
 
 The handshakes seen from each neighbour are summarized below. The full rules
@@ -68,7 +340,7 @@ are in the Phrae-TRF interface specification, sections 2 and 3.
    L1, loads    ``ld_valid``, ``ld_ready``  send one row for each LOAD, in LOAD order, and hold it
                                             until ``ld_ready`` takes it
    L1, stores   ``st_valid``, ``st_ready``  take the rows in order, ``st_ready`` may toggle
-   Engine       ``opnd_valid``, ``res_*``   see section 5
+   Engine       ``opnd_valid``, ``res_*``   see section 8
    ===========  ==========================  ====================================================
 
 ``ld_ready`` rises only after the block has issued a LOAD whose row has not
@@ -76,7 +348,7 @@ arrived and while the load buffer has room, so the L1 may present a row as
 early as it likes. It must not wait for ``ld_ready`` before it takes a store
 row, because a STORE may wait for a LOAD's row.
 
-5. Matrix engine
+8. Matrix engine
 ================
 
 The engine has the obligations below.
@@ -91,7 +363,7 @@ The engine has the obligations below.
   in reset.
 * It lowers its load on the core when ``eng_throttle`` is high.
 
-6. Register port
+9. Register port
 ================
 
 A request is presented by raising ``reg_req`` with ``reg_we``, ``reg_addr``
@@ -103,44 +375,84 @@ can take up to about 65 ns, because it waits for the previous trim transfer.
 A request held through a core reset is served once after release. The
 register map is in the Phrae-TRF interface specification, section 6.
 
-7. Hand-off views
-=================
+10. Sensor
+==========
 
-The views of both levels are built by make into ``build/``. They are listed
-below with the target that builds each, where one exists.
+The sensor sits low in the spine, 9.99 um above the south edge. It needs a
+3 um cell-free halo, no signal routing on M1 to M5 above it and its M6 supply
+pins joined to the M7 comb above it, and the static drop at those pins must
+stay within 1%. Its placement, keep-outs, supply and interface timing are
+given in Phrae-TRF thermal and voltage sensor, the note for the analog team.
+
+11. Hand-off views
+==================
+
+``make handoff`` fills ``build/handoff`` from the final databases of both
+levels, reading them as plain files so that no flow stage runs, and names
+the run with ``HANDOFF_RUN`` (``make handoff HANDOFF_RUN=T15``). It writes
+``manifest.json`` with the source, size and SHA-256 of every file, the
+commit and the run. The files are listed below, by folder.
 
 .. table:: Hand-off views
 
-   ====================  ===============================================  ===============================
-   View                  Contents                                         Target
-   ====================  ===============================================  ===============================
-   SDC                   ``constraints/trf_top_func.sdc`` and             committed with the design
-                         ``trf_top_shift.sdc``, and those of
-                         ``trf_part``
-   Netlist               synthesized ``trf_top`` and ``trf_part``         ``make top-synth``,
-                                                                          ``make part-synth``
-   LEF                   abstract of ``trf_part``                         ``make part-abstract``
-   LEF                   abstract of ``trf_top``                          to be provided by the flow
-   Liberty               timing model of ``trf_part`` at SS, TT and FF,   ``make part-abstract``
-                         from the placed partition
-   Liberty               timing model of ``trf_top``                      to be provided by the flow
-   GDS                   both levels                                      to be provided by the flow
-   SPEF                  both levels, routed                              to be provided by the flow
-   Routed netlist        both levels                                      to be provided by the flow
-   Sensor views          ``views/trf_sensor.lef``, Liberty at SS, TT      committed, written by
-                         and FF, and ``trf_sensor_model.sv``              ``views/gen_sensor_views.tcl``
-   ====================  ===============================================  ===============================
+   =====================================  ==============================================
+   File                                   Contents
+   =====================================  ==============================================
+   ``gds/trf_top.gds``                    top layout, with the partitions merged
+   ``gds/trf_part.gds``                   partition layout
+   ``netlist/trf_top.v``,                 routed netlists
+   ``netlist/trf_part.v``
+   ``lef/trf_top.lef``                    top abstract, the notch rectangle on M1 to M7,
+                                          supply straps as M7 pins
+   ``lef/trf_part.lef``                   partition abstract
+   ``lib/trf_top_<corner>.lib``           top timing model at SS, TT and FF, from
+                                          extracted parasitics
+   ``lib/trf_top_<corner>.clock``         mean register arrival of each clock at that
+                                          corner
+   ``lib/trf_part_<corner>.lib``          partition timing model at SS, TT and FF
+   ``spef/trf_top_<corner>.spef``,        parasitics of both levels at SS, TT and FF
+   ``spef/trf_part_<corner>.spef``
+   ``sdc/trf_top_func.sdc``,              constraints of both levels in both modes
+   ``trf_top_shift.sdc``,
+   ``trf_part_func.sdc``,
+   ``trf_part_shift.sdc``
+   ``sensor/trf_sensor.lef``,             sensor abstract, Liberty at SS, TT and FF,
+   ``trf_sensor_<corner>.lib``,           behavioural model and black-box ports
+   ``trf_sensor_model.sv``,
+   ``trf_sensor.sv``
+   =====================================  ==============================================
 
-The ``fakeregfile_64x64`` macro has a typical view only, so every timing
-figure of the block is an estimate until the macro has views at the slow
-and fast corners.
+``make handoff-check`` builds the views if needed and then compares them. It
+fails unless the ports, directions and bus widths of the top's LEF, its three
+models and its netlist agree, the LEF's outline and notch match the final
+DEF, and every interface's setup and clock-to-output arc, less or plus the
+mean register arrival, meets its SDC budget at every corner.
+``make handoff-check-selftest`` runs the check on copies with a LEF pin
+dropped, an arc past its budget and the mean arrivals missing or garbled,
+each of which must fail, and on a copy with an output arc just inside its
+budget, which must pass.
 
-8. Sensor
-=========
+12. Limits of the block
+=======================
 
-The sensor sits in the spine about 10 um above the south edge. It needs a
-3 um cell-free halo, no signal routing on M1 to M5 above it, and its M6
-supply pins tied to the grid, and the static drop at those pins must stay
-within 1%. Its placement, keep-outs, supply and interface timing are given
-in the note Phrae-TRF thermal and voltage sensor, written for the analog
-team.
+The functional limits are those of the Phrae-TRF specification, section 9.
+The block keeps no error code on its macros, has no memory self-test, gives
+the engine no way to hold back operand pairs, takes results only in STEP
+order and does not order loads against stores of the same address. The
+limits of the hard block are listed below.
+
+* The register file ``fakeregfile_64x64`` has a typical view only, and the
+  sensor's three views carry the same arcs. Every timing figure of a path
+  through either is an estimate, the timing models of both levels
+  included.
+* The SPEF files of the three corners come from the kit's one set of
+  extraction rules.
+* The top GDS holds the sensor and the register file as empty cells. Their
+  layouts must be merged at chip level.
+* The top abstract is bloated over the whole die box on M1 to M7, the notch
+  included. A chip flow that reads it must let the L1 data cache overlap the
+  block's box in the notch.
+* The sensor's current is an assumption (Phrae-TRF specification,
+  section 7.4), so the drop figures at its pins are estimates.
+* The top's sign-off in run T15 gives
+  [T15: sign-off verdict and the items left open].
