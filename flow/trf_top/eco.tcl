@@ -96,6 +96,55 @@ remove_fillers
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
 global_route -start_incremental
 
+# A clock leaf whose registers lie over 50 um from its buffer gets a
+# buffer of its own halfway out, for the far registers. The sensor
+# clock's tree left one such leaf of 170 um (sensor_ok_reg) in run T15.
+set leaf_master  BUFx4_ASAP7_75t_$primary_vt
+set reach        [ord::microns_to_dbu 50.0]
+set leaf_count   0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks  {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+      lappend sinks $iterm
+    } else {
+      set driver ""
+      break
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  lassign [$driver getLocation] dx dy
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $dx) + abs($y - $dy) > $reach} {
+      lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {[llength $far] == 0} continue
+  set x [ord::dbu_to_microns [expr {($dx + $sum_x / [llength $far]) / 2}]]
+  set y [ord::dbu_to_microns [expr {($dy + $sum_y / [llength $far]) / 2}]]
+  insert_buffer -buffer_cell $leaf_master -net [$net getName] -load_pins $far \
+    -location [list $x $y] -buffer_name clk_leaf_eco_$leaf_count -net_name clk_leaf_eco_${leaf_count}_net
+  # insert_buffer may append a number to the names that it is given
+  foreach inst [$block getInsts] {
+    if {[string match clk_leaf_eco_${leaf_count}* [$inst getName]]} {
+      [[$inst findITerm Y] getNet] setSigType CLOCK
+    }
+  }
+  puts "eco: clock leaf [$net getName] reaches [llength $far] registers over 50 um away, buffer at ($x, $y)"
+  incr leaf_count
+}
+
 # scan_en and test_mode are left free, so that the shift links get their
 # hold buffers together with the functional paths
 unset_case_analysis [get_ports {scan_en test_mode}]
