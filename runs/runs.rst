@@ -47,6 +47,7 @@ core of 13,036 um2.
                                 stopped
    P12   p12_routed             sign-off, FAIL         +35.2     0.0     -4.4     0 (28.1%)     0      7,436 (57%)
    P13   p13_hold_eco           sign-off, PASS         +9.9      0.0     +5.4     --            0      7,537 (58%)
+   P14   b01_bank_access_check  sign-off, PASS         +9.9      0.0     +5.4     --            0      7,537 (58%)
    ====  =====================  =====================  ========  ======  =======  ============  =====  ==================
 
 P05 differs from P04 only in the result inputs' minimum delay (0 to 15 ps,
@@ -75,6 +76,10 @@ missed hold by 4.4 ps at sign-off. Its area is that after detailed route.
 P13 repaired hold on the routed database with 1,379 buffers and routed it
 again, and its whole sign-off run passed. Its area was read with
 ``report_design_area`` from the eco stage's database.
+
+P14 is the P13 layout signed off again with the bank read bench added to
+the partition's configuration (record b01). Its whole run and its release
+run (``--release``) both gave SIGNOFF PASS, with the same figures as P13.
 
 A global route probe on the P04 database, with a layer adjustment of 0.25 on
 M2 to M6, reported no overflow at 24% usage (record P03).
