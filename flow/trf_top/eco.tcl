@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl    Hold repair on the routed top, on extracted parasitics
+# eco.tcl    Clock leaf and slew repair on the routed, extracted top
 # ============================================================================
 
 source flow/common/platform.tcl
@@ -13,10 +13,6 @@ set out_dir      $::env(TOP_BUILD)/eco
 set final_dir    $::env(TOP_BUILD)/final
 file mkdir $out_dir $final_dir
 
-# Hold at the partitions' pins reads a few ps worse in flat timing than at
-# the top alone, so the repair aims 10 ps above zero. Setup keeps 5 ps.
-set hold_margin  10
-set setup_margin 5
 
 # ----------------------------------------------------------------------------
 # Views of all three corners
@@ -145,17 +141,28 @@ foreach net [$block getNets] {
   incr leaf_count
 }
 
-# scan_en and test_mode are left free, so that the shift links get their
-# hold buffers together with the functional paths
+# scan_en and test_mode are left free, so that the scan links are
+# repaired together with the functional paths
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -max_wire_length 100
-# A repair that reaches the buffer limit keeps what it inserted, and the
-# misses left are reported below
-if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
-              -max_buffer_percent 20 -verbose} message]} {
-  puts "eco: hold repair stopped: $message"
-}
+# Hold is not repaired here. In run T15 the repair asked for 7,362
+# buffers, most on the result inputs in the south strip, which had room
+# for none of them with the routed cells locked (DPL-0036), and taking
+# them out again inside the incremental route stopped on GRT-0703.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Only the new cells move: every other cell is locked around legalisation
+foreach inst [$block getInsts] {
+  if {[dict exists $old_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # New cells and the nets on their pins
 set new_insts    {}
@@ -172,19 +179,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $new_insts] new cells on [dict size $touched] nets"
-
-# Only the new cells move: every other cell is locked around legalisation
-foreach inst [$block getInsts] {
-  if {[dict exists $old_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
