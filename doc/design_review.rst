@@ -65,10 +65,10 @@ the run that covers it.
             LOAD waiting                                                                                      second held at issue
    DR-19    the top was placed on shifted views of   high      the top built on the routed partition's        flat timing on the routed netlists
             the placed partition, balanced against             views, and its groups balanced against the     (``make flat-timing FLAT_SOURCE=final``),
-            195.1 ps and signed off on the routed              routed tree's insertion measured as the views  run T15
+            195.1 ps and signed off on the routed              routed tree's insertion measured as the views  open: not run on T15
             views, so flat timing missed setup by              are written (186.2 ps at SS)
             116.9 ps and hold by 66.0 ps
-   DR-20    static analysis enters each partition's  high      a comb of narrow M7 pairs over each            sign-off's static drop, run T15
+   DR-20    static analysis enters each partition's  high      a comb of narrow M7 pairs over each            sign-off's static drop, 0.52% in run T15
             157 mA at its centre on every M6 strip,            partition's and the sensor's centre, a strap
             1.7 um from the nearest strap, so the              of each net within 0.2 um
             top dropped 2.54%
@@ -77,7 +77,7 @@ the run that covers it.
                                                                                                               run T15
             over a partition, landed on both sides
             (599 ps slew)
-   DR-22    the store path's port registers sat      medium    free port registers moved to a clock net       sign-off's port skew, run T15
+   DR-22    the store path's port registers sat      medium    free port registers moved to a clock net       sign-off's port skew, passed in run T15
             83 ps after the mean clock arrival                 nearer the mean after each balance
    =======  =======================================  ========  =============================================  ============================================
 

@@ -239,11 +239,13 @@ one of its M6 pin strips. A partition strip is 0.288 um wide and carries
 1.32 ohm/um, and its share of a partition's 157 mA is 9.8 mA. In run T14 the
 nearest VDD strap stood 1.7 um from the centre of ``u_part1``, and 14.7 mV
 of its 17.2 mV drop was lost on that length of M6. The comb puts a strap of
-each net within 0.2 um of the centre, with three more of each net within
-1.8 um. The regular pairs stop 0.3 um short of each comb. With the T14
-currents the partitions' supply nodes then drop 1.8 mV (0.26%), against
-17.2 mV before. The grid's worst nodes before and after are given in run
-record T15.
+each net near the centre (0.06 um for VDD and 0.34 um for VSS as placed
+on the track grid), with three more of each net within 1.8 um. The
+regular pairs stop 0.3 um short of each comb. In the sign-off run of T15
+the partitions' supply nodes drop 1.79 mV (0.26%) on VDD and 3.62 mV
+(0.52%) on VSS, against 17.2 and 17.8 mV in T14. The combs run the full
+height of the die, and their via stacks crowd the routing above the
+partitions, so a later run should stop them at their macro's edges.
 
 The static drop budget is 1.0% in the top, on top of the partition's 1.0%,
 and 1% at the sensor's supply pins. ``make top-ir`` estimates it on the

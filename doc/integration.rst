@@ -198,8 +198,7 @@ ps at FF, from the clock budget in Phrae-TRF top-level floorplan, section 9.
 These figures rest on placement parasitics, so they are estimates, and they
 stand until the final layout's are filled in. ``make handoff`` writes the
 mean of every clock at each corner beside the timing models. On the final
-layout of run T15 it gives
-[T15: mean register arrival of clk and sensor_clk at SS, TT and FF].
+layout of run T15 it was not run, since that layout is not signed off.
 The Liberty models count their arcs from the clock pins, so a chip flow that
 times the block on them sees the insertion already and needs the mean only
 to compare arcs with budgets.
@@ -280,7 +279,7 @@ in the partition and 1.0% in the top (Phrae-TRF specification, section 7.4).
 Sign-off feeds every M7 strap at the nominal supply, so these figures count
 from the pins, and the drop of the chip's grid down to the pins comes on top
 of them. The partition's own drop is 0.62% (4.3 mV) in run P13. In run T15
-the top drops [T15: worst static drop of the top, VDD and VSS], read from
+the top drops 1.79 mV (0.26%) on VDD and 3.62 mV (0.52%) on VSS, read from
 the voltage maps ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of the
 top's sign-off run. Both figures rest on an activity estimate and on the
 register file's typical-only power, so they are estimates.
@@ -454,5 +453,7 @@ limits of the hard block are listed below.
   block's box in the notch.
 * The sensor's current is an assumption (Phrae-TRF specification,
   section 7.4), so the drop figures at its pins are estimates.
-* The top's sign-off in run T15 gives
-  [T15: sign-off verdict and the items left open].
+* The top's sign-off in run T15 gives SIGNOFF FAIL, on hold (up to
+  51.2 ps at FF), setup (-25.0 ps at SS), clock pin slew of the sensor
+  clock (112.4 ps), DRC and the router check. The open items are listed
+  with their causes in ``signoff/pending``.

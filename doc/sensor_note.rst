@@ -122,7 +122,7 @@ views carry no power, so sign-off adds the figure to ``u_sensor``. The
 static drop at the pins must stay within 1% of the supply (7.0 mV), which
 sets the sensor's accuracy. ``make sensor-drop`` reads it from the voltage
 maps of the top's sign-off run and fails above 1%. In run T15 the drop at
-the pins is [T15: drop at the sensor pins, VDD and VSS]. It rests on the
+the pins is 0.13 mV (0.019%) on VDD and 0.26 mV (0.038%) on VSS. It rests on the
 assumed current, so it is an estimate.
 
 4. Signal pins
@@ -171,9 +171,12 @@ wire up the spine, and sign-off's electrical check holds them to their
 20 fF limit.
 
 In run T15 the trim path, from its registers to the sensor's pins, has a
-slack of [T15: trim path setup and hold slack at SS and FF].
-The code path, from the sensor's pins to the capture registers, has a slack
-of [T15: code path setup and hold slack at SS and FF].
+setup slack of 9,414 ps at SS and 9,527 ps at FF, and a hold slack of
+138 ps at SS and 65 ps at FF. The code path, from the sensor's pins to the
+capture registers, has a setup slack of 8,290 ps at SS and 8,447 ps at FF,
+and a hold slack of 1,057 ps at both. These figures come from an OpenSTA
+session on the final database with the eco stage's extraction and the
+functional SDC, not from the sign-off run.
 The timing applies a 10% derate to the sensor's arcs, because its three
 views are the same, and these figures are estimates.
 

@@ -119,6 +119,7 @@ run's hold repair inserted, where its record gives them.
    T12   t12_top_global_route   global route           -413.0    -28,376.5  -11.4    0         --     --        not recorded
    T13   t13_top_clock_tree     global route           -38.6     -113.5     -10.1    0         --     --        6,897
    T14   t14_top_routed         sign-off, FAIL         +2.6      0.0        -32.0    0         0      5,209     not recorded
+   T15   t15_top_rebuild        sign-off, FAIL         -25.0     --         -51.2    0         fail   --        7,281
    ====  =====================  =====================  ========  =========  =======  ========  =====  ========  ============
 
 T02 and T03 stopped in global placement with a placement region (GPL-0307,
@@ -138,6 +139,14 @@ limit 60 ps) and static drop (2.54%, limit 1%), with DRC, LVS, equivalence
 and setup passed. Each miss stands in ``signoff/pending``. Its record gives
 no hold buffer count, and no hold repair was run after the tree. The final
 database holds 6,897 hold buffers (section 3).
+
+T15 rebuilt the top from its floorplan on the routed partition's views,
+with an M7 comb over each macro's centre, the sensor's registers seeded
+in the spine and port registers moved nearer the mean arrival. Its
+detailed route took 3 h 33 min and left one violation, its post-route
+hold repair found no room, and its sign-off run failed on hold, setup,
+clock pin slew, DRC and the router check, with static drop, signal slew
+and port skew closed (record T15).
 
 3. Placed cells by kind
 =======================

@@ -19,31 +19,41 @@ macros and brown blocks the partition instances.
 
 ## Status
 
-The partition `trf_part` is signed off: its whole run
-`signoff run signoff/trf_part.toml` gave SIGNOFF PASS (run P13). The top
-`trf_top` is routed to GDS with 0 router violations, and its whole run
-`signoff run signoff/trf_top.toml` gave SIGNOFF FAIL (run T14). DRC, LVS,
-equivalence with the synthesized netlist and the RTL, gate-level
-simulation, crossings and setup at every corner passed there. It failed on
-hold (up to 32.0 ps at FF), on the slew of 17 nets that cross a partition,
-on static IR drop (2.54% against 1%) and on the port registers' clock skew
-and one clock pin's slew. Each miss stands in `signoff/pending` with its
-cause. Both runs are recorded in `runs/signoff.csv`.
+The partition `trf_part` is signed off. Its whole run
+`signoff run signoff/trf_part.toml` and its release run (`--release`)
+both gave SIGNOFF PASS (run P14, the P13 layout with the bank read bench
+added to its configuration). The top `trf_top` is **not signed off**. It
+was rebuilt from its floorplan on the routed partition's views (run T15),
+routed with one router violation left, and its whole run
+`signoff run signoff/trf_top.toml -j 14 --record` gave SIGNOFF FAIL. T15
+closed three of T14's misses: static drop (2.54% to 0.52%), slew on the
+nets across `u_part1` (none cross now) and port-register skew. It still
+misses hold (up to 51.2 ps at FF), setup by 25.0 ps at SS on one top
+path, clock pin slew on the sensor clock's tree (112.4 ps against 60), and
+DRC and the router check, which find tens of thousands of markers that
+the detailed route did not report (1 violation left), and four M2 shapes
+that the GDS lacks. Each miss stands in `signoff/pending`
+with its cause, and run record T15 (`runs/t15_top_rebuild.rst`) gives
+the causes and the next steps.
+
+The top's post-route hold repair (`flow/trf_top/eco.tcl`) found no room
+for its 7,362 buffers in the south strip with the routed cells locked,
+and an incremental route of even six new cells started with over 1.5
+million router violations. The eco stage therefore writes the routed top
+unchanged as the final database. Flat timing was not run on T15.
 
 The RTL is frozen at commit 237e9a9, the last change to `rtl/`. From here
 on, an RTL change needs a reason from a report, a review finding or a
 failing test, written in its commit.
 
-The figures below stand as of the commit that adds run record T14. The
-top's layout was made at commit 6739099 and signed off with the SDC and
-configuration of the T14 commit, whose only change to the layout's inputs
-is the functional budget of the sensor scan chain's ports. The bench
-figures come from
-`signoff run signoff/trf_top.toml --only lock,design,bench,coverage,mutants`
-at commit 42085c9, which passed every item, and were repeated by the
-whole runs P13 and T14. Figures of runs P12, P13 and T14 are sign-off's
-own, with extracted parasitics. The others use estimated wires and are
-estimates. Paths through the register file rest on its typical-only view.
+The figures below stand as of the commit that adds run record T15. The
+T15 layout was made by the flow at commit 8865c0a (detailed route from
+c9b71db's stages, which the later commits leave unchanged) and signed off
+with its configuration. Figures of runs P13, P14, T14 and T15 are
+sign-off's own, with extracted parasitics. The others use estimated wires
+and are estimates. Paths through the register file and the sensor rest
+on their typical-only views, and power and drop figures on an activity
+estimate, so those are estimates too.
 
 | Target                                  | Specification        | Measured                          | Run            |
 |-----------------------------------------|----------------------|-----------------------------------|----------------|
@@ -53,57 +63,65 @@ estimates. Paths through the register file rest on its typical-only view.
 | Operand latency without conflict        | at most 7 cycles     | 7                                 | bench workload |
 | Loads and stores per cycle, streaming   | 1.0                  | 1.0 each                          | bench workload |
 | Line and branch coverage                | 90%                  | 100% lines, 99.7% branches        | bench          |
-| Mutants caught                          | 26 of 30, 14 of 20   | 28 of 30, 19 of 20 (top)          | bench          |
+| Mutants caught, design's bench          | 26 of 30, 14 of 20   | 30 of 30, 17 of 20 (partition), 29 of 30, 19 of 20 (top) | P14, T15 |
+| Mutants caught with the bank read bench | --                   | 19 of 20 (partition control)      | P14            |
 | Partition cells                         | 22,000 (planned)     | 21,919 at synthesis, 26,013 placed | P13           |
-| Top cells                               | 16,000 (planned)     | 23,185 at synthesis, 41,163 placed | T14           |
-| Partition utilization                   | 54%                  | 54% placed, 57.8% routed          | P08, P13       |
-| Partition setup, SS / TT / FF           | WNS >= 0             | +9.9 / +164.1 / +232.6 ps         | P13            |
-| Partition hold, SS / TT / FF            | WNS >= 0             | +13.7 / +10.8 / +5.4 ps           | P13            |
-| Partition DRC, LVS (sign-off's)         | clean                | 0, pass                           | P13            |
+| Top cells                               | 23,000 (planned)     | 23,185 at synthesis, see below    | T15            |
+| Partition die area                      | at most 13,600 um2   | 13,558 um2                        | P14            |
+| Top die area (outline box)              | at most 141,000 um2  | 140,873 um2                       | T15            |
+| Partition setup, SS / TT / FF           | WNS >= 0             | +9.9 / +164.1 / +232.6 ps         | P13, P14       |
+| Partition hold, SS / TT / FF            | WNS >= 0             | +13.7 / +10.8 / +5.4 ps           | P13, P14       |
+| Partition DRC, LVS (sign-off's)         | clean                | 0, pass                           | P13, P14       |
 | Partition clock latency, skew, slew     | slew at most 60 ps   | 275.4 ps, 39.4 ps, 38.7 ps        | P13            |
 | Partition static IR drop                | 1.0% of 2% per rail  | 0.62% (4.3 mV)                    | P13            |
 | Partition power on the workload         | --                   | 109.7 mW, 103.8 mW of it macros   | P13            |
-| Top setup, SS / TT / FF                 | WNS >= 0             | +2.6 / +150.6 / +229.3 ps         | T14            |
-| Top hold, SS / TT / FF                  | WNS >= 0             | -23.6 / -25.8 / -32.0 ps          | T14            |
-| Top clock latency, skew, port skew      | port skew at most 55.6 ps | 526.8 ps, 142.6 ps, 83.1 ps  | T14            |
-| Top channels                            | at most 12 um        | 6.0 um, 8.1 um under the notch    | T09            |
+| Top setup, SS / TT / FF                 | WNS >= 0             | -25.0 / +168.4 / +246.0 ps        | T15            |
+| Top hold, SS / TT / FF                  | WNS >= 0             | -37.5 / -42.5 / -51.2 ps          | T15            |
+| Top port-register skew                  | at most 55.6 ps      | passed                            | T15            |
+| Top clock pin slew, TT                  | at most 60 ps        | 112.4 ps, 32 of 4,180 pins over   | T15            |
+| Top signal slew                         | at most 320 ps       | passed (599 ps in T14)            | T15            |
+| Top nets across a partition             | none                 | 0 (22 in T14)                     | T15            |
+| Static IR drop, top                     | 1.0% of 2% per rail  | 0.26% VDD, 0.52% VSS              | T15            |
+| Static IR drop at the sensor pins       | at most 1%           | 0.038% (0.26 mV at 1.0 mW assumed) | T15           |
+| Flat timing across partition edges      | WNS >= 0             | setup -116.9 ps SS, hold -66.0 ps SS (not run on T15) | T14 |
+| Top DRC, LVS (sign-off's)               | clean                | fail (about 27,000 markers, 4 M2 shapes missing from the GDS) | T15 |
 | SLVT share of cells                     | at most 32%          | 0% on both final databases        | P13, T14       |
-| Static IR drop, top                     | 1.0% of 2% per rail  | 2.45% VDD, 2.54% VSS              | T14            |
-| Static IR drop at the sensor pins       | at most 1%           | about 0.001%, without sensor current | T09         |
-| Flat timing across partition edges      | WNS >= 0             | setup -116.9 ps SS, hold -66.0 ps SS, -51.2 ps FF (DR-11) | T14 |
-| Top DRC, LVS (sign-off's)               | clean                | 0, pass                           | T14            |
 
-The top's cell count is over the plan's 16,000 because the 1,024-bit load
-and store row registers sit in the top, and placement adds port and repair
-buffers. The synthesized count stays under 1.5 times the limit file's
-32,000 that the size check allows. IR figures rest on an activity estimate
-and on the typical-only macro view.
+The top's placed cells are counted by kind with `scripts/cell_count.tcl`
+in `runs/runs.rst`, section 3 (P13 and T14). T15 holds 7,281 hold buffers
+from its tree stage.
 
 ![Routed partition, M2 to M5 (run P13)](doc/img/trf_part_routed.png)
 
-![Routed top level, M2 to M5 (run T14)](doc/img/trf_top_routed.png)
+![Routed top level, M2 to M5 (run T15)](doc/img/trf_top_routed.png)
 
 Open items that are known (each with its figure in `signoff/pending`):
-- Top hold. The top's hold was repaired at the tree stage on placement
-  parasitics only; a post-route hold repair of the top, as the partition
-  has (`flow/trf_part/eco.tcl`), is the next step.
-- Top static IR drop. The top grid over the partitions was sized on an
-  estimate of 36 mW a partition, against 109.7 mW from the partition's
-  own run.
-- Slew on 17 nets that repair buffers in the south strip drive across a
-  partition, and the clock skew of the store path's port registers.
-- Flat timing across the partition edges (DR-11): setup -116.9 ps at SS
-  and hold -66.0 ps, where the flat clock arrivals differ from the
-  partition's views.
+- Top hold. The result inputs and the load rows into the partitions miss
+  hold at every corner. The post-route repair needs room for about 7,400
+  buffers near the partitions' south and north edges, which the south
+  strip of 8.1 um lacks with the routed cells locked.
+- Top setup at SS, -25.0 ps on a `u_cow_seq` path with a weak cell on a
+  long wire, which no repair on extracted parasitics reached.
+- Clock pin slew of the sensor clock's registers, whose tree spans the
+  spine and the west edge since the sensor's registers moved to the spine.
+- DRC and sign-off's router check fail on T15 (V1 enclosure, corner
+  spacing and M2 minimum area, mostly in the top logic north of `u_part0`
+  and `u_part1`), while the router reported 1 violation. T14's final
+  database, written by the detailed route's own session, had none. T15's
+  was written by the eco stage's second session, and the cause is not
+  traced yet. Four M2 shapes are missing from the GDS (`gds/wires`).
+- The M7 combs over the partitions run the full die height, and their via
+  stacks slowed the detailed route to 3.5 hours. They should stop at their
+  macro's edges.
+- Flat timing was not run on T15 (T14: setup -116.9 ps, hold -66.0 ps,
+  DR-11 and DR-19).
 - The path from `st_ready` through the store pop logic to the partitions'
-  `st_pop` pins is combinational across the top and met setup by 2.6 ps.
-- Three mutants of the partition survive its mutation check. They add
-  bank reads that no port sees (`cmd_cp_en_q` and the A/B read hit stuck
-  at 1) or hold a stale stage-3 result that no write uses; they are
-  equivalent at the top's ports, and the specification's rule that a zero
-  read touches no bank has no check.
-- The top's own extracted report (`make top-report`) stopped with a
-  segmentation fault after extraction.
+  `st_pop` pins is combinational across the top. It was not judged with
+  flat timing on T15.
+- One partition mutant (95) survives the bank read bench. It only adds
+  loads of a result stage whose write enable stays low (record b01).
+- The release run of the top and `make signoff` from an empty build
+  folder were not run.
 
 ## Building and testing
 
