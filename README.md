@@ -136,10 +136,13 @@ Debian package rumur.
 | `make ci`                   | the test command: function checks, partition flow to global placement, early sign-off of both levels, floorplan, four-state and SLVT checks |
 | `make signoff`              | both levels to GDS, the whole sign-off of each, and the project's own checks (hours, outside CI) |
 | `make part-place`           | partition from RTL to a placed database                          |
-| `make top-place`            | top level placed on the partition's abstract                     |
+| `make top-place`            | top level placed on the routed partition's abstract              |
 | `make part-abstract`        | partition LEF and Liberty per corner for the top                 |
 | `make part-final`           | partition routed, hold-repaired on the routed layout (`part-eco`), GDS, scan shift simulation, views and clock report |
-| `make top-route`            | top clock tree, global and detailed route                        |
+| `make top-route`            | top clock tree, global and detailed route, and the eco stage that writes the final database |
+| `make top-crossings`        | fails on a top net with pins on both sides of the partitions (`-selftest` moves a driver south) |
+| `make sensor-drop`          | static drop at the sensor's supply pins from the top's sign-off maps (`-selftest` lowers a pin) |
+| `make handoff`              | hand-off views of both levels into `build/handoff`, with `make handoff-check` and its self-test |
 | `make top-scan-sim`         | scan shift simulation of the top's own chains on its final netlist |
 | `make model`                | Murphi models of the row streams and the rename pipeline (not in CI) |
 | `make pictures`             | the layout pictures above                                        |
