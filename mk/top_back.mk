@@ -6,6 +6,8 @@ TOP_STITCH        := $(TOP_BUILD)/scan_stitch/trf_top.odb
 TOP_CTS           := $(TOP_BUILD)/cts/trf_top.odb
 TOP_GROUTE        := $(TOP_BUILD)/groute/trf_top.odb
 TOP_ROUTED        := $(TOP_BUILD)/droute/trf_top.odb
+TOP_ECO_SPEF      := $(TOP_BUILD)/eco_extract/trf_top.spef
+TOP_ECO_PLACED    := $(TOP_BUILD)/eco/trf_top_placed.odb
 TOP_FINAL         := $(TOP_BUILD)/final/trf_top.odb
 TOP_GDS           := $(TOP_BUILD)/final/trf_top.gds
 TOP_PICTURE       := doc/img/trf_top_routed.png
@@ -20,14 +22,15 @@ TOP_BACK_ENV = FLOW_THREADS=$(TOP_BACK_THREADS) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$
 TOP_BACK_INPUTS   := flow/trf_top/corners.tcl flow/trf_top/clock_groups.tcl $(FLOW_COMMON) $(TOP_SDC) \
                      $(TOP_PART_LIB) $(PART_BUILD)/clock_report/clock_SS.rpt $(PART_CLOCKS)
 
-.PHONY: top-stitch top-cts top-groute top-droute top-route top-eco top-report top-gds top-picture top-final
+.PHONY: top-stitch top-cts top-groute top-droute top-route top-eco-extract top-eco top-report top-gds top-picture top-final
 
 top-stitch:  $(TOP_STITCH)
 top-cts:     $(TOP_CTS)
 top-groute:  $(TOP_GROUTE)
 top-droute:  $(TOP_ROUTED)
 top-route:   $(TOP_FINAL)
-top-eco:     $(TOP_FINAL)
+top-eco-extract: $(TOP_ECO_SPEF)
+top-eco:     $(TOP_ECO_PLACED)
 top-report:  $(TOP_BUILD)/final_report/wns.rpt
 top-gds:     $(TOP_GDS)
 top-picture: $(TOP_PICTURE)
@@ -82,14 +85,31 @@ $(TOP_ROUTED): $(TOP_BUILD)/droute/inputs.sha
 	$(call top_back_stage,flow/trf_top/droute.tcl,droute)
 	@grep "^droute:" $(TOP_BUILD)/droute/droute.log
 
-# Hold repair on the extracted routed top. The final DEF and netlist are
-# written beside the database.
-$(eval $(call content_stamp,$(TOP_BUILD)/eco/inputs.sha,\
-  flow/trf_top/eco.tcl $(TOP_BACK_INPUTS) $(TOP_ROUTED),$(TOP_BACK_ENV)))
+# Extraction of the routed top and its clock edits, in a session that
+# writes no database
+$(eval $(call content_stamp,$(TOP_BUILD)/eco_extract/inputs.sha,\
+  flow/trf_top/eco_extract.tcl $(TOP_BACK_INPUTS) $(TOP_ROUTED),$(TOP_BACK_ENV)))
 
-$(TOP_FINAL): $(TOP_BUILD)/eco/inputs.sha
+$(TOP_ECO_SPEF): $(TOP_BUILD)/eco_extract/inputs.sha
+	$(call top_back_stage,flow/trf_top/eco_extract.tcl,eco_extract)
+	@grep "^eco_extract:" $(TOP_BUILD)/eco_extract/eco_extract.log
+
+# Clock, setup and hold repair on that extraction
+$(eval $(call content_stamp,$(TOP_BUILD)/eco/inputs.sha,\
+  flow/trf_top/eco.tcl $(TOP_BACK_INPUTS) $(TOP_ROUTED) $(TOP_ECO_SPEF),$(TOP_BACK_ENV)))
+
+$(TOP_ECO_PLACED): $(TOP_BUILD)/eco/inputs.sha
 	$(call top_back_stage,flow/trf_top/eco.tcl,eco)
 	@grep "^eco:" $(TOP_BUILD)/eco/eco.log
+
+# The repaired top routed again. The final DEF and netlist are written
+# beside the database.
+$(eval $(call content_stamp,$(TOP_BUILD)/eco_route/inputs.sha,\
+  flow/trf_top/eco_route.tcl $(FLOW_COMMON) $(TOP_ECO_PLACED),$(TOP_BACK_ENV)))
+
+$(TOP_FINAL): $(TOP_BUILD)/eco_route/inputs.sha
+	$(call top_back_stage,flow/trf_top/eco_route.tcl,eco_route)
+	@grep "^eco_route:" $(TOP_BUILD)/eco_route/eco_route.log
 
 # Slack and clocks on extracted parasitics, in a session of their own
 $(TOP_BUILD)/final_report/wns.rpt: $(TOP_FINAL) flow/trf_top/final_report.tcl

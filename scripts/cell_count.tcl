@@ -30,11 +30,11 @@ if {$block eq "NULL" || $block eq ""} {
 # the first rule that matches both wins. Buffer classes accept buffers and
 # inverters only, so a renamed repair step shows up as an unclassified cell.
 set rules {
-  clock   {^(clkbuf_|clkload[0-9]|delaybuf_|macro_clk_|clk_part_(trunk|branch)_|clk_delay_)}  {^(BUF|INV|CKINV)}
-  hold    {^hold[0-9]+$}                                    {^BUF}
+  clock   {^(clkbuf_|clkload[0-9]|delaybuf_|macro_clk_|clk_part_(trunk|branch)_|clk_delay_|clk_sink_eco_)}  {^(BUF|INV|CKINV)}
+  hold    {^hold[0-9]+$}                                    {^(BUF|HB)}
   port    {^(input|output)[0-9]+$}                          {^BUF}
   port    {^scan_(in|out)_buffer_[0-9]+$}                   {^BUF}
-  repair  {^(wire|load_slew|place|rebuffer|split)[0-9]+$}   {^BUF}
+  repair  {^(wire|load_slew|place|rebuffer|split|max_length)[0-9]+$}  {^BUF}
   logic   {^_[0-9]+_$}                                      {.}
   logic   {_reg$}                                           {^(SDF|DFF)}
   logic   {u_icg$}                                          {^ICG}

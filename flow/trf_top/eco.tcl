@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl    Final top database and timing on extracted parasitics
+# eco.tcl    Clock, setup and hold repair on the routed top
 # ============================================================================
 
 source flow/common/platform.tcl
@@ -10,9 +10,13 @@ set threads      [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS)
 set_thread_count $threads
 
 set out_dir      $::env(TOP_BUILD)/eco
-set final_dir    $::env(TOP_BUILD)/final
-file mkdir $out_dir $final_dir
+set extract_dir  $::env(TOP_BUILD)/eco_extract
+file mkdir $out_dir
 
+# Hold at the partitions' pins reads a few ps worse in flat timing than at
+# the top alone, so the repair aims 8 ps above zero
+set hold_margin  8
+set setup_margin 5
 
 # ----------------------------------------------------------------------------
 # Views of all three corners
@@ -32,28 +36,105 @@ foreach corner $corners {
 }
 source flow/common/settings.tcl
 
-# ----------------------------------------------------------------------------
-# Extraction
-# ----------------------------------------------------------------------------
+# The hold cells give 20 to 40 ps at FF for the area of a small buffer.
+# The result and load inputs need about 60 ps each at FF, and setup has
+# over 400 ps on them at SS.
+set hold_cells   [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_cells
 
-# Via resistances of the extraction (ohm a cut), as the kit's rules file
-# leaves them out
-set cut_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
-dict for {layer ohms} $cut_ohms {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+set block        [ord::get_db_block]
+set old_masters  [dict create]
+foreach inst [$block getInsts] {
+  dict set old_masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# One extraction, read into every corner by name, since a multi-corner
-# session otherwise annotates only the first
-proc extract_all {spef} {
-  global platform_dir corners
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-  foreach corner $corners {
-    read_spef -corner $corner $spef
+# The decap cells count as logic to remove_fillers, and they fill most of
+# the south strip's gaps, so fill and decap go together and come back last
+set fill_cells   {}
+foreach vt $vt_list {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
   }
 }
+set fill_count   0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_cells} {
+    dict unset old_masters [$inst getName]
+    odb::dbInst_destroy $inst
+    incr fill_count
+  }
+}
+puts "eco: $fill_count fill and decap cells taken out"
+
+# ----------------------------------------------------------------------------
+# Clock sink buffers
+# ----------------------------------------------------------------------------
+
+# Each edit moves some sinks of a clock net onto a new buffer. The net that
+# keeps the driver is renamed, so that the extraction read below, made
+# before the edit, leaves it to the placement estimate.
+set edit_count   0
+proc clock_sink_buffer {net_name master x y pins} {
+  global block edit_count
+  set net  [$block findNet $net_name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clk_sink_eco_$edit_count]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set out  [odb::dbNet_create $block clk_sink_eco_${edit_count}_net]
+  $out setSigType CLOCK
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set sink  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set iterm [$sink findITerm [string range $pin [expr {$slash + 1}] end]]
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$inst findITerm Y] connect $out
+  [$inst findITerm A] connect $net
+  $net rename ${net_name}_eco
+  incr edit_count
+}
+# A delay buffer ahead of the partitions' clock pins is taken out by
+# moving its loads to its input net
+set bypass_count 0
+proc clock_delay_bypass {name} {
+  global block bypass_count
+  set inst   [$block findInst $name]
+  set source [[$inst findITerm A] getNet]
+  set net    [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $source
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  if {[llength [$source getBTerms]] == 0} {
+    $source rename "[$source getName]_eco"
+  }
+  incr bypass_count
+}
+source $extract_dir/clock_edits.tcl
+puts "eco: $edit_count clock sink buffers, $bypass_count partition clock delay buffers taken out"
+
+# ----------------------------------------------------------------------------
+# Parasitics and constraints
+# ----------------------------------------------------------------------------
+
+# Every net gets a placement estimate, and the extraction then replaces it
+# on each net that the edits left unchanged
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $extract_dir/trf_top.spef
+}
+
+# The SDC is read once the parasitics stand, because its port budgets take
+# their reference register at the mean clock arrival of that moment
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+set_max_transition 150 [current_design]
 
 proc report_slack {label} {
   global corners
@@ -66,59 +147,86 @@ proc report_slack {label} {
   }
   puts $line
 }
-
-# The SDC is read once the parasitics stand, because its port budgets take
-# their reference register at the mean clock arrival of that moment.
-extract_all $out_dir/final.spef
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
+report_slack "before repair (func)"
 report_checks -path_delay min -group_path_count 20 -format end -digits 1 \
   > $out_dir/hold_before.rpt
-report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical_before.rpt
 
 # ----------------------------------------------------------------------------
-# Final database
+# Setup and hold repair
 # ----------------------------------------------------------------------------
 
-# No repair is made here yet. On the T15 route, the hold repair found no
-# room for its 7,362 buffers in the south strip (DPL-0036), and an
-# incremental detailed route of six clock leaf and slew buffers started
-# with over 1.5 million violations. The routed top, fill included, is
-# written as the final database.
-set block        [ord::get_db_block]
-set fill_cells   {}
-foreach vt $vt_list {
-  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${name}_ASAP7_75t_$vt
+# scan_en and test_mode are left free, so that the shift links get their
+# hold buffers together with the functional paths
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $setup_margin -verbose
+report_slack "after setup repair"
+if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+              -max_buffer_percent 10 -verbose} message]} {
+  puts "eco: hold repair stopped: $message"
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_slack "after hold repair (func)"
+
+# New and resized cells, and the nets on their pins
+set new_insts    {}
+set touched      [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]} continue
+  if {![dict exists $old_masters $name]} {
+    lappend new_insts $inst
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "eco: [llength $new_insts] new cells, [dict size $touched] nets to route again"
+
+# Only the new and resized cells move: every other cell is locked around
+# legalisation
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+# Where the new cells start, by the block or row they sit over
+set macro_boxes  {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set starts       [dict create]
+foreach inst $new_insts {
+  lassign [$inst getLocation] x y
+  set where "rows"
+  foreach {name box} $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      set where $name
+      break
+    }
+  }
+  dict incr starts $where
+}
+puts "eco: new cells start over [dict get $starts]"
+if {[catch {detailed_placement} message]} {
+  puts "eco: legalisation stopped ($message), again with a wider search"
+  detailed_placement -max_displacement {3000 400}
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
   }
 }
 check_placement -verbose
-global_connect
-if {[check_supply_pins]} {
-  error "eco: supply pins left unconnected"
-}
 
-write_db  $final_dir/trf_top.odb
-write_def $final_dir/trf_top.def
-write_verilog -remove_cells [concat $fill_cells $tap_cell] $final_dir/trf_top.v
-
-set handle     [open $::env(TOP_BUILD)/droute/drc.rpt]
-set violations [llength [regexp -all -inline -line {^violation type} [read $handle]]]
-close $handle
-puts "eco: final database written, $violations router violations left by the detailed route"
-
-# ----------------------------------------------------------------------------
-# Timing of the final database
-# ----------------------------------------------------------------------------
-
-report_slack "final (func)"
-utl::teeFileBegin $out_dir/wns.rpt
-foreach corner $corners {
-  report_checks -path_delay min_max -scenes $corner -format end -group_path_count 1 -digits 1
-}
-utl::teeFileEnd
-report_checks -path_delay min -group_path_count 20 -format end -digits 1 \
-  > $out_dir/hold_after.rpt
-report_checks -path_delay max -group_path_count 10 -digits 1 > $out_dir/setup_paths.rpt
-report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical_after.rpt
+# The repaired placement goes to eco_route.tcl, which routes the top again
+write_db $out_dir/trf_top_placed.odb
+puts "eco: repaired placement written"

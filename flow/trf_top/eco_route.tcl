@@ -1,0 +1,82 @@
+# ============================================================================
+# eco_route.tcl    Route the repaired top again
+# ============================================================================
+
+source flow/common/platform.tcl
+source flow/common/procs.tcl
+
+set max_route_layer M7
+set threads      [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
+set_thread_count $threads
+
+set out_dir      $::env(TOP_BUILD)/eco_route
+set final_dir    $::env(TOP_BUILD)/final
+file mkdir $out_dir $final_dir
+
+read_db $::env(TOP_BUILD)/eco/trf_top_placed.odb
+source $platform_dir/liberty_suppressions.tcl
+foreach lib [corner_libs SS] {
+  read_liberty $lib
+}
+source flow/common/settings.tcl
+set block        [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# The top is routed again from the repaired placement, as the partition's
+# eco stage does. Neither way of routing only the changed nets served: the
+# incremental global route counts the routed wires as blockages and ran
+# 20 to 45 minutes without finishing, and a detailed route of the changed
+# nets alone on their own guides left 154,000 violations after its first
+# pass, mostly shorts with the fixed wires in the south strip.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+# With the hold cells in the south strip and the notch channel, 50
+# congestion iterations left a few overflows, and the router then took off
+# one clock net's rule at a time and began again (GRT-0273), for over 35
+# minutes. The overflow is left to the detailed router.
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
+global_route -congestion_iterations 10 -allow_congestion \
+  -congestion_report_file $out_dir/congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route \
+  -output_drc $out_dir/drc.rpt \
+  -output_maze $out_dir/maze.log \
+  -drc_report_iter_step 10 \
+  -verbose 1
+
+# ----------------------------------------------------------------------------
+# Fill and final database
+# ----------------------------------------------------------------------------
+
+set fill_cells   {}
+foreach vt $vt_list {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+if {[check_supply_pins]} {
+  error "eco_route: supply pins left unconnected"
+}
+
+# Written before any extraction, which drops the router's patches
+write_db  $final_dir/trf_top.odb
+write_def $final_dir/trf_top.def
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $final_dir/trf_top.v
+
+set handle       [open $out_dir/drc.rpt]
+set violations   [llength [regexp -all -inline -line {^violation type} [read $handle]]]
+close $handle
+puts "eco_route: final database written, $violations router violations left"
