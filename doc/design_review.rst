@@ -42,8 +42,8 @@ the run that covers it.
             or is lost                                         transfer is idle
    DR-10    a reserve stage would put the engine's   medium    all seven cycles used, every stage closes      latency figure of the ``workload`` run,
             sample at edge 8                                   in one cycle by placement                      placed timing
-   DR-11    port budgets from the far instances      medium    one window per port, maximum from the          flat timing (run T14), open: hold -51.2 ps
-            leave hold in the near ones unbudgeted             farthest, minimum from the nearest             at FF and -66.0 ps at SS across the edges
+   DR-11    port budgets from the far instances      medium    one window per port, maximum from the          flat timing, open: hold -63.9 ps at SS and
+            leave hold in the near ones unbudgeted             farthest, minimum from the nearest             -55.4 ps at FF across the edges in run T16
    DR-12    one load holding register, busy two      high      four-row load buffer with credits              LOAD phase of the ``workload`` run, one row
             cycles per row, halves the LOAD rate                                                              per cycle with ``ld_valid`` always high
    DR-13    after a sensor reset, a code converted   medium    epoch rule, codes of older conversions         ``reset_sensor`` run with a stub whose code
@@ -65,7 +65,7 @@ the run that covers it.
             LOAD waiting                                                                                      second held at issue
    DR-19    the top was placed on shifted views of   high      the top built on the routed partition's        flat timing on the routed netlists
             the placed partition, balanced against             views, and its groups balanced against the     (``make flat-timing FLAT_SOURCE=final``),
-            195.1 ps and signed off on the routed              routed tree's insertion measured as the views  open: not run on T15
+            195.1 ps and signed off on the routed              routed tree's insertion measured as the views  open: setup -71.6 ps at SS in run T16
             views, so flat timing missed setup by              are written (186.2 ps at SS)
             116.9 ps and hold by 66.0 ps
    DR-20    static analysis enters each partition's  high      a comb of narrow M7 pairs over each            sign-off's static drop, 0.52% in run T15
@@ -79,6 +79,29 @@ the run that covers it.
             (599 ps slew)
    DR-22    the store path's port registers sat      medium    free port registers moved to a clock net       sign-off's port skew, passed in run T15
             83 ps after the mean clock arrival                 nearer the mean after each balance
+   DR-23    the final top database was written       high      every database is written before               sign-off's DRC and router check, runs T16
+            after extraction, which drops the                  extraction, and extraction runs in sessions    and T17
+            router's patches, so sign-off found                that write none
+            24,003 V1 enclosure and 23,347 M2
+            minimum area markers that the router
+            had not left
+   DR-24    the top's register tree came out 51 ps   high      one delay buffer taken out ahead of the        sign-off's hold, run T17
+            faster at SS (32 ps at FF) on the                  partitions' clock pins, and hold repair on
+            extraction than on the global route,               the extraction with the kit's hold cells,
+            and the partitions' trunk did not, so              where setup has over 400 ps at SS. The top
+            the partitions' flops trailed the free             is routed again from the repaired placement
+            registers by 38 ps at SS and 44 ps at
+            FF, and 2,031 inputs missed hold by up
+            to 51 ps at FF
+   DR-25    global route found no clock net          medium    none in run T17, which keeps the routed        open
+            (GRT-0019), because the SDC is read                clock that the hold repair was made on. The
+            after it, so the clock layers M4 to M7             next rebuild reads the SDC before the global
+            never applied and the partitions'                  route
+            trunk ran partly on M3 and M4, 46 to
+            63 ps a stage at FF
+   DR-26    sensor clock leaf at 112.4 ps and        medium    the sinks over 50 ps of each clock net that    sign-off's clock slew, run T17
+            ``u_part1/clk`` at 74.1 ps, against                passes 55 ps at TT get a buffer at their
+            60 ps at TT                                        centre, chosen on the extraction
    =======  =======================================  ========  =============================================  ============================================
 
 2. Model counterexamples

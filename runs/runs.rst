@@ -8,10 +8,11 @@ Phrae-TRF flow runs
 
 The partition is signed off. Run P13 repaired hold on the routed
 ``trf_part`` and passed its whole sign-off run (SIGNOFF PASS). The top
-level is routed to GDS with no DRC violation in run T14, and its sign-off
-run failed (SIGNOFF FAIL) on hold, signal slew, port skew, clock pin slew
-and static drop. The figures below are taken from each run's record, from
-``runs/signoff.csv`` or from the report named with them.
+level is routed to GDS, and its sign-off runs failed (SIGNOFF FAIL), last
+in run T16 on hold, setup and clock pin slew. The ECO on those misses
+(T17) was being routed at the last commit. The figures below are taken
+from each run's record, from ``runs/signoff.csv`` or from the report
+named with them.
 
 1. Partition trf_part
 =====================
@@ -120,6 +121,8 @@ run's hold repair inserted, where its record gives them.
    T13   t13_top_clock_tree     global route           -38.6     -113.5     -10.1    0         --     --        6,897
    T14   t14_top_routed         sign-off, FAIL         +2.6      0.0        -32.0    0         0      5,209     not recorded
    T15   t15_top_rebuild        sign-off, FAIL         -25.0     --         -51.2    0         fail   --        7,281
+   T16   t16_top_eco            sign-off, FAIL         -25.0     --         -51.2    0         0      --        7,281
+   T17   t16_top_eco            detailed route         --        --         --       0         --     --        9,203
    ====  =====================  =====================  ========  =========  =======  ========  =====  ========  ============
 
 T02 and T03 stopped in global placement with a placement region (GPL-0307,
@@ -147,6 +150,15 @@ detailed route took 3 h 33 min and left one violation, its post-route
 hold repair found no room, and its sign-off run failed on hold, setup,
 clock pin slew, DRC and the router check, with static drop, signal slew
 and port skew closed (record T15).
+
+T16 is T15's routed database written again before extraction, which
+drops the router's patches. Its sign-off run found a clean DRC and GDS,
+one router-check marker (the violation that the detailed route left) and
+the same timing as T15 (record T16). T17 is the ECO on T15's extraction: one
+delay buffer taken out ahead of the partitions' clock pins, six clock
+sink buffers, setup repair and 1,922 hold cells, and the top routed again
+from the repaired placement. Its global route had no overflow (13.6%
+usage) and its detailed route was running at the commit that adds it.
 
 3. Placed cells by kind
 =======================

@@ -22,38 +22,46 @@ macros and brown blocks the partition instances.
 The partition `trf_part` is signed off. Its whole run
 `signoff run signoff/trf_part.toml` and its release run (`--release`)
 both gave SIGNOFF PASS (run P14, the P13 layout with the bank read bench
-added to its configuration). The top `trf_top` is **not signed off**. It
-was rebuilt from its floorplan on the routed partition's views (run T15),
-routed with one router violation left, and its whole run
-`signoff run signoff/trf_top.toml -j 14 --record` gave SIGNOFF FAIL. T15
-closed three of T14's misses: static drop (2.54% to 0.52%), slew on the
-nets across `u_part1` (none cross now) and port-register skew. It still
-misses hold (up to 51.2 ps at FF), setup by 25.0 ps at SS on one top
-path, clock pin slew on the sensor clock's tree (112.4 ps against 60), and
-DRC and the router check, which find tens of thousands of markers that
-the detailed route did not report (1 violation left), and four M2 shapes
-that the GDS lacks. Each miss stands in `signoff/pending`
-with its cause, and run record T15 (`runs/t15_top_rebuild.rst`) gives
-the causes and the next steps.
+added to its configuration). The top `trf_top` is **not signed off**.
 
-The top's post-route hold repair (`flow/trf_top/eco.tcl`) found no room
-for its 7,362 buffers in the south strip with the routed cells locked,
-and an incremental route of even six new cells started with over 1.5
-million router violations. The eco stage therefore writes the routed top
-unchanged as the final database. Flat timing was not run on T15.
+Run T16 is T15's routed top written again before extraction. T15's final
+database had been written after `extract_parasitics`, which drops the
+router's patches, and that alone gave the tens of thousands of DRC and
+router-check markers and the four M2 shapes missing from the GDS. T16's
+whole run `signoff run signoff/trf_top.toml -j 3 --record` gave
+SIGNOFF FAIL with 24 checks passed. The deck's DRC and the GDS
+against the database are clean, and the router check finds only the one
+violation that the detailed route left (an M3 spacing at (545.8, 101.0)
+um). DRC and LVS failed only on the pending rows of T15's markers, which
+this commit removes. It still misses hold (up to 51.2 ps at
+FF, on the partitions' `res_data` and `ld_data` inputs), setup by 25.0
+ps at SS on one `u_cow_seq` path, and clock pin slew on the sensor
+clock's registers (112.4 ps against 60). Each miss stands in
+`signoff/pending` with its cause.
+
+Run T17 is the ECO that aims at those three misses
+(`flow/trf_top/eco_extract.tcl`, `eco.tcl` and `eco_route.tcl`, record
+`runs/t16_top_eco.rst`). On the T15 extraction it takes one delay buffer
+out ahead of the partitions' clock pins, buffers the six clock nets whose
+sinks pass 55 ps at TT, repairs setup and then hold with 1,922 hold cells
+(SS +15.6 ps, TT +14.4 ps, FF +8.0 ps on the extraction with estimates on
+the changed nets), and routes the top again. Its global route had no
+overflow, and its detailed route had not finished at this commit, so no
+figure of T17 stands in the table below.
 
 The RTL is frozen at commit 237e9a9, the last change to `rtl/`. From here
 on, an RTL change needs a reason from a report, a review finding or a
 failing test, written in its commit.
 
-The figures below stand as of the commit that adds run record T15. The
-T15 layout was made by the flow at commit 8865c0a (detailed route from
-c9b71db's stages, which the later commits leave unchanged) and signed off
-with its configuration. Figures of runs P13, P14, T14 and T15 are
-sign-off's own, with extracted parasitics. The others use estimated wires
-and are estimates. Paths through the register file and the sensor rest
-on their typical-only views, and power and drop figures on an activity
-estimate, so those are estimates too.
+The figures below stand as of the commit that adds run record T16. The
+T15 and T16 layout was routed by the flow at commit 8865c0a (detailed route
+from c9b71db's stages). T16's database was written from it without
+extraction and signed off with the configuration of this commit. Figures
+of runs P13, P14, T14, T15 and T16 are sign-off's own, with extracted
+parasitics. The others use estimated wires and are estimates. Paths
+through the register file and the sensor rest on their typical-only
+views, and power and drop figures on an activity estimate, so those are
+estimates too.
 
 | Target                                  | Specification        | Measured                          | Run            |
 |-----------------------------------------|----------------------|-----------------------------------|----------------|
@@ -75,16 +83,17 @@ estimate, so those are estimates too.
 | Partition clock latency, skew, slew     | slew at most 60 ps   | 275.4 ps, 39.4 ps, 38.7 ps        | P13            |
 | Partition static IR drop                | 1.0% of 2% per rail  | 0.62% (4.3 mV)                    | P13            |
 | Partition power on the workload         | --                   | 109.7 mW, 103.8 mW of it macros   | P13            |
-| Top setup, SS / TT / FF                 | WNS >= 0             | -25.0 / +168.4 / +246.0 ps        | T15            |
-| Top hold, SS / TT / FF                  | WNS >= 0             | -37.5 / -42.5 / -51.2 ps          | T15            |
+| Top setup, SS / TT / FF                 | WNS >= 0             | -25.0 / +168.4 / +246.0 ps        | T15, T16       |
+| Top hold, SS / TT / FF                  | WNS >= 0             | -37.5 / -42.5 / -51.2 ps          | T15, T16       |
 | Top port-register skew                  | at most 55.6 ps      | passed                            | T15            |
-| Top clock pin slew, TT                  | at most 60 ps        | 112.4 ps, 32 of 4,180 pins over   | T15            |
+| Top clock pin slew, TT                  | at most 60 ps        | 112.4 ps, 32 of 4,180 pins over   | T15, T16       |
 | Top signal slew                         | at most 320 ps       | passed (599 ps in T14)            | T15            |
 | Top nets across a partition             | none                 | 0 (22 in T14)                     | T15            |
 | Static IR drop, top                     | 1.0% of 2% per rail  | 0.26% VDD, 0.52% VSS              | T15            |
 | Static IR drop at the sensor pins       | at most 1%           | 0.038% (0.26 mV at 1.0 mW assumed) | T15           |
-| Flat timing across partition edges      | WNS >= 0             | setup -116.9 ps SS, hold -66.0 ps SS (not run on T15) | T14 |
-| Top DRC, LVS (sign-off's)               | clean                | fail (about 27,000 markers, 4 M2 shapes missing from the GDS) | T15 |
+| Flat timing across partition edges      | WNS >= 0             | setup -71.6 ps SS, hold -63.9 / -57.4 / -55.4 ps | T16 |
+| Top DRC, LVS (sign-off's)               | clean                | clean                             | T16            |
+| Top router check (sign-off's)           | clean                | 1 M3 spacing marker               | T16            |
 | SLVT share of cells                     | at most 32%          | 0% on both final databases        | P13, T14       |
 
 The top's placed cells are counted by kind with `scripts/cell_count.tcl`
@@ -97,31 +106,36 @@ from its tree stage.
 
 Open items that are known (each with its figure in `signoff/pending`):
 - Top hold. The result inputs and the load rows into the partitions miss
-  hold at every corner. The post-route repair needs room for about 7,400
-  buffers near the partitions' south and north edges, which the south
-  strip of 8.1 um lacks with the routed cells locked.
+  hold at every corner. On the extraction the top's register tree came
+  out 51 ps faster at SS than on the global route, and the partitions'
+  flops trail the free registers by 38 ps at SS and 44 ps at FF (DR-24).
+  The ECO of run T17 aims at it.
 - Top setup at SS, -25.0 ps on a `u_cow_seq` path with a weak cell on a
-  long wire, which no repair on extracted parasitics reached.
-- Clock pin slew of the sensor clock's registers, whose tree spans the
-  spine and the west edge since the sensor's registers moved to the spine.
-- DRC and sign-off's router check fail on T15 (V1 enclosure, corner
-  spacing and M2 minimum area, mostly in the top logic north of `u_part0`
-  and `u_part1`), while the router reported 1 violation. T14's final
-  database, written by the detailed route's own session, had none. T15's
-  was written by the eco stage's second session, and the cause is not
-  traced yet. Four M2 shapes are missing from the GDS (`gds/wires`).
+  long wire. T17 resizes six cells.
+- Clock pin slew of the sensor clock's registers (a leaf of 197 um) and
+  of `u_part1/clk`. T17 buffers the six clock nets whose sinks pass 55 ps.
+- The router check finds the one M3 spacing violation that T15's
+  detailed route left.
+- The global route finds no clock net, because the SDC is read after it,
+  so the clock layers M4 to M7 never applied (DR-25). T17 keeps that
+  routing so as not to move the clock that its hold repair was made on.
+- Neither way of routing only an ECO's changed nets served at the top
+  (record T16), so `eco_route.tcl` routes the whole top again, which
+  takes about as long as the detailed route stage.
 - The M7 combs over the partitions run the full die height, and their via
   stacks slowed the detailed route to 3.5 hours. They should stop at their
   macro's edges.
-- Flat timing was not run on T15 (T14: setup -116.9 ps, hold -66.0 ps,
-  DR-11 and DR-19).
 - The path from `st_ready` through the store pop logic to the partitions'
-  `st_pop` pins is combinational across the top. It was not judged with
-  flat timing on T15.
+  `st_pop` pins is combinational across the top. The top's own run reads
+  +62.3 ps of setup at SS in T16, but flat timing reads -71.6 ps to the
+  enable of a partition's store clock gate, and the bypass of T17 takes
+  about 28 ps more. By the closure plan it is to be registered, which
+  changes the RTL and the interface and was not done.
 - One partition mutant (95) survives the bank read bench. It only adds
   loads of a result stage whose write enable stays low (record b01).
-- The release run of the top and `make signoff` from an empty build
-  folder were not run.
+- The release runs of 1.0, the hand-off views from the final databases
+  and `make signoff` from an empty build folder were not run, since the top
+  is not signed off.
 
 ## Building and testing
 
@@ -139,7 +153,7 @@ Debian package rumur.
 | `make top-place`            | top level placed on the routed partition's abstract              |
 | `make part-abstract`        | partition LEF and Liberty per corner for the top                 |
 | `make part-final`           | partition routed, hold-repaired on the routed layout (`part-eco`), GDS, scan shift simulation, views and clock report |
-| `make top-route`            | top clock tree, global and detailed route, and the eco stage that writes the final database |
+| `make top-route`            | top clock tree, global and detailed route, and the eco stages: extraction and clock edits, setup and hold repair, and the route again that writes the final database |
 | `make top-crossings`        | fails on a top net with pins on both sides of the partitions (`-selftest` moves a driver south) |
 | `make sensor-drop`          | static drop at the sensor's supply pins from the top's sign-off maps (`-selftest` lowers a pin) |
 | `make handoff`              | hand-off views of both levels into `build/handoff`, with `make handoff-check` and its self-test |
