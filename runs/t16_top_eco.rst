@@ -19,7 +19,9 @@ cause itself:
    note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
 
 Run T16 is the T15 routed database (``build/trf_top/droute``) written
-again, with its DEF and netlist, by a session that runs no extraction. Its
+again, with its DEF and netlist, by a one-off session outside make that
+reads the database and writes it with no extraction. The GDS was streamed
+from that DEF by ``flow/trf_top/gds.py``. Its
 whole sign-off run (``signoff run signoff/trf_top.toml --record``, 3 jobs)
 gave the results below against T15.
 

@@ -55,8 +55,10 @@ failing test, written in its commit.
 
 The figures below stand as of the commit that adds run record T16. The
 T15 and T16 layout was routed by the flow at commit 8865c0a (detailed route
-from c9b71db's stages). T16's database was written from it without
-extraction and signed off with the configuration of this commit. Figures
+from c9b71db's stages). T16's database was written from it by a
+one-off session outside make that reads the routed database and writes
+it with no extraction, and signed off with the configuration of this
+commit. A make rebuild now runs the ECO stages of T17 instead. Figures
 of runs P13, P14, T14, T15 and T16 are sign-off's own, with extracted
 parasitics. The others use estimated wires and are estimates. Paths
 through the register file and the sensor rest on their typical-only
