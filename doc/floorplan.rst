@@ -377,6 +377,30 @@ whose two ends sit on different branches carries 5% of it in OCV, about
 28 ps at SS. A lower figure needs the clock port nearer the spine or a
 partition with a shallower tree, neither of which this layout changes.
 
+On the extraction of the routed top the budget moved. The global route's
+parasitics overstated the top's register tree, which came out 51 ps faster
+at SS and 32 ps faster at FF, while the partitions' trunk came out as
+estimated. The group means are given in the table below.
+
+.. table:: Clock group means on the routed top (run T15)
+
+   ==================  ============  ============  ============  ============
+   Group (ps)          SS, global    SS,           FF, global    FF,
+                       route         extracted     route         extracted
+   ==================  ============  ============  ============  ============
+   Free registers      592.7         541.3         365.8         334.0
+   Gated registers     593.5         513.6         383.7         331.2
+   Partition flops     584.7         579.1         373.3         377.5
+   ==================  ============  ============  ============  ============
+
+The partitions' flops then trail the free registers by 38 ps at SS and
+44 ps at FF, and their inputs miss hold. The ECO stage takes out the
+delay buffers ahead of the partitions' pins while the partitions still
+follow the free registers at both corners (one buffer, 28.0 ps at SS and
+15.6 ps at FF), and hold repair covers the rest. The global route also
+sees no clock net, because the SDC is read after it, so the clock layers
+M4 to M7 do not apply to the trunk (DR-25).
+
 Port registers must arrive within 55.6 ps (5% of the period) of the mean.
 After each balance, a free port register more than 25 ps from the mean
 moves to the clock net of the free tree, within 60 um, whose driver's
