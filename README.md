@@ -99,8 +99,9 @@ estimates too.
 | SLVT share of cells                     | at most 32%          | 0% on both final databases        | P13, T14       |
 
 The top's placed cells are counted by kind with `scripts/cell_count.tcl`
-in `runs/runs.rst`, section 3 (P13 and T14). T15 holds 7,281 hold buffers
-from its tree stage.
+in `runs/runs.rst`, section 3 (P13 and T14). T15 and T16 hold 7,281 hold buffers
+from the tree stage. The repaired placement of T17 holds 42,754 placed
+cells, 9,203 of them hold buffers (1,922 from its eco stage).
 
 ![Routed partition, M2 to M5 (run P13)](doc/img/trf_part_routed.png)
 
