@@ -10,7 +10,7 @@ The partition is signed off. Run P13 repaired hold on the routed
 ``trf_part`` and passed its whole sign-off run (SIGNOFF PASS). The top
 level is routed to GDS, and its sign-off runs failed (SIGNOFF FAIL), last
 in run T16 on hold, setup and clock pin slew. The ECO on those misses
-(T17) was being routed at the last commit. The figures below are taken
+(T17) did not finish its detailed route. The figures below are taken
 from each run's record, from ``runs/signoff.csv`` or from the report
 named with them.
 
@@ -158,7 +158,8 @@ the same timing as T15 (record T16). T17 is the ECO on T15's extraction: one
 delay buffer taken out ahead of the partitions' clock pins, six clock
 sink buffers, setup repair and 1,922 hold cells, and the top routed again
 from the repaired placement. Its global route had no overflow (13.6%
-usage) and its detailed route was running at the commit that adds it.
+usage), and its detailed route had 169 violations left after 17 passes
+when the run was stopped at the end of the session.
 
 3. Placed cells by kind
 =======================

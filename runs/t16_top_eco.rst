@@ -146,9 +146,10 @@ With the bypass, the hold repair needed 1,922 cells against 2,529, and
 the global route of ``eco_route`` (10 iterations) ended with no overflow
 at 13.6% usage and 655,688 um of wire (T15: 618,813 um). Its detailed
 route ran on 12 threads, and its first pass left 26,642 violations
-(T15: 25,525) and the second 10,148. The detailed route was still
-running when this record was committed, so T17 has no sign-off figure
-yet.
+(T15: 25,525) and the second 10,148. After 17 passes (about 95
+minutes) 169 violations remained, falling by a few each pass, and the run
+was stopped at the end of the session, so T17 has no sign-off figure. ``make top-route``
+routes it again from the eco stage's database.
 
 4. Not run
 ==========

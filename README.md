@@ -46,8 +46,9 @@ out ahead of the partitions' clock pins, buffers the six clock nets whose
 sinks pass 55 ps at TT, repairs setup and then hold with 1,922 hold cells
 (SS +15.6 ps, TT +14.4 ps, FF +8.0 ps on the extraction with estimates on
 the changed nets), and routes the top again. Its global route had no
-overflow, and its detailed route had not finished at this commit, so no
-figure of T17 stands in the table below.
+overflow, and its detailed route was left with 169 violations after 17
+passes when the run was stopped at the end of the session, so no figure of T17 stands in the table below.
+`make top-route` routes it again from the eco stage's database.
 
 The RTL is frozen at commit 237e9a9, the last change to `rtl/`. From here
 on, an RTL change needs a reason from a report, a review finding or a
