@@ -13,6 +13,8 @@ TOP_GDS           := $(TOP_BUILD)/final/trf_top.gds
 TOP_PICTURE       := doc/img/trf_top_routed.png
 TOP_BACK_THREADS  ?= 6
 TOP_BACK_CPUS     ?= 9-14
+# The ECO's full route runs alone at the end of a build, on more threads
+TOP_ROUTE_THREADS ?= 12
 
 TOP_BACK_ENV = FLOW_THREADS=$(TOP_BACK_THREADS) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) \
                TOP_PLACE=$(TOP_PLACE) PART_LEF=$(TOP_PART_LEF) \
@@ -36,12 +38,13 @@ top-gds:     $(TOP_GDS)
 top-picture: $(TOP_PICTURE)
 top-final:   $(TOP_GDS) $(TOP_PICTURE) top-report
 
-# Run one back-end stage on its own CPUs, with its log
-#   $(call top_back_stage,SCRIPT,STAGE)
+# Run one back-end stage on its own CPUs, with its log; SETTINGS are
+# environment settings that override those of TOP_BACK_ENV
+#   $(call top_back_stage,SCRIPT,STAGE[,SETTINGS])
 define top_back_stage
 	@mkdir -p $(TOP_BUILD)/$(2)
 	@echo "top: $(2) ($(1), CPUs $(TOP_BACK_CPUS))"
-	@$(TOP_BACK_ENV) taskset -c $(TOP_BACK_CPUS) $(OPENROAD) $(1) > $(TOP_BUILD)/$(2)/$(2).log 2>&1 \
+	@$(TOP_BACK_ENV) $(3) taskset -c $(TOP_BACK_CPUS) $(OPENROAD) $(1) > $(TOP_BUILD)/$(2)/$(2).log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/$(2)/$(2).log; exit 1; }
 endef
 
@@ -105,10 +108,10 @@ $(TOP_ECO_PLACED): $(TOP_BUILD)/eco/inputs.sha
 # The repaired top routed again. The final DEF and netlist are written
 # beside the database.
 $(eval $(call content_stamp,$(TOP_BUILD)/eco_route/inputs.sha,\
-  flow/trf_top/eco_route.tcl $(FLOW_COMMON) $(TOP_ECO_PLACED),$(TOP_BACK_ENV)))
+  flow/trf_top/eco_route.tcl $(FLOW_COMMON) $(TOP_ECO_PLACED),$(TOP_BACK_ENV) TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS)))
 
 $(TOP_FINAL): $(TOP_BUILD)/eco_route/inputs.sha
-	$(call top_back_stage,flow/trf_top/eco_route.tcl,eco_route)
+	$(call top_back_stage,flow/trf_top/eco_route.tcl,eco_route,FLOW_THREADS=$(TOP_ROUTE_THREADS))
 	@grep "^eco_route:" $(TOP_BUILD)/eco_route/eco_route.log
 
 # Slack and clocks on extracted parasitics, in a session of their own
