@@ -120,7 +120,7 @@ part-scan-sim-selftest: $(PART_FINAL)
 # ----------------------------------------------------------------------------
 
 $(eval $(call content_stamp,$(PART_BUILD)/abstract_final/inputs.sha,\
-  flow/trf_part/abstract_final.tcl $(FLOW_COMMON) $(PART_SDC) $(PART_FINAL),))
+  flow/trf_part/abstract_final.tcl flow/trf_part/annotation.tcl $(FLOW_COMMON) $(PART_SDC) $(PART_FINAL),))
 
 $(PART_VIEWS): $(PART_BUILD)/abstract_final/inputs.sha
 	@mkdir -p $(PART_BUILD)/abstract_final
@@ -136,7 +136,7 @@ $(PART_VIEWS): $(PART_BUILD)/abstract_final/inputs.sha
 # ----------------------------------------------------------------------------
 
 $(eval $(call content_stamp,$(PART_BUILD)/clock_report/inputs.sha,\
-  flow/trf_part/clock_report.tcl $(FLOW_COMMON) $(PART_SDC) $(PART_FINAL),))
+  flow/trf_part/clock_report.tcl flow/trf_part/annotation.tcl $(FLOW_COMMON) $(PART_SDC) $(PART_FINAL),))
 
 $(PART_CLOCKS): $(PART_BUILD)/clock_report/inputs.sha
 	@mkdir -p $(PART_BUILD)/clock_report

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/open.tcl
+source flow/trf_part/annotation.tcl
 
 set build_dir    $::env(PART_BUILD)
 set out_dir      $build_dir/abstract_final
@@ -19,8 +20,15 @@ set ::clock_tree_built 1
 read_sdc constraints/trf_part_func.sdc
 set_propagated_clock [all_clocks]
 
+# The extraction is written and read back: extract_parasitics alone left
+# every driver unannotated in this session, so that the views of runs P13
+# and P14 carried no wire (an input buffer's net read 1.0 fF, against 9.3 fF
+# in sign-off's extraction)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/trf_part_$corner.spef
+read_spef $out_dir/trf_part_$corner.spef
+check_annotation abstract_final
 
 write_timing_model -library_name trf_part_$corner -cell_name trf_part \
   $out_dir/trf_part_$corner.lib

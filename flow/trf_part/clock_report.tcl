@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/open.tcl
+source flow/trf_part/annotation.tcl
 
 set build_dir    $::env(PART_BUILD)
 set out_dir      $build_dir/clock_report
@@ -16,8 +17,15 @@ set abstract_view 1
 set ::clock_tree_built 1
 read_sdc constraints/trf_part_func.sdc
 set_propagated_clock [all_clocks]
+# The extraction is written and read back: extract_parasitics alone left
+# every driver unannotated in this session, so that the views of runs P13
+# and P14 carried no wire (an input buffer's net read 1.0 fF, against 9.3 fF
+# in sign-off's extraction)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/trf_part_$corner.spef
+read_spef $out_dir/trf_part_$corner.spef
+check_annotation clock_report
 report_worst_slack -max
 
 # ----------------------------------------------------------------------------

@@ -115,8 +115,40 @@ proc clock_delay_bypass {name} {
   }
   incr bypass_count
 }
+# A delay buffer goes ahead of root pins of the top's register tree that
+# share one net, beside the first of them
+set root_delay_count 0
+proc clock_root_delay {name pins} {
+  global block root_delay_count primary_vt
+  set loads  {}
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set sink  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    lappend loads [$sink findITerm [string range $pin [expr {$slash + 1}] end]]
+  }
+  set source [[lindex $loads 0] getNet]
+  set inst   [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_vt] $name]
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  $inst setLocation $x [expr {$y + 270}]
+  $inst setPlacementStatus PLACED
+  set net    [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    if {[$iterm getNet] ne $source} {
+      error "eco: the root pins of $name lie on different nets"
+    }
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm Y] connect $net
+  [$inst findITerm A] connect $source
+  if {[llength [$source getBTerms]] == 0} {
+    $source rename "[$source getName]_eco"
+  }
+  incr root_delay_count
+}
 source $extract_dir/clock_edits.tcl
-puts "eco: $edit_count clock sink buffers, $bypass_count partition clock delay buffers taken out"
+puts "eco: $edit_count clock sink buffers, $bypass_count partition clock delay buffers taken out, $root_delay_count delay buffers ahead of the top's registers"
 
 # ----------------------------------------------------------------------------
 # Parasitics and constraints

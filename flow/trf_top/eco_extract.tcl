@@ -158,6 +158,59 @@ foreach inst [$block getInsts] {
     [$inst getName] [dict get $steps SS] [dict get $steps FF]]
   incr bypassed
 }
-close $delays
 show "after the bypass, estimated" $means
 puts "eco_extract: $bypassed partition clock delay buffers taken out"
+
+# ----------------------------------------------------------------------------
+# Top register tree delay
+# ----------------------------------------------------------------------------
+
+# Where the partitions' flops still trail the top's registers once every
+# delay buffer ahead of them is out, a buffer of the same kind goes ahead
+# of the free and the gated registers' roots, one step at a time, while the
+# partitions still follow both groups at SS and FF. A step is taken as that
+# of the last buffer taken out (BUFx4, about 28 ps at SS and 16 ps at FF
+# in run T15), or 27 and 15 ps where none was. The eco stage's repair then
+# reads the delay itself on the estimate.
+if {$bypassed > 0} {
+  set top_step $steps
+} else {
+  set top_step [dict create SS 27.0 FF 15.0]
+}
+# Root pins of the free and gated registers, by the net that feeds them
+set root_pins    [dict create]
+dict for {group iterms} [find_roots] {
+  if {$group eq "part"} continue
+  foreach iterm $iterms {
+    dict lappend root_pins [list $group [[$iterm getNet] getName]] \
+      "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+}
+set added        0
+for {set step 0} {$step < 8} {incr step} {
+  set fits 1
+  foreach corner {SS FF} {
+    set top [expr {max([dict get $means $corner free], [dict get $means $corner gated])}]
+    if {[dict get $means $corner part] - [dict get $top_step $corner] < $top} {
+      set fits 0
+    }
+  }
+  if {!$fits || [dict size $root_pins] == 0} break
+  set index 0
+  dict for {key pins} $root_pins {
+    set name clk_top_eco_${step}_$index
+    puts $delays [list clock_root_delay $name $pins]
+    # The next step goes ahead of this buffer, on the same net
+    dict set root_pins $key [list "$name/A"]
+    incr index
+  }
+  foreach corner {SS FF} {
+    foreach group {free gated} {
+      dict set means $corner $group [expr {[dict get $means $corner $group] + [dict get $top_step $corner]}]
+    }
+  }
+  incr added
+}
+close $delays
+show "after the top tree delay, estimated" $means
+puts "eco_extract: $added delay steps ahead of the top's free and gated registers"
