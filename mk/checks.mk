@@ -101,6 +101,15 @@ top-crossings-selftest:
 	  || { echo "top-crossings-selftest: FAIL, the moved driver was not caught"; exit 1; }
 	@echo "top-crossings-selftest: PASS, the moved driver failed the check"
 
+# The partition's view sessions must fail without their parasitics read back
+.PHONY: annotation-selftest
+annotation-selftest: $(PART_FINAL)
+	@mkdir -p $(CHECK_BUILD)
+	@PART_BUILD=$(PART_BUILD) CORNER=SS $(OPENROAD) scripts/annotation_selftest.tcl \
+	  > $(CHECK_BUILD)/annotation_selftest.log 2>&1; true
+	@grep "^annotation-selftest:" $(CHECK_BUILD)/annotation_selftest.log
+	@grep -q "^annotation-selftest: PASS" $(CHECK_BUILD)/annotation_selftest.log
+
 # ----------------------------------------------------------------------------
 # Flat timing across both levels
 # ----------------------------------------------------------------------------

@@ -67,7 +67,7 @@ $(HANDOFF_TOP_LEF): $(HANDOFF_TOP_ODB) flow/handoff/top_abstract.tcl flow/common
 # One corner a session, which writes the model, its mean clock arrivals and
 # the parasitics
 $(HANDOFF_DIR)/lib/trf_top_%.lib $(HANDOFF_DIR)/lib/trf_top_%.clock $(HANDOFF_DIR)/spef/trf_top_%.spef: $(HANDOFF_TOP_ODB) $(HANDOFF_PARTS)/trf_part_%.lib \
-    flow/handoff/top_views.tcl flow/common/platform.tcl constraints/trf_top_func.sdc $(wildcard views/trf_sensor_*.lib)
+    flow/handoff/top_views.tcl flow/trf_part/annotation.tcl flow/common/platform.tcl constraints/trf_top_func.sdc $(wildcard views/trf_sensor_*.lib)
 	@mkdir -p $(HANDOFF_WORK)
 	@echo "handoff: top timing model and parasitics $*"
 	@$(HANDOFF_ENV) CORNER=$* TOP_ODB=$(HANDOFF_TOP_ODB) TOP_SDC=constraints/trf_top_func.sdc \

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/platform.tcl
+source flow/trf_part/annotation.tcl
 
 set threads      [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 2}]
 set_thread_count $threads
@@ -34,6 +35,10 @@ read_liberty $::env(PART_VIEWS)/trf_part_$corner.lib
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/spef/trf_top_$corner.spef
+# Read back, since extract_parasitics alone left every driver unannotated
+# in the partition's view sessions, and the model then carried no wire
+read_spef $out_dir/spef/trf_top_$corner.spef
+check_annotation top_views
 
 # ----------------------------------------------------------------------------
 # Timing model
