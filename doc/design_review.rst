@@ -85,12 +85,12 @@ the run that covers it.
             24,003 V1 enclosure and 23,347 M2
             minimum area markers that the router
             had not left
-   DR-24    the top's register tree came out 51 ps   high      one delay buffer taken out ahead of the        sign-off's hold, run T17
-            faster at SS (32 ps at FF) on the                  partitions' clock pins, and hold repair on
-            extraction than on the global route,               the extraction with the kit's hold cells,
-            and the partitions' trunk did not, so              where setup has over 400 ps at SS. The top
-            the partitions' flops trailed the free             is routed again from the repaired placement
-            registers by 38 ps at SS and 44 ps at
+   DR-24    the top's register tree came out 51 ps   high      superseded by DR-28, which found the larger    sign-off's hold, run T18
+            faster at SS (32 ps at FF) on the                  cause. Run T17 took one delay buffer out
+            extraction than on the global route,               ahead of the partitions' clock pins and
+            and the partitions' trunk did not, so              repaired hold with 1,922 cells on the views
+            the partitions' flops trailed the free             of DR-28, and was stopped in its detailed
+            registers by 38 ps at SS and 44 ps at              route
             FF, and 2,031 inputs missed hold by up
             to 51 ps at FF
    DR-25    global route found no clock net          medium    none in run T17, which keeps the routed        open
@@ -102,6 +102,17 @@ the run that covers it.
    DR-26    sensor clock leaf at 112.4 ps and        medium    the sinks over 50 ps of each clock net that    sign-off's clock slew, run T17
             ``u_part1/clk`` at 74.1 ps, against                passes 55 ps at TT get a buffer at their
             60 ps at TT                                        centre, chosen on the extraction
+   DR-28    the partition's timing views and clock   high      the view and clock report sessions write the   ``make annotation-selftest``; the clock
+            report carried no wire: their sessions             extraction and read it back, and fail unless   report against sign-off's own figures;
+            ran extract_parasitics, which left                 every driver with loads is annotated. On the   sign-off's hold and setup, run T18
+            every driver unannotated. The                      corrected views the top's ECO takes both
+            partitions' insertion read 186.2 /                 delay buffers out ahead of the partitions'
+            136.6 / 108.7 ps at SS / TT / FF                   clock pins and puts three BUFx4 ahead of the
+            against 267.1 / 202.8 / 165.4 ps with              top's free and gated registers, which leaves
+            wires (sign-off 275.4 / 204.6 / 164.7),            the partitions 11 ps behind them at SS and 44
+            so the top was balanced 57 to 81 ps                ps at FF (estimated), then repairs hold
+            early, and the views' input hold arcs
+            were 43 to 71 ps short
    =======  =======================================  ========  =============================================  ============================================
 
 2. Model counterexamples

@@ -1,0 +1,111 @@
+.. ============================================================================
+.. t18_top_views.rst    Partition views with wires, and the top's ECO on them
+.. ============================================================================
+
+==========================================================
+T18 trf_top ECO on the partition's corrected timing views
+==========================================================
+
+1. Partition views without wires
+================================
+
+The partition's timing views (``flow/trf_part/abstract_final.tcl``) and
+its clock report (``flow/trf_part/clock_report.tcl``) ran
+``extract_parasitics`` and then timed the partition. A session that read
+the P14 database the same way and ran ``report_parasitic_annotation``
+found 27,626 unannotated drivers, and the net of ``input2903`` (the
+``st_pop`` input buffer) read 1.0 fF of pin load and no wire, against
+9.3 fF in sign-off's own extraction (``parasitics/SS.spef`` of run P14).
+The views of P13 and P14, and every top run from T15 on, thus had no
+wire inside the partition.
+
+Both sessions now write the extraction and read it back, and stop unless
+every driver with loads is annotated (``flow/trf_part/annotation.tcl``;
+406 drivers without loads remain). ``make annotation-selftest`` runs the
+old sequence and sees the check fail ("clk drives loads without
+parasitics"). The partition's layout is unchanged. The clock report and
+the views then read as below (ps).
+
+.. table:: Partition clock insertion, mean over its 4,713 flops
+
+   ======  ===========================  =====================  ====================================
+   Corner  Old views (no wire)          Read back              Sign-off's own run of P14
+   ======  ===========================  =====================  ====================================
+   SS      186.2                        267.1                  275.4
+   TT      136.6                        202.8                  204.6
+   FF      108.7                        165.4                  164.7
+   ======  ===========================  =====================  ====================================
+
+.. table:: Arcs of the partition's views, largest value of each table (ps)
+
+   =====================  ===========  ============  ============  ============
+   Pin, arc               SS old       SS read back  FF old        FF read back
+   =====================  ===========  ============  ============  ============
+   ``res_data[50]`` hold  112.9        184.0         75.6          127.1
+   ``ld_data[228]`` hold  160.8        217.4         96.8          139.5
+   ``ld_push`` setup      41.1         129.6         16.0          42.1
+   ``st_pop`` setup       102.7        126.4         47.6          52.1
+   ``st_data[0]`` clock   275.6        361.0         154.0         216.1
+   to output
+   =====================  ===========  ============  ============  ============
+
+The top's clock groups had been balanced to the old insertion, so the
+partitions' flops trailed the top's registers by far more than the 38 ps
+at SS and 44 ps at FF of review finding DR-24. On T15's routed extraction
+with the new views, hold read -127.3 / -127.5 / -123.6 ps at SS / TT / FF
+and setup -79.2 ps at SS (``eco_extract``), and the group means (ps) were:
+
+.. table:: Clock group means on T15's routed extraction, new views
+
+   ======  ======  ======  =========
+   Corner  Free    Gated   Partition
+   ======  ======  ======  =========
+   SS      541.3   513.6   681.3
+   TT      408.7   398.2   536.7
+   FF      334.0   331.2   452.0
+   ======  ======  ======  =========
+
+2. ECO (run T18)
+================
+
+T18 repeats the three ECO stages of T17 (record T16) on the new views, with
+one addition in ``eco_extract``: once every delay buffer ahead of the
+partitions' clock pins is out, a BUFx4 goes ahead of the roots of the
+top's free and gated registers, one step at a time, while the partitions
+still follow both groups at SS and FF. The stages were run by hand with
+make's settings, since the new views change the stamps of every top stage
+from the floorplan on: T18's database is T15's routed top (built on the
+old views) with the ECO made on the new ones.
+
+- Clock edits: seven sink buffers (the six of T17 and the partitions'
+  clock pins, whose branch nets now read 130.2 and 119.0 ps at TT with
+  the views' larger pin load), ``clk_delay_cts_0`` and ``clk_delay_cts_1``
+  taken out (28.0 and 25.2 ps at SS), and three delay steps ahead of the
+  top's two register roots (six BUFx4). Estimated group means after the
+  edits: SS free 616.9, gated 589.2, partition 628.1; FF free 377.8,
+  gated 375.0, partition 421.7.
+- Repair on the extraction with estimates on the changed nets: before,
+  setup -45.7 ps at SS and hold -60.8 / -52.7 / -49.4 ps; after, setup
+  -46.5 ps at SS and hold +18.8 / +14.4 / +8.0 ps, with 2,583 new cells.
+- The setup miss is ``st_ready`` through the store pop logic to the
+  partitions' ``st_pop`` (14 endpoints). With the partitions' clock
+  earlier and the top's later, the path lost about 128 ps at SS, which no
+  repair recovers; review finding DR-27 registers it.
+
+3. Comb via stacks
+==================
+
+The detailed route of T17 left 263 violations after its tenth pass, 207
+of them shorts and spacing with VDD or VSS on M2 and M3. 85 lay in the
+span of the M7 comb over ``u_part1`` (x 239.6 to 242.8 um) and 14 in
+those over the sensor and ``u_part2``. pdngen had put an M2 to M7 stack
+at every rail that a comb crosses in the top's rows; those stacks feed
+only top cells, which the regular pairs also feed. ``eco_route`` now
+removes them (6,452 stacks, 45,164 shapes over 40 comb straps) before it
+routes, and ``check_power_grid`` finds every shape of VDD and VSS
+connected.
+
+4. Route and sign-off
+=====================
+
+Pending.
