@@ -10,7 +10,8 @@ The partition is signed off. Run P13 repaired hold on the routed
 ``trf_part`` and passed its whole sign-off run (SIGNOFF PASS). The top
 level is routed to GDS, and its sign-off runs failed (SIGNOFF FAIL), last
 in run T16 on hold, setup and clock pin slew. The ECO on those misses
-(T17) did not finish its detailed route. The figures below are taken
+(T17) was stopped in its detailed route, and T18 made it again on the
+partition's corrected timing views (record T18). The figures below are taken
 from each run's record, from ``runs/signoff.csv`` or from the report
 named with them.
 
@@ -123,6 +124,7 @@ run's hold repair inserted, where its record gives them.
    T15   t15_top_rebuild        sign-off, FAIL         -25.0     --         -51.2    0         fail   --        7,281
    T16   t16_top_eco            sign-off, FAIL         -25.0     --         -51.2    0         0      --        7,281
    T17   t16_top_eco            detailed route         --        --         --       0         --     --        9,203
+   T18   t18_top_views          eco (estimate)         -46.5     --         +8.0     18        --     --        --
    ====  =====================  =====================  ========  =========  =======  ========  =====  ========  ============
 
 T02 and T03 stopped in global placement with a placement region (GPL-0307,
@@ -159,7 +161,17 @@ delay buffer taken out ahead of the partitions' clock pins, six clock
 sink buffers, setup repair and 1,922 hold cells, and the top routed again
 from the repaired placement. Its global route had no overflow (13.6%
 usage), and its detailed route had 169 violations left after 17 passes
-when the run was stopped at the end of the session.
+when the run was stopped at the end of the session. It was routed again
+from the start in the next session and stopped in its first pass, once
+the partition's views were found to carry no wire (review finding DR-28).
+
+T18 is the same three ECO stages on the partition's corrected views. Both
+delay buffers ahead of the partitions' clock pins come out and three
+BUFx4 go ahead of the top's register roots; seven clock nets get a sink
+buffer; setup and hold are repaired on the extraction with estimates on
+the changed nets (2,583 new cells, SS setup -46.5 ps on ``st_pop``, hold
++18.8 / +14.4 / +8.0 ps); and the comb via stacks outside the macros are
+taken out before the top is routed again (record T18).
 
 3. Placed cells by kind
 =======================

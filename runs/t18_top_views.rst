@@ -105,7 +105,45 @@ removes them (6,452 stacks, 45,164 shapes over 40 comb straps) before it
 routes, and ``check_power_grid`` finds every shape of VDD and VSS
 connected.
 
-4. Route and sign-off
-=====================
+4. Route and sign-off (run T18)
+===============================
 
-Pending.
+``eco_route`` ran on 12 threads from the repaired placement. Its global
+route left 18 overflows (``-allow_congestion``), and its detailed route
+went from 23,403 violations after the first pass to 100 after the
+eleventh, 6 after the thirty-first and 2 after its last, in 1 h 38 min
+in all. The two left are M3 spacing between the clock net
+``clknet_0_u_row_port.g_load[2].u_load_gate.gclk`` and routing
+obstructions at y = 104.73 um; sign-off's router check does not count them.
+
+``signoff run signoff/trf_top.toml -j 14 --record`` on that database
+(on the corrected partition views) gave SIGNOFF FAIL with 25 checks
+passed:
+
+.. table:: Sign-off of run T18
+
+   ===========  ==============================================================================
+   Check        Result
+   ===========  ==============================================================================
+   routing      the router check found nothing; failed only on the pending row of T16's marker
+   drc, lvs     passed
+   ir           passed, 0.52% (3.6 mV)
+   slack        setup -75.5 ps at SS (``st_ready`` to ``u_part0/st_pop``, 4 endpoints); hold
+                -44.9 / -34.1 / -38.4 ps at SS / TT / FF on 429 / 472 / 497 of 10,714 endpoints
+                (``ld_data`` to ``ld_row`` registers, and scan links from ``st_data`` to
+                ``ld_row`` registers)
+   clocks       port skew 80.6 ps at SS (limit 55.6 ps, ``ld_row`` registers, 968 of 2,175);
+                clock pin slew 65.6 ps at TT on 9 sensor clock pins
+   electrical   73 pins over 320 ps at SS, worst 461.8 ps; 39 of them outputs of the ECO's
+                hold cells that legalisation had moved away from their loads
+   ===========  ==============================================================================
+
+The sink buffer that the ECO put on ``clknet_1_1_1_clk`` (58.6 ps at its
+farthest gate pin against the 55 ps act limit) drove its three row port
+clock gates with a slew of 111.2 ps, and delayed the load and store rows
+of columns 2 and 3: that gave the port skew and the hold misses from the
+``ld_data`` inputs. Flat timing on the T18 netlists
+(``make flat-timing FLAT_SOURCE=final``) gave setup -88.2 ps at SS and
+hold -63.1 / -57.4 / -54.5 ps at SS / TT / FF, the worst hold on
+``u_part2``'s ``st_data`` registers into the top's ``st_data`` row
+registers.

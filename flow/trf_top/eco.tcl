@@ -22,7 +22,11 @@ set setup_margin 5
 # Views of all three corners
 # ----------------------------------------------------------------------------
 
-read_db $::env(TOP_BUILD)/droute/trf_top.odb
+# A second round (ECO_SOURCE, ECO_TAG) starts from the first round's
+# routed database, and tags its new cells so that no name repeats
+set eco_source   [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "$::env(TOP_BUILD)/droute/trf_top.odb"}]
+set eco_tag      [expr {[info exists ::env(ECO_TAG)] ? $::env(ECO_TAG) : ""}]
+read_db $eco_source
 source $platform_dir/liberty_suppressions.tcl
 set corners      {SS TT FF}
 define_corners {*}$corners
@@ -75,12 +79,12 @@ puts "eco: $fill_count fill and decap cells taken out"
 # before the edit, leaves it to the placement estimate.
 set edit_count   0
 proc clock_sink_buffer {net_name master x y pins} {
-  global block edit_count
+  global block edit_count eco_tag
   set net  [$block findNet $net_name]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clk_sink_eco_$edit_count]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clk_sink_eco${eco_tag}_$edit_count]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set out  [odb::dbNet_create $block clk_sink_eco_${edit_count}_net]
+  set out  [odb::dbNet_create $block clk_sink_eco${eco_tag}_${edit_count}_net]
   $out setSigType CLOCK
   foreach pin $pins {
     set slash [string last / $pin]
@@ -148,6 +152,11 @@ proc clock_root_delay {name pins} {
   incr root_delay_count
 }
 source $extract_dir/clock_edits.tcl
+# Edits chosen by hand on a sign-off run, each with its reason, for a
+# second round (ECO_EDITS)
+if {[info exists ::env(ECO_EDITS)]} {
+  source $::env(ECO_EDITS)
+}
 puts "eco: $edit_count clock sink buffers, $bypass_count partition clock delay buffers taken out, $root_delay_count delay buffers ahead of the top's registers"
 
 # ----------------------------------------------------------------------------
@@ -186,6 +195,14 @@ report_checks -path_delay min -group_path_count 20 -format end -digits 1 \
 # ----------------------------------------------------------------------------
 # Setup and hold repair
 # ----------------------------------------------------------------------------
+
+# Pins over sign-off's 320 ps slew limit at SS are mended first, on the
+# extraction: in run T18, 39 of the 73 were the outputs of hold cells that
+# legalisation had moved away from their loads
+set_max_transition 300 [current_design]
+repair_design
+set_max_transition 150 [current_design]
+report_slack "after slew repair"
 
 # scan_en and test_mode are left free, so that the shift links get their
 # hold buffers together with the functional paths

@@ -15,7 +15,11 @@ file mkdir $out_dir
 # Views of all three corners
 # ----------------------------------------------------------------------------
 
-read_db $::env(TOP_BUILD)/droute/trf_top.odb
+# A second round (ECO_SOURCE, ECO_TAG) starts from the first round's
+# routed database, and tags its new cells so that no name repeats
+set eco_source   [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "$::env(TOP_BUILD)/droute/trf_top.odb"}]
+set eco_tag      [expr {[info exists ::env(ECO_TAG)] ? $::env(ECO_TAG) : ""}]
+read_db $eco_source
 source $platform_dir/liberty_suppressions.tcl
 set corners      {SS TT FF}
 define_corners {*}$corners
@@ -80,6 +84,17 @@ set edits        [open $out_dir/clock_edits.tcl w]
 set count        0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
+  # A net that an earlier round's sink buffer drives already starts at its
+  # sinks' centre, and another buffer there would shorten no wire (run
+  # T18's partition branch nets, 95.8 and 136.4 ps at the partitions' clk
+  # pins, which sign-off does not count as clock pins)
+  set from_sink_buffer 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match clk_sink_eco* [[$iterm getInst] getName]]} {
+      set from_sink_buffer 1
+    }
+  }
+  if {$from_sink_buffer} continue
   set far   {}
   set worst 0.0
   set macro 0
@@ -198,7 +213,7 @@ for {set step 0} {$step < 8} {incr step} {
   if {!$fits || [dict size $root_pins] == 0} break
   set index 0
   dict for {key pins} $root_pins {
-    set name clk_top_eco_${step}_$index
+    set name clk_top_eco${eco_tag}_${step}_$index
     puts $delays [list clock_root_delay $name $pins]
     # The next step goes ahead of this buffer, on the same net
     dict set root_pins $key [list "$name/A"]

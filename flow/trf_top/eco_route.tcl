@@ -72,8 +72,9 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "eco_route: [llength $comb_spans] comb straps, $removed comb stack shapes removed"
-if {[llength $comb_spans] == 0 || $removed == 0} {
-  error "eco_route: no comb strap or comb stack found"
+# A database from an earlier ECO round has none left to remove
+if {[llength $comb_spans] == 0} {
+  error "eco_route: no comb strap found"
 }
 foreach net_name {VDD VSS} {
   check_power_grid -net $net_name
