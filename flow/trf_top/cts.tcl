@@ -167,7 +167,13 @@ if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_perce
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-detailed_placement
+# With the spare store rows (review finding DR-27), the south strip held no
+# site near 441 cells, 320 of them hold buffers (DPL-0036); the eco stage
+# meets the same with a wider search
+if {[catch {detailed_placement} message]} {
+  puts "cts: legalisation stopped ($message), again with a wider search"
+  detailed_placement -max_displacement {3000 400}
+}
 optimize_mirroring
 check_placement -verbose
 global_connect
