@@ -102,6 +102,12 @@ the run that covers it.
    DR-26    sensor clock leaf at 112.4 ps and        medium    the sinks over 50 ps of each clock net that    sign-off's clock slew, run T17
             ``u_part1/clk`` at 74.1 ps, against                passes 55 ps at TT get a buffer at their
             60 ps at TT                                        centre, chosen on the extraction
+   DR-27    ``st_ready`` reached the partitions'     high      a spare store row beside the output row (a     testbench store streams (one a cycle,
+            ``st_pop`` and their store clock gates             two-entry skid buffer), so that the            random and toggling ``st_ready``) and
+            in the cycle, across the die: flat                 partitions pop whenever the spare row is       mutants; flat timing once the top is
+            timing missed setup by 71.6 ps at SS               free and ``st_pop`` comes from registers       laid out again
+            (run T16), while the top's own run read            alone. 1,024 flops and four clock gates
+            +62.3 ps on the partition's view                   more in the top
    =======  =======================================  ========  =============================================  ============================================
 
 2. Model counterexamples

@@ -150,8 +150,9 @@ and legalization. The seeds are given in the table below.
    ==========================================  ===========================  =======================================
    Registers                                   Seed                         Reason
    ==========================================  ===========================  =======================================
-   fan-in of ``st_pop`` of every partition     notch corner, 12 um west of  ``st_ready`` enters there and reaches
-   (``st_avail_reg``, ``u_row_port.st_full``)  ``u_part2``, 4 um above it   all four partitions in the cycle
+   fan-in of ``st_pop`` of every partition     notch corner, 12 um west of  beside the store port, and ``st_pop``
+   (``st_avail_reg``,                          ``u_part2``, 4 um above it   reaches all four partitions in the
+   ``u_row_port.st_spare_full``)                                            cycle
    fan-in of ``eng_throttle``                  north end of the spine,      the throttle register otherwise follows
    (``u_sensor_if.throttle_reg``)              over the sensor, 2 um above  the register port to the west edge, and
                                                the partitions               beside the sensor its clock pin sits at

@@ -181,6 +181,14 @@ does not change until it is transferred, at an edge where ``st_valid`` and
 ``st_ready`` are both high. Store rows leave in STORE order. One STORE per
 cycle is sustained while ``st_ready`` stays high.
 
+The store port holds two rows, the output row and a spare row, so that
+``st_ready`` reaches only the port's own registers. The partitions' store
+buffer head leaves (``st_pop``) whenever the spare row is free; a row popped
+in a cycle in which the output row is held waits in the spare row, and goes
+out next. ``st_pop`` is thus a function of registers alone, and
+``st_ready`` does not cross the die to the partitions (review finding
+DR-27).
+
 3.5 Bit order
 -------------
 

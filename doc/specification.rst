@@ -355,8 +355,9 @@ power, so sign-off adds the figure to ``u_sensor``.
 
 At most 32% of the cells of each level may be SLVT. The cell estimates of
 section 1 are counted at synthesis. The store and copy buffers are counted
-in the partitions, and the 1,024-bit load and store row registers of the
-row ports in the top, which brings the top close to a partition. Placement
+in the partitions, and the 1,024-bit load row, store row and spare store
+row registers of the row ports in the top, which brings the top close to a
+partition. Placement
 adds port, repair, hold and clock buffers, which make up 27% of a
 partition's placed cells and 48% of the top's (runs P13 and T14).
 

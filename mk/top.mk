@@ -69,7 +69,7 @@ $(TOP_FLOORPLAN): $(TOP_BUILD)/floorplan/inputs.sha $(TOP_PART_LEF)
 	@grep "^outline" $(TOP_BUILD)/floorplan/floorplan.log
 
 $(eval $(call content_stamp,$(TOP_BUILD)/floorplan/pdn_inputs.sha,\
-  flow/trf_top/open.tcl flow/trf_top/pdn.tcl $(FLOW_COMMON) $(TOP_FLOORPLAN),$(TOP_ENV)))
+  flow/trf_top/open.tcl flow/trf_top/pdn.tcl flow/trf_top/comb_stacks.tcl $(FLOW_COMMON) $(TOP_FLOORPLAN),$(TOP_ENV)))
 
 $(TOP_PDN): $(TOP_BUILD)/floorplan/pdn_inputs.sha
 	$(call top_stage,flow/trf_top/pdn.tcl,floorplan,pdn)

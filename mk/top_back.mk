@@ -108,7 +108,7 @@ $(TOP_ECO_PLACED): $(TOP_BUILD)/eco/inputs.sha
 # The repaired top routed again. The final DEF and netlist are written
 # beside the database.
 $(eval $(call content_stamp,$(TOP_BUILD)/eco_route/inputs.sha,\
-  flow/trf_top/eco_route.tcl $(FLOW_COMMON) $(TOP_ECO_PLACED),$(TOP_BACK_ENV) TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS)))
+  flow/trf_top/eco_route.tcl flow/trf_top/comb_stacks.tcl $(FLOW_COMMON) $(TOP_ECO_PLACED),$(TOP_BACK_ENV) TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS)))
 
 $(TOP_FINAL): $(TOP_BUILD)/eco_route/inputs.sha
 	$(call top_back_stage,flow/trf_top/eco_route.tcl,eco_route,FLOW_THREADS=$(TOP_ROUTE_THREADS))

@@ -32,8 +32,13 @@ module trf_row_port
 );
 
   logic             st_full;
+  logic             st_spare_full;
+  logic             st_take;
+  logic             st_out_load;
+  logic             st_spare_load;
   logic [PARTS-1:0] load_clk;
   logic [PARTS-1:0] store_clk;
+  logic [PARTS-1:0] spare_clk;
 
   // ==========================================================================
   // Load side
@@ -73,32 +78,53 @@ module trf_row_port
   // Store side
   // ==========================================================================
 
-  // st_ready reaches st_pop, the partitions, the credit count and the store
-  // clock gates in the same cycle, so nothing else is placed on this path.
-  assign st_pop = st_avail & (~st_full | st_ready);
+  // The output row and a spare row form a two-entry skid buffer, so that
+  // st_ready reaches only the row port's own registers and their clock
+  // gates. The partitions pop their head whenever the spare row is free,
+  // and st_pop comes from two registers: driven from st_ready, it missed
+  // flat timing by 71.6 ps at SS (run T16) at the partitions' store clock
+  // gates. One row a cycle still leaves while st_ready stays high, since
+  // the spare row fills only in a cycle in which the output row is held.
+  assign st_pop        = st_avail & ~st_spare_full;
+  assign st_take       = st_full & st_ready;
+  assign st_out_load   = (~st_full | st_take) & (st_spare_full | st_pop);
+  assign st_spare_load = st_pop & st_full & ~st_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      st_full <= 1'b0;
-    end else if (st_pop) begin
-      st_full <= 1'b1;
-    end else if (st_ready) begin
-      st_full <= 1'b0;
+      st_full       <= 1'b0;
+      st_spare_full <= 1'b0;
+    end else begin
+      st_full       <= (st_full & ~st_take) | st_spare_full | st_pop;
+      st_spare_full <= (st_spare_full | st_spare_load) & ~st_take;
     end
   end
 
   for (genvar part = 0; part < PARTS; part++) begin : g_store
     trf_clock_gate u_store_gate (
       .clk     (clk),
-      .en      (st_pop),
+      .en      (st_out_load),
       .test_en (scan_en),
       .gclk    (store_clk[part])
     );
 
-    logic [COL_BITS-1:0] row;
+    trf_clock_gate u_spare_gate (
+      .clk     (clk),
+      .en      (st_spare_load),
+      .test_en (scan_en),
+      .gclk    (spare_clk[part])
+    );
 
+    logic [COL_BITS-1:0] row;
+    logic [COL_BITS-1:0] spare;
+
+    always_ff @(posedge spare_clk[part]) begin
+      spare <= st_head[COL_BITS*part +: COL_BITS];
+    end
+
+    // The spare row goes out first, since it came from the head before
     always_ff @(posedge store_clk[part]) begin
-      row <= st_head[COL_BITS*part +: COL_BITS];
+      row <= st_spare_full ? spare : st_head[COL_BITS*part +: COL_BITS];
     end
 
     assign st_data[COL_BITS*part +: COL_BITS] = row;

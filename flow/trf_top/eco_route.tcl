@@ -25,56 +25,11 @@ set block        [ord::get_db_block]
 # Comb via stacks outside the macros
 # ----------------------------------------------------------------------------
 
-# The combs of narrow M7 pairs over each partition and the sensor feed the
-# macro below through its M6 pins. They run the full die height, and pdngen
-# dropped an M2 to M7 stack at every rail that they cross in the top's rows.
-# Those stacks feed only top cells, which the regular pairs 3 to 6 um away
-# also feed, and they wall off M3 to M6 in a band 3.2 um wide: 85 of the
-# 263 violations after the tenth detailed route pass of run T17 lay in the
-# comb over u_part1 and 14 in those over the sensor and u_part2. Every stack
-# whose cut lies in a comb's span is removed; the comb keeps its M6 to M7
-# vias over the macros.
-set comb_kinds   {via6_7_288_36_1_1_80_80 VIA45_1_4_80_80 VIA34_1_4_80_80 VIA23_1_4_80_80 \
-                  via5_6_24_32_1_1_80_80}
-set comb_spans   {}
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"
-          && [$box getDX] == [ord::microns_to_dbu 0.288]} {
-        lappend comb_spans [list [$box xMin] [$box xMax]]
-      }
-    }
-  }
-}
-set removed      0
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      # A stack is its vias and the small pads that pdngen leaves on M3 to
-      # M6 between them; the top has no other special shape on those layers
-      if {[$box isVia]} {
-        set via  [$box getTechVia]
-        set kind [expr {$via eq "NULL" ? [[$box getBlockVia] getName] : [$via getName]}]
-        if {$kind ni $comb_kinds} continue
-      } elseif {[[$box getTechLayer] getName] ni {M3 M4 M5 M6}} {
-        continue
-      }
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      foreach span $comb_spans {
-        if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
-          odb::dbSBox_destroy $box
-          incr removed
-          break
-        }
-      }
-    }
-  }
-}
-puts "eco_route: [llength $comb_spans] comb straps, $removed comb stack shapes removed"
-if {[llength $comb_spans] == 0 || $removed == 0} {
-  error "eco_route: no comb strap or comb stack found"
-}
+# The power grid stage removes them; a database from before that change
+# still has them, and they are removed here (flow/trf_top/comb_stacks.tcl)
+source flow/trf_top/comb_stacks.tcl
+lassign [remove_comb_stacks $block] comb_straps removed
+puts "eco_route: $comb_straps comb straps, $removed comb stack shapes removed"
 foreach net_name {VDD VSS} {
   check_power_grid -net $net_name
 }

@@ -27,6 +27,14 @@ puts "groute: routing obstructions by layer: $obstructions"
 # Route
 # ----------------------------------------------------------------------------
 
+# The global route takes its clock nets from the timer, so the SDC is read
+# before it. Without it the route found no clock net (GRT-0019), the clock
+# layers M4 to M7 never applied, and the partitions' trunk ran partly on M3
+# and M4 (run T15). It is read again below, on the routed parasitics.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
 # A quarter of every layer is held back, as in the partition
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
 
@@ -37,7 +45,7 @@ global_route -congestion_iterations 50 \
 # Timing with routed parasitics
 # ----------------------------------------------------------------------------
 
-# The SDC is read once the routed parasitics stand, since its port budgets
+# The SDC is read again once the routed parasitics stand, since its port budgets
 # take their reference register at the mean clock arrival of that moment
 # (read before the route, the reference sat 110 ps after the routed mean)
 estimate_parasitics -global_routing

@@ -81,6 +81,14 @@ add_pdn_connect -grid sensor -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 pdngen
 
+# The combs feed the macros only: their stacks in the top's rows go
+source flow/trf_top/comb_stacks.tcl
+lassign [remove_comb_stacks $block] comb_straps removed
+puts "pdn: $comb_straps comb straps, $removed comb stack shapes removed"
+if {$removed == 0} {
+  error "pdn: no comb stack found"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -99,10 +99,10 @@ proc seed {registers x y} {
   }
 }
 
-# st_pop is combinational from st_ready and must reach all four partitions
-# in the cycle. Left free, its registers follow the sequencer west and the
-# path crosses the die twice, so they start at the notch corner, where
-# st_ready enters.
+# st_pop comes from the store port's registers and reaches all four
+# partitions and their store clock gates in the cycle. Left free, its
+# registers followed the sequencer west and the path crossed the die twice,
+# so they start at the notch corner, beside the store port.
 set part2_box [[$block findInst u_part2] getBBox]
 set corner_x  [expr {[$part2_box xMin] - [ord::microns_to_dbu 12.0]}]
 set corner_y  [expr {[$part2_box yMax] + [ord::microns_to_dbu 4.0]}]
