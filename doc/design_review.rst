@@ -107,9 +107,9 @@ the run that covers it.
             in the cycle, across the die: flat                 partitions pop whenever the spare row is       mutants; flat timing once the top is
             timing missed setup by 71.6 ps at SS               free and ``st_pop`` comes from registers       laid out again
             (run T16), while the top's own run read            alone. 1,024 flops and four clock gates
-            +62.3 ps on the partition's views without          more in the top
-            wires (DR-28) and -46.5 ps on the
-            corrected views (run T18's ECO)
+            +62.3 ps on the partition's views                  more in the top
+            without wires (DR-28) and -46.5 ps on
+            the corrected views (run T18's ECO)
    DR-28    the partition's timing views and clock   high      the view and clock report sessions write the   ``make annotation-selftest``; the clock
             report carried no wire: their sessions             extraction and read it back, and fail unless   report against sign-off's own figures;
             ran extract_parasitics, which left                 every driver with loads is annotated. On the   sign-off's hold and setup, run T18
