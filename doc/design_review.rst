@@ -93,15 +93,23 @@ the run that covers it.
             registers by 38 ps at SS and 44 ps at              route
             FF, and 2,031 inputs missed hold by up
             to 51 ps at FF
-   DR-25    global route found no clock net          medium    none in run T17, which keeps the routed        open
-            (GRT-0019), because the SDC is read                clock that the hold repair was made on. The
-            after it, so the clock layers M4 to M7             next rebuild reads the SDC before the global
-            never applied and the partitions'                  route
+   DR-25    global route found no clock net          medium    the global route stage reads the SDC before    GRT-0019 in the global route log (643
+            (GRT-0019), because the SDC is read                the route, and again on its parasitics. On     clock nets on T15's tree); the routed
+            after it, so the clock layers M4 to M7             T15's tree it found 643 clock nets. Runs T17   layers of the next top rebuild
+            never applied and the partitions'                  and T18 keep T15's routed clock
             trunk ran partly on M3 and M4, 46 to
             63 ps a stage at FF
-   DR-26    sensor clock leaf at 112.4 ps and        medium    the sinks over 50 ps of each clock net that    sign-off's clock slew, run T17
+   DR-26    sensor clock leaf at 112.4 ps and        medium    the sinks over 50 ps of each clock net that    sign-off's clock slew, run T18
             ``u_part1/clk`` at 74.1 ps, against                passes 55 ps at TT get a buffer at their
             60 ps at TT                                        centre, chosen on the extraction
+   DR-27    ``st_ready`` reached the partitions'     high      a spare store row beside the output row (a     testbench store streams (one a cycle,
+            ``st_pop`` and their store clock gates             two-entry skid buffer), so that the            random and toggling ``st_ready``) and
+            in the cycle, across the die: flat                 partitions pop whenever the spare row is       mutants; flat timing once the top is
+            timing missed setup by 71.6 ps at SS               free and ``st_pop`` comes from registers       laid out again
+            (run T16), while the top's own run read            alone. 1,024 flops and four clock gates
+            +62.3 ps on the partition's views                  more in the top
+            without wires (DR-28) and -46.5 ps on
+            the corrected views (run T18's ECO)
    DR-28    the partition's timing views and clock   high      the view and clock report sessions write the   ``make annotation-selftest``; the clock
             report carried no wire: their sessions             extraction and read it back, and fail unless   report against sign-off's own figures;
             ran extract_parasitics, which left                 every driver with loads is annotated. On the   sign-off's hold and setup, run T18
