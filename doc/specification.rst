@@ -36,8 +36,11 @@ repeated here. The sizes of the implementation are given in the table below.
    ============================  ===================================================
    Levels                        ``trf_top``, four instances of ``trf_part``
    Macros                        64 ``fakeregfile_64x64``, 16 in each partition
-   Standard cells, estimated     22,000 per partition and 23,000 in the top
-                                 at synthesis, about 111,000 in all
+   Standard cells, estimated     22,000 per partition and 26,500 in the top
+                                 at synthesis, about 114,500 in all. The top
+                                 synthesized to 23,190 cells, and to 26,334
+                                 with the spare store row of review finding
+                                 DR-27 (1,024 flops and their multiplexers)
    Standard cells, placed        26,013 per partition and 41,163 in the top,
                                  145,215 in all (runs P13 and T14)
    Banks per partition           4 (2 to 4 accepted, set at first synthesis)
