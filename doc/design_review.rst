@@ -99,7 +99,7 @@ the run that covers it.
             never applied and the partitions'                  and T18 keep T15's routed clock
             trunk ran partly on M3 and M4, 46 to
             63 ps a stage at FF
-   DR-26    sensor clock leaf at 112.4 ps and        medium    the sinks over 50 ps of each clock net that    sign-off's clock slew, run T18
+   DR-26    sensor clock leaf at 112.4 ps and        medium    the sinks over 50 ps of each clock net that    sign-off's clock slew, run T19 (42.7 ps)
             ``u_part1/clk`` at 74.1 ps, against                passes 55 ps at TT get a buffer at their
             60 ps at TT                                        centre, chosen on the extraction
    DR-27    ``st_ready`` reached the partitions'     high      a spare store row beside the output row (a     testbench store streams (one a cycle,

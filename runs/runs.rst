@@ -10,8 +10,10 @@ The partition is signed off. Run P13 repaired hold on the routed
 ``trf_part`` and passed its whole sign-off run (SIGNOFF PASS). The top
 level is routed to GDS, and its sign-off runs failed (SIGNOFF FAIL), last
 in run T16 on hold, setup and clock pin slew. The ECO on those misses
-(T17) was stopped in its detailed route, and T18 made it again on the
-partition's corrected timing views (record T18). The figures below are taken
+(T17) was stopped in its detailed route, and T18 and T19 made it in two
+rounds on the partition's corrected timing views; T19's sign-off run
+failed on setup (``st_pop``), hold at FF, port skew, signal slew and one
+router marker (record T18). The figures below are taken
 from each run's record, from ``runs/signoff.csv`` or from the report
 named with them.
 
@@ -124,7 +126,8 @@ run's hold repair inserted, where its record gives them.
    T15   t15_top_rebuild        sign-off, FAIL         -25.0     --         -51.2    0         fail   --        7,281
    T16   t16_top_eco            sign-off, FAIL         -25.0     --         -51.2    0         0      --        7,281
    T17   t16_top_eco            detailed route         --        --         --       0         --     --        9,203
-   T18   t18_top_views          eco (estimate)         -46.5     --         +8.0     18        --     --        --
+   T18   t18_top_views          sign-off, FAIL         -75.5     --         -44.9    18        0      5,386     2,583
+   T19   t18_top_views          sign-off, FAIL         -30.9     --         -9.9     --        0      5,420     356
    ====  =====================  =====================  ========  =========  =======  ========  =====  ========  ============
 
 T02 and T03 stopped in global placement with a placement region (GPL-0307,
@@ -171,7 +174,13 @@ BUFx4 go ahead of the top's register roots; seven clock nets get a sink
 buffer; setup and hold are repaired on the extraction with estimates on
 the changed nets (2,583 new cells, SS setup -46.5 ps on ``st_pop``, hold
 +18.8 / +14.4 / +8.0 ps); and the comb via stacks outside the macros are
-taken out before the top is routed again (record T18).
+taken out before the top is routed again (record T18). Its sign-off run
+failed with 25 checks passed. T19 is a second round from T18's routed
+database: one sink buffer taken out, 53 slew repairs, 356 hold cells and
+the route again; its sign-off run failed with 24 checks passed (setup
+-30.9 ps at SS, hold -9.9 ps at FF, port skew 67.4 ps, 72 slew pins, one
+router marker). The hold buffers of T18 and T19 are those of their own
+eco stage; T19's database holds 10,177 in all.
 
 3. Placed cells by kind
 =======================

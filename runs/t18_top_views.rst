@@ -2,9 +2,9 @@
 .. t18_top_views.rst    Partition views with wires, and the top's ECO on them
 .. ============================================================================
 
-==========================================================
-T18 trf_top ECO on the partition's corrected timing views
-==========================================================
+==================================================================
+T18 and T19 trf_top ECO on the partition's corrected timing views
+==================================================================
 
 1. Partition views without wires
 ================================
@@ -147,3 +147,61 @@ of columns 2 and 3: that gave the port skew and the hold misses from the
 hold -63.1 / -57.4 / -54.5 ps at SS / TT / FF, the worst hold on
 ``u_part2``'s ``st_data`` registers into the top's ``st_data`` row
 registers.
+
+5. Second round (run T19)
+=========================
+
+T19 runs ``eco_extract`` and ``eco`` again from T18's routed database
+(``ECO_SOURCE=build/trf_top/eco_r1_final/trf_top.odb``, ``ECO_TAG=_r2``,
+``ECO_EDITS=flow/trf_top/eco_round2_edits.tcl``), then ``eco_route``.
+
+- On T18's extraction: setup -75.3 ps at SS, hold -44.9 / -34.8 / -38.2
+  ps. Group means (ps): SS free 609.9, gated 619.5, partition 640.8; FF
+  free 372.7, gated 388.0, partition 419.4, so no delay step was added.
+- Clock edits: one sink buffer on a sensor clock leaf (65.6 ps), and
+  ``clk_sink_eco_1`` taken out by hand (its reason is in
+  ``eco_round2_edits.tcl``). A net that a sink buffer already drives gets
+  no second one.
+- Repair: 53 pins over 300 ps mended first (53 resized, 28 buffers), then
+  setup and hold: hold +28.0 / +15.8 / +8.0 ps with 356 new cells, setup
+  -55.4 ps at SS on ``st_pop``. The wider legalisation search moved a cell
+  up to 69.7 um.
+- Route: 55 detailed route passes, 1 violation left (M3 spacing between
+  VSS and ``net16095`` at (286.524, 102.029) um), 1 h 27 min on 12 threads.
+
+``signoff run signoff/trf_top.toml -j 14 --record``, run in a checkout of
+commit c43b9bf (the RTL that the layout holds), gave SIGNOFF FAIL with 24
+checks passed:
+
+.. table:: Sign-off of run T19
+
+   ===========  ==============================================================================
+   Check        Result
+   ===========  ==============================================================================
+   slack        setup -30.9 / +139.7 / +228.9 ps at SS / TT / FF (``st_ready`` to
+                ``u_part3/st_pop``, 3 endpoints); hold +22.7 / +8.6 / -9.9 ps (429 endpoints at
+                FF, ``res_data`` into ``u_part3``)
+   clocks       port skew 67.4 ps at SS on 24 register port registers (the first round's sink
+                buffer on ``clknet_leaf_236_clk_regs``); clock pin slew 42.7 ps, passed
+   electrical   72 pins over 320 ps at SS, worst ``hold25895/A`` at 448.4 ps, 65 of them pins
+                of the ECO's strung HB hold cells
+   routing      1 M3 spacing marker, the route's own
+   drc, lvs     passed
+   ir           passed, 0.52% (3.6 mV)
+   ===========  ==============================================================================
+
+Flat timing on the T19 netlists gave setup -77.2 ps at SS (``st_ready``
+to ``st_pop``) and hold -23.3 / -27.9 / -30.4 ps at SS / TT / FF, from
+``u_part1``'s ``st_data`` registers into the top's ``st_data`` row
+registers. The top's own run, timed with the partition's views, reads
+those paths as met; the difference is not traced. T19's final database
+holds 43,759 placed cells, 10,177 of them hold buffers
+(``scripts/cell_count.tcl``).
+
+6. Not run
+==========
+
+The ECO stages of T18 and T19 were run by hand with make's settings, not
+by make, since the corrected views change every top stage's stamp from
+the floorplan on. No release run, hand-off or ``make signoff`` from an
+empty build folder was made.

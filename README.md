@@ -24,47 +24,60 @@ The partition `trf_part` is signed off. Its whole run
 both gave SIGNOFF PASS (run P14, the P13 layout with the bank read bench
 added to its configuration). The top `trf_top` is **not signed off**.
 
-Run T16 is T15's routed top written again before extraction. T15's final
-database had been written after `extract_parasitics`, which drops the
-router's patches, and that alone gave the tens of thousands of DRC and
-router-check markers and the four M2 shapes missing from the GDS. T16's
-whole run `signoff run signoff/trf_top.toml -j 3 --record` gave
-SIGNOFF FAIL with 24 checks passed. The deck's DRC and the GDS
-against the database are clean, and the router check finds only the one
-violation that the detailed route left (an M3 spacing at (545.8, 101.0)
-um). DRC and LVS failed only on the pending rows of T15's markers, which
-this commit removes. It still misses hold (up to 51.2 ps at
-FF, on the partitions' `res_data` and `ld_data` inputs), setup by 25.0
-ps at SS on one `u_cow_seq` path, and clock pin slew on the sensor
-clock's registers (112.4 ps against 60). Each miss stands in
-`signoff/pending` with its cause.
+The partition's timing views and clock report had carried no wire
+(review finding DR-28). Their sessions ran `extract_parasitics`, which
+left every driver unannotated, so that the partitions' insertion read
+186.2 ps at SS against 267.1 ps with wires (sign-off's own run of the
+partition: 275.4 ps), and the views' input hold arcs were 43 to 71 ps
+short. Every top run from T15 to T17 was balanced and repaired against
+those views. The sessions now read their extraction back and stop unless
+every driver with loads is annotated; `make annotation-selftest` sees
+the old sequence fail. The partition's layout is unchanged.
 
-Run T17 is the ECO that aims at those three misses
-(`flow/trf_top/eco_extract.tcl`, `eco.tcl` and `eco_route.tcl`, record
-`runs/t16_top_eco.rst`). On the T15 extraction it takes one delay buffer
-out ahead of the partitions' clock pins, buffers the six clock nets whose
-sinks pass 55 ps at TT, repairs setup and then hold with 1,922 hold cells
-(SS +15.6 ps, TT +14.4 ps, FF +8.0 ps on the extraction with estimates on
-the changed nets), and routes the top again. Its global route had no
-overflow, and its detailed route was left with 169 violations after 17
-passes when the run was stopped at the end of the session, so no figure of T17 stands in the table below.
-`make top-route` routes it again from the eco stage's database.
+Runs T18 and T19 are two rounds of the top's ECO on T15's routed layout,
+made on the corrected views (`flow/trf_top/eco_extract.tcl`, `eco.tcl`,
+`eco_route.tcl`; record `runs/t18_top_views.rst`):
+- T18 took both delay buffers out ahead of the partitions' clock pins,
+  put three BUFx4 ahead of the top's register roots, buffered seven clock
+  nets at their sinks, repaired hold with 2,583 cells, removed the comb
+  via stacks outside the macros and routed the top again. Its whole run
+  gave SIGNOFF FAIL with 25 checks passed.
+- T19 starts from T18's routed database (`ECO_SOURCE`, `ECO_TAG`,
+  `ECO_EDITS`). It takes out the first round's sink buffer on the row
+  port's clock gates (`flow/trf_top/eco_round2_edits.tcl`), buffers a
+  sensor clock leaf, mends 53 pins over 300 ps, repairs hold with 356
+  cells and routes again (1 router violation left after 55 passes).
+  Its whole run, `signoff run signoff/trf_top.toml -j 14 --record` on
+  commit c43b9bf, gave SIGNOFF FAIL with 24 checks passed. DRC, LVS, IR,
+  the grid, power, clock pin slew, equivalence, the bench, coverage and
+  mutants passed. It misses setup by 30.9 ps at SS on `st_ready` to
+  `st_pop`, hold by 9.9 ps at FF (SS and TT met), port skew by 11.8 ps on
+  24 register port registers, the 320 ps slew limit on 72 pins of the
+  ECO's hold cells, and has one M3 spacing marker. Each miss stands in
+  `signoff/pending` with its cause.
 
-The RTL is frozen at commit 237e9a9, the last change to `rtl/`. From here
-on, an RTL change needs a reason from a report, a review finding or a
-failing test, written in its commit.
+The store port is now registered (review finding DR-27, merged at commit
+1fa0796): a spare row beside the output row, so that `st_pop` comes from
+registers and `st_ready` no longer reaches the partitions. The top's
+bench, coverage and mutants pass on it, and it synthesizes to 26,334
+cells. **It is not laid out yet**: T18 and T19 are built from the RTL
+before it, and the next top build starts from synthesis. The same rebuild
+takes the comb stacks out in the grid stage and reads the SDC before the
+global route (DR-25), which then finds the clock nets.
 
-The figures below stand as of the commit that adds run record T16. The
-T15 and T16 layout was routed by the flow at commit 8865c0a (detailed route
-from c9b71db's stages). T16's database was written from it by a
-one-off session outside make that reads the routed database and writes
-it with no extraction, and signed off with the configuration of this
-commit. A make rebuild now runs the ECO stages of T17 instead. Figures
-of runs P13, P14, T14, T15 and T16 are sign-off's own, with extracted
-parasitics. The others use estimated wires and are estimates. Paths
-through the register file and the sensor rest on their typical-only
-views, and power and drop figures on an activity estimate, so those are
-estimates too.
+The RTL was frozen at commit 237e9a9. The store port of DR-27 is the one
+change since, for the reason in its commit.
+
+The figures below stand as of the commit that adds record T19. T18 and
+T19 were made by hand with make's settings from the flow of commit
+c43b9bf on T15's routed database (routed by the flow at commit 8865c0a
+on the views without wire), because the corrected views change the
+stamps of every top stage from the floorplan on; a make rebuild starts
+the top again. Figures of runs P13, P14 and T14 to T19 are sign-off's
+own, with extracted parasitics. The others use estimated wires and are
+estimates. Paths through the register file and the sensor rest on their
+typical-only views, and power and drop figures on an activity estimate,
+so those are estimates too.
 
 | Target                                  | Specification        | Measured                          | Run            |
 |-----------------------------------------|----------------------|-----------------------------------|----------------|
@@ -77,7 +90,7 @@ estimates too.
 | Mutants caught, design's bench          | 26 of 30, 14 of 20   | 30 of 30, 17 of 20 (partition), 29 of 30, 19 of 20 (top) | P14, T15 |
 | Mutants caught with the bank read bench | --                   | 19 of 20 (partition control)      | P14            |
 | Partition cells                         | 22,000 (planned)     | 21,919 at synthesis, 26,013 placed | P13           |
-| Top cells                               | 23,000 (planned)     | 23,185 at synthesis, see below    | T15            |
+| Top cells                               | 26,500 (planned)     | 23,185 at synthesis (26,334 with DR-27), see below | T15   |
 | Partition die area                      | at most 13,600 um2   | 13,558 um2                        | P14            |
 | Top die area (outline box)              | at most 141,000 um2  | 140,873 um2                       | T15            |
 | Partition setup, SS / TT / FF           | WNS >= 0             | +9.9 / +164.1 / +232.6 ps         | P13, P14       |
@@ -86,60 +99,66 @@ estimates too.
 | Partition clock latency, skew, slew     | slew at most 60 ps   | 275.4 ps, 39.4 ps, 38.7 ps        | P13            |
 | Partition static IR drop                | 1.0% of 2% per rail  | 0.62% (4.3 mV)                    | P13            |
 | Partition power on the workload         | --                   | 109.7 mW, 103.8 mW of it macros   | P13            |
-| Top setup, SS / TT / FF                 | WNS >= 0             | -25.0 / +168.4 / +246.0 ps        | T15, T16       |
-| Top hold, SS / TT / FF                  | WNS >= 0             | -37.5 / -42.5 / -51.2 ps          | T15, T16       |
-| Top port-register skew                  | at most 55.6 ps      | passed                            | T15            |
-| Top clock pin slew, TT                  | at most 60 ps        | 112.4 ps, 32 of 4,180 pins over   | T15, T16       |
-| Top signal slew                         | at most 320 ps       | passed (599 ps in T14)            | T15            |
+| Top setup, SS / TT / FF                 | WNS >= 0             | -30.9 / +139.7 / +228.9 ps        | T19            |
+| Top hold, SS / TT / FF                  | WNS >= 0             | +22.7 / +8.6 / -9.9 ps            | T19            |
+| Top port-register skew                  | at most 55.6 ps      | 67.4 ps, 24 of 2,175 over         | T19            |
+| Top clock pin slew, TT                  | at most 60 ps        | 42.7 ps                           | T19            |
+| Top signal slew                         | at most 320 ps       | 448.4 ps, 72 pins over            | T19            |
 | Top nets across a partition             | none                 | 0 (22 in T14)                     | T15            |
-| Static IR drop, top                     | 1.0% of 2% per rail  | 0.26% VDD, 0.52% VSS              | T15            |
+| Static IR drop, top                     | 1.0% of 2% per rail  | 0.52% (3.6 mV)                    | T19            |
 | Static IR drop at the sensor pins       | at most 1%           | 0.038% (0.26 mV at 1.0 mW assumed) | T15           |
-| Flat timing across partition edges      | WNS >= 0             | setup -71.6 ps SS, hold -63.9 / -57.4 / -55.4 ps | T16 |
-| Top DRC, LVS (sign-off's)               | clean                | clean                             | T16            |
-| Top router check (sign-off's)           | clean                | 1 M3 spacing marker               | T16            |
+| Flat timing across partition edges      | WNS >= 0             | setup -77.2 ps SS, hold -23.3 / -27.9 / -30.4 ps | T19 |
+| Top DRC, LVS (sign-off's)               | clean                | clean                             | T19            |
+| Top router check (sign-off's)           | clean                | 1 M3 spacing marker               | T19            |
 | SLVT share of cells                     | at most 32%          | 0% on both final databases        | P13, T14       |
 
 The top's placed cells are counted by kind with `scripts/cell_count.tcl`
-in `runs/runs.rst`, section 3 (P13 and T14). T15 and T16 hold 7,281 hold buffers
-from the tree stage. The repaired placement of T17 holds 42,754 placed
-cells, 9,203 of them hold buffers (1,922 from its eco stage).
+in `runs/runs.rst`, section 3 (P13 and T14). T19's final database holds
+43,759 placed cells: 21,468 logic and flops, 637 clock buffers, 10,177
+hold buffers (7,281 from the tree stage and 2,896 from the two ECO
+rounds), 5,241 port buffers and 6,236 other repair buffers.
 
 ![Routed partition, M2 to M5 (run P13)](doc/img/trf_part_routed.png)
 
-![Routed top level, M2 to M5 (run T15)](doc/img/trf_top_routed.png)
+![Routed top level, M2 to M5 (run T19)](doc/img/trf_top_routed.png)
 
 Open items that are known (each with its figure in `signoff/pending`):
-- Top hold. The result inputs and the load rows into the partitions miss
-  hold at every corner. On the extraction the top's register tree came
-  out 51 ps faster at SS than on the global route, and the partitions'
-  flops trail the free registers by 38 ps at SS and 44 ps at FF (DR-24).
-  The ECO of run T17 aims at it.
-- Top setup at SS, -25.0 ps on a `u_cow_seq` path with a weak cell on a
-  long wire. T17 resizes six cells.
-- Clock pin slew of the sensor clock's registers (a leaf of 197 um) and
-  of `u_part1/clk`. T17 buffers the six clock nets whose sinks pass 55 ps.
-- The router check finds the one M3 spacing violation that T15's
-  detailed route left.
-- The global route finds no clock net, because the SDC is read after it,
-  so the clock layers M4 to M7 never applied (DR-25). T17 keeps that
-  routing so as not to move the clock that its hold repair was made on.
-- Neither way of routing only an ECO's changed nets served at the top
-  (record T16), so `eco_route.tcl` routes the whole top again, which
-  takes about as long as the detailed route stage.
-- The M7 combs over the partitions run the full die height, and their via
-  stacks slowed the detailed route to 3.5 hours. They should stop at their
-  macro's edges.
-- The path from `st_ready` through the store pop logic to the partitions'
-  `st_pop` pins is combinational across the top. The top's own run reads
-  +62.3 ps of setup at SS in T16, but flat timing reads -71.6 ps to the
-  enable of a partition's store clock gate, and the bypass of T17 takes
-  about 28 ps more. By the closure plan it is to be registered, which
-  changes the RTL and the interface and was not done.
+- Top setup at SS on `st_ready` through the store pop logic to the
+  partitions' `st_pop` (-30.9 ps in T19, -75.5 ps in T18). The store port
+  of DR-27 takes `st_ready` off that path; it is merged and not laid out.
+- Top hold at FF, -9.9 ps on 429 result inputs into the partitions (T19).
+  The eco stage repairs to 8 ps on the extraction with estimates on the
+  nets that it changes, which left too little after the route.
+- Port skew, 67.4 ps on the register port's 24 registers (T19). The first
+  ECO round's clock sink rule buffered their leaf for a slew of 55 to
+  60 ps and so delayed them; T18 did the same to the load rows. The rule
+  does not yet weigh port skew.
+- Signal slew on 72 pins of the ECO's hold cells at SS (T19), where HB
+  cells are strung together. The eco stage mends pins over 300 ps only
+  before its hold repair.
+- One M3 spacing marker that T19's detailed route left.
+- Flat timing (T19): setup -77.2 ps at SS on `st_ready` to
+  `st_pop` (DR-27), and hold -23.3 / -27.9 / -30.4 ps at SS / TT / FF from
+  `u_part1`'s `st_data` registers into the top's `st_data` row registers,
+  which the top's own run, timed with the partition's views, reads as met.
+  That difference of about 30 ps between the views and flat timing is not
+  yet traced.
+- The top is not rebuilt on the corrected views and the new store port.
+  A rebuild in a separate build folder reached the global route stage in
+  this work: the tree stage needed the wider legalisation search (82.6 um
+  of largest displacement), and the global route with the clock nets
+  found ran over 50 congestion iterations. It is not part of any figure.
+- The legaliser's wider search in the eco stage moves some new cells up
+  to 70 um.
+- `eco_route.tcl` routes the whole top again (1 h 38 min on 12 threads in
+  T18), since neither way of routing only an ECO's changed nets served.
+- The partition's detailed route stage reports slack after an extraction
+  that it does not read back (its own report only; no view comes from it).
 - One partition mutant (95) survives the bank read bench. It only adds
   loads of a result stage whose write enable stays low (record b01).
 - The release runs of 1.0, the hand-off views from the final databases
-  and `make signoff` from an empty build folder were not run, since the top
-  is not signed off.
+  and `make signoff` from an empty build folder were not run, since the
+  top is not signed off.
 
 ## Building and testing
 
@@ -158,6 +177,7 @@ Debian package rumur.
 | `make part-abstract`        | partition LEF and Liberty per corner for the top                 |
 | `make part-final`           | partition routed, hold-repaired on the routed layout (`part-eco`), GDS, scan shift simulation, views and clock report |
 | `make top-route`            | top clock tree, global and detailed route, and the eco stages: extraction and clock edits, setup and hold repair, and the route again that writes the final database |
+| `make annotation-selftest`  | the partition's view sessions' annotation check, seen failing on a session that does not read its extraction back |
 | `make top-crossings`        | fails on a top net with pins on both sides of the partitions (`-selftest` moves a driver south) |
 | `make sensor-drop`          | static drop at the sensor's supply pins from the top's sign-off maps (`-selftest` lowers a pin) |
 | `make handoff`              | hand-off views of both levels into `build/handoff`, with `make handoff-check` and its self-test |
