@@ -190,6 +190,10 @@ checks passed:
    ir           passed, 0.52% (3.6 mV)
    ===========  ==============================================================================
 
+With the pending rows of the commit that adds this section, a run of
+``--only slack,clocks,electrical,routing`` on the same layout read all
+four checks OPEN.
+
 Flat timing on the T19 netlists gave setup -77.2 ps at SS (``st_ready``
 to ``st_pop``) and hold -23.3 / -27.9 / -30.4 ps at SS / TT / FF, from
 ``u_part1``'s ``st_data`` registers into the top's ``st_data`` row

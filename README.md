@@ -54,7 +54,8 @@ made on the corrected views (`flow/trf_top/eco_extract.tcl`, `eco.tcl`,
   `st_pop`, hold by 9.9 ps at FF (SS and TT met), port skew by 11.8 ps on
   24 register port registers, the 320 ps slew limit on 72 pins of the
   ECO's hold cells, and has one M3 spacing marker. Each miss stands in
-  `signoff/pending` with its cause.
+  `signoff/pending` with its cause; with these rows, a run of the four
+  checks (`--only slack,clocks,electrical,routing`) reads all four OPEN.
 
 The store port is now registered (review finding DR-27, merged at commit
 1fa0796): a spare row beside the output row, so that `st_pop` comes from
@@ -104,9 +105,9 @@ so those are estimates too.
 | Top port-register skew                  | at most 55.6 ps      | 67.4 ps, 24 of 2,175 over         | T19            |
 | Top clock pin slew, TT                  | at most 60 ps        | 42.7 ps                           | T19            |
 | Top signal slew                         | at most 320 ps       | 448.4 ps, 72 pins over            | T19            |
-| Top nets across a partition             | none                 | 0 (22 in T14)                     | T15            |
+| Top nets across a partition             | none                 | 0 (22 in T14)                     | T19            |
 | Static IR drop, top                     | 1.0% of 2% per rail  | 0.52% (3.6 mV)                    | T19            |
-| Static IR drop at the sensor pins       | at most 1%           | 0.038% (0.26 mV at 1.0 mW assumed) | T15           |
+| Static IR drop at the sensor pins       | at most 1%           | 0.038% (0.26 mV at 1.0 mW assumed) | T19           |
 | Flat timing across partition edges      | WNS >= 0             | setup -77.2 ps SS, hold -23.3 / -27.9 / -30.4 ps | T19 |
 | Top DRC, LVS (sign-off's)               | clean                | clean                             | T19            |
 | Top router check (sign-off's)           | clean                | 1 M3 spacing marker               | T19            |
@@ -146,8 +147,11 @@ Open items that are known (each with its figure in `signoff/pending`):
 - The top is not rebuilt on the corrected views and the new store port.
   A rebuild in a separate build folder reached the global route stage in
   this work: the tree stage needed the wider legalisation search (82.6 um
-  of largest displacement), and the global route with the clock nets
-  found ran over 50 congestion iterations. It is not part of any figure.
+  of largest displacement, setup -50.9 ps after it), and the global route,
+  which found 690 clock nets, was still removing overflow after three
+  hours when it was stopped. The clock nets' rule on M4 to M7 and the
+  spare rows in the south strip are the likely causes, not yet read from
+  its congestion map. It gives no figure here.
 - The legaliser's wider search in the eco stage moves some new cells up
   to 70 um.
 - `eco_route.tcl` routes the whole top again (1 h 38 min on 12 threads in
@@ -156,6 +160,8 @@ Open items that are known (each with its figure in `signoff/pending`):
   that it does not read back (its own report only; no view comes from it).
 - One partition mutant (95) survives the bank read bench. It only adds
   loads of a result stage whose write enable stays low (record b01).
+- The top's scan shift simulation was not run on T18 or T19 (its make
+  target would rebuild the top from the floorplan on the new views).
 - The release runs of 1.0, the hand-off views from the final databases
   and `make signoff` from an empty build folder were not run, since the
   top is not signed off.
