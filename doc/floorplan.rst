@@ -60,8 +60,20 @@ notch face is rounded up to a row boundary.
    =====================  =====================================  ==========
 
 Every channel between a partition and another partition or an edge of the
-die, the notch faces included, is at most 12 um. The rows stop 3 um from
-every block, so the 6 um channels carry power and wires but no cells.
+die, the notch faces included, is at most 12 um. The rows stop 3 um east
+and west of every block, and row pieces under 3 um wide are dropped, so
+the 6 um channels carry power and wires but no cells. North and south of
+the partitions the rows stop two rows (0.54 um) short, so that the south
+strip and the notch channel each keep 24 rows (6.48 um) for the operand,
+result, load and store rows and their buffers. The sensor keeps its 3 um
+row cut on every side.
+
+With the rows 3 um short on every side, the two strips kept 15 rows
+(4.0 um). In the rebuild with the spare store rows the strip under the
+notch was full: the tree stage's legalisation took 320 hold buffers up to
+80 um away, into the east edge channel's 1.9 um row pieces, and their
+wires back across ``u_part3`` left the global route with an overflow of
+268,276 after five iterations (design review, finding DR-29).
 
 2. Partitions
 =============

@@ -14,8 +14,10 @@ set extract_dir  $::env(TOP_BUILD)/eco_extract
 file mkdir $out_dir
 
 # Hold at the partitions' pins reads a few ps worse in flat timing than at
-# the top alone, so the repair aims 8 ps above zero
-set hold_margin  8
+# the top alone, and the route after this stage took up to 18 ps from the
+# repaired paths (8 ps on the estimate, -9.9 ps at FF after the route in
+# run T19), so the repair aims 15 ps above zero
+set hold_margin  15
 set setup_margin 5
 
 # ----------------------------------------------------------------------------
@@ -96,6 +98,42 @@ proc clock_sink_buffer {net_name master x y pins} {
   [$inst findITerm Y] connect $out
   [$inst findITerm A] connect $net
   $net rename ${net_name}_eco
+  incr edit_count
+}
+# The same, with the new buffer beside the net's driver: a copy of the
+# driver on the driver's input net takes the far sinks, so that they stay
+# at the driver's level of the tree. Both changed nets are renamed.
+proc clock_sink_split {net_name master x y pins} {
+  global block edit_count eco_tag
+  set net    [$block findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "eco: clock net $net_name has no driver to split beside"
+  }
+  set source [[$driver findITerm A] getNet]
+  set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $master] clk_sink_eco${eco_tag}_$edit_count]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set out    [odb::dbNet_create $block clk_sink_eco${eco_tag}_${edit_count}_net]
+  $out setSigType CLOCK
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set sink  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set iterm [$sink findITerm [string range $pin [expr {$slash + 1}] end]]
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$inst findITerm Y] connect $out
+  [$inst findITerm A] connect $source
+  $net rename ${net_name}_eco
+  if {[llength [$source getBTerms]] == 0} {
+    $source rename "[$source getName]_eco"
+  }
   incr edit_count
 }
 # A delay buffer ahead of the partitions' clock pins is taken out by
@@ -265,10 +303,29 @@ foreach inst $new_insts {
   dict incr starts $where
 }
 puts "eco: new cells start over [dict get $starts]"
+set start_xy     [dict create]
+foreach inst $new_insts {
+  dict set start_xy [$inst getName] [$inst getLocation]
+}
 if {[catch {detailed_placement} message]} {
   puts "eco: legalisation stopped ($message), again with a wider search"
   detailed_placement -max_displacement {3000 400}
 }
+# A hold cell taken far from its load drives a long wire: 64 of run T19's
+# 72 pins over the slew limit were on such cells
+set far_moves    0
+set max_move     0.0
+foreach inst $new_insts {
+  lassign [dict get $start_xy [$inst getName]] x0 y0
+  lassign [$inst getLocation] x1 y1
+  set move [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]
+  set max_move [expr {max($max_move, $move)}]
+  if {$move > 10.0} {
+    incr far_moves
+  }
+}
+puts [format "eco: legalisation moved %d of %d new cells over 10 um, at most %.1f um" \
+  $far_moves [llength $new_insts] $max_move]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED

@@ -74,6 +74,13 @@ report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical.r
 # Sign-off holds every register and partition clock pin to 60 ps at TT.
 # Where a clock net's sinks pass 55 ps, the sinks over 50 ps get a buffer
 # of their own at their centre, so that the far wire is driven afresh.
+# Where the net's driver is a tree buffer, the new buffer is of the same
+# cell and hangs on the driver's input net, beside the driver: the far
+# sinks stay at the same level of the tree. A buffer in series behind the
+# driver put them a buffer's delay late, and the register port's 24
+# registers on such a leaf sat 67.4 ps after the mean arrival against
+# 55.6 ps (run T19). A net driven by another cell (a clock gate, an input)
+# keeps the buffer in series.
 # The edits are written as a script for the eco stage, which applies them
 # to the routed database before it reads this extraction.
 set act_limit    55.0
@@ -129,9 +136,28 @@ foreach net [$block getNets] {
   set x [expr {$sum_x / [llength $far]}]
   set y [expr {$sum_y / [llength $far]}]
   set master [expr {$macro ? "BUFx12_ASAP7_75t_$primary_vt" : "BUFx4_ASAP7_75t_$primary_vt"}]
-  puts $edits [list clock_sink_buffer [$net getName] $master $x $y $names]
-  puts [format "eco_extract: clock net %s, worst sink slew %.1f ps, %d sinks over %.0f ps get a %s at (%.2f, %.2f) um" \
-    [$net getName] $worst [llength $far] $far_limit $master [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  set kind   in_series
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    set upstream [[$driver findITerm A] getNet]
+    if {$upstream ne "NULL" && [$upstream getSigType] eq "CLOCK"} {
+      set kind   beside_driver
+      set master [[$driver getMaster] getName]
+    }
+  }
+  if {$kind eq "beside_driver"} {
+    puts $edits [list clock_sink_split [$net getName] $master $x $y $names]
+  } else {
+    puts $edits [list clock_sink_buffer [$net getName] $master $x $y $names]
+  }
+  puts [format "eco_extract: clock net %s, worst sink slew %.1f ps, %d sinks over %.0f ps get a %s %s at (%.2f, %.2f) um" \
+    [$net getName] $worst [llength $far] $far_limit $master [string map {_ " "} $kind] \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
   incr count
 }
 close $edits

@@ -138,12 +138,55 @@ foreach name {u_part0 u_part1 u_part2 u_part3} {
 # Rows and taps
 # ============================================================================
 
-# Rows stop at the sensor's halo, and at the same distance from the
-# partitions, so the channels between the partitions hold no cells.
+# The rows stop 3 um east and west of every block, so the 6 um channels
+# between the partitions and at the die edges hold no cells, and row pieces
+# narrower than 3 um are dropped (the edge channels kept 1.9 um pieces).
+# North and south of the partitions they stop two rows short. With 3 um
+# there, the 8.1 um strips over the partitions' pin edges kept 4.0 um of
+# rows: the strip under the notch was full, and the tree stage's legaliser
+# took 320 hold buffers up to 80 um away into the east edge channel, whose
+# wires across u_part3 left the global route with an overflow of 268,276
+# (rebuild with the spare store rows).
+set part_row_gap [expr {2 * $row_height}]
+cut_rows -endcap_master $tap_cell \
+  -halo_width_x $sensor_halo -halo_width_y $part_row_gap -row_min_width 3.0
+
+# The sensor keeps its 3 um row cut on every side: the rows that cross its
+# halo box are split at it.
+set halo_box [list [dbu [expr {$sx0 - $sensor_halo}]] [dbu [expr {$sy0 - $sensor_halo}]] \
+                   [dbu [expr {$sx1 + $sensor_halo}]] [dbu [expr {$sy1 + $sensor_halo}]]]
+lassign $halo_box hx0 hy0 hx1 hy1
+set min_piece [dbu 3.0]
+set split_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $hx0 || [$box xMin] >= $hx1 || [$box yMax] <= $hy0 || [$box yMin] >= $hy1} {
+    continue
+  }
+  set site   [$row getSite]
+  set pitch  [$row getSpacing]
+  set name   [$row getName]
+  set orient [$row getOrient]
+  lassign [$row getOrigin] ox oy
+  set x_end  [$box xMax]
+  odb::dbRow_destroy $row
+  incr split_rows
+  set west_sites [expr {($hx0 - $ox) / $pitch}]
+  if {$west_sites * $pitch >= $min_piece} {
+    odb::dbRow_create $block ${name}_w $site $ox $oy $orient HORIZONTAL $west_sites $pitch
+  }
+  set east_x     [expr {$ox + (($hx1 - $ox + $pitch - 1) / $pitch) * $pitch}]
+  set east_sites [expr {($x_end - $east_x) / $pitch}]
+  if {$east_sites * $pitch >= $min_piece} {
+    odb::dbRow_create $block ${name}_e $site $east_x $oy $orient HORIZONTAL $east_sites $pitch
+  }
+}
+puts "floorplan: $split_rows rows split at the sensor's halo"
+
 tapcell -distance 25 \
   -tapcell_master $tap_cell \
   -endcap_master $tap_cell \
-  -halo_width_x $sensor_halo -halo_width_y $sensor_halo
+  -halo_width_x $sensor_halo -halo_width_y $part_row_gap -row_min_width 3.0
 
 # ============================================================================
 # Pins
