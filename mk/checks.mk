@@ -122,9 +122,12 @@ FLAT_PART_V    := $(BUILD)/signoff/trf_part/layout/final.v
 FLAT_TOP_V     := $(BUILD)/signoff/trf_top/layout/final.v
 FLAT_SOURCE    ?= $(if $(and $(wildcard $(FLAT_PART_V)),$(wildcard $(FLAT_TOP_V))),final,estimate)
 FLAT_ESTIMATE  := $(FLAT_DIR)/estimate/trf_part.v $(FLAT_DIR)/estimate/trf_top.v
-FLAT_NEEDS     := $(if $(filter estimate,$(FLAT_SOURCE)),$(FLAT_ESTIMATE))
+FLAT_JOINED    := $(foreach corner,SS TT FF,$(FLAT_DIR)/$(FLAT_SOURCE)/joined/$(corner).spef)
+FLAT_NEEDS     := $(if $(filter estimate,$(FLAT_SOURCE)),$(FLAT_ESTIMATE)) $(FLAT_JOINED)
+FLAT_PARTS     := u_part0 u_part1 u_part2 u_part3
+SPEF_JOIN      := python3 scripts/spef_join.py --instances $(FLAT_PARTS)
 
-.PHONY: flat-timing flat-timing-selftest
+.PHONY: flat-timing flat-timing-selftest spef-join-selftest
 
 $(FLAT_DIR)/estimate/trf_part.v: $(PART_PLACE) scripts/flat_estimate.tcl
 	@mkdir -p $(FLAT_DIR)/estimate
@@ -137,6 +140,20 @@ $(FLAT_DIR)/estimate/trf_top.v: $(TOP_PLACE) scripts/flat_estimate.tcl
 	@FLAT_DB=$(TOP_PLACE) FLAT_OUT=$(FLAT_DIR)/estimate $(OPENROAD) scripts/flat_estimate.tcl \
 	  > $(FLAT_DIR)/estimate/trf_top.log 2>&1 || { tail -20 $(FLAT_DIR)/estimate/trf_top.log; exit 1; }
 	@grep "^flat_estimate:" $(FLAT_DIR)/estimate/trf_top.log
+
+# The nets across the partition edges, joined into one file per corner
+$(FLAT_DIR)/final/joined/%.spef: $(BUILD)/signoff/trf_part/parasitics/%.spef \
+    $(BUILD)/signoff/trf_top/parasitics/%.spef scripts/spef_join.py
+	@mkdir -p $(@D)
+	@$(SPEF_JOIN) --part $(word 1,$^) --top $(word 2,$^) --out $@ > $(@:.spef=.log) 2>&1 \
+	  || { cat $(@:.spef=.log); rm -f $@; exit 1; }
+	@grep "^spef_join:" $(@:.spef=.log)
+
+$(FLAT_DIR)/estimate/joined/%.spef: $(FLAT_ESTIMATE) scripts/spef_join.py
+	@mkdir -p $(@D)
+	@$(SPEF_JOIN) --part $(FLAT_DIR)/estimate/trf_part.spef --top $(FLAT_DIR)/estimate/trf_top.spef \
+	  --out $@ > $(@:.spef=.log) 2>&1 || { cat $(@:.spef=.log); rm -f $@; exit 1; }
+	@grep "^spef_join:" $(@:.spef=.log)
 
 # One corner a session, three sessions at a time
 flat-timing: $(FLAT_NEEDS)
@@ -172,6 +189,37 @@ flat-timing-selftest: $(FLAT_NEEDS)
 	fi
 	@grep -E "^flat_timing: func SS setup WNS -[0-9]{3}" $(FLAT_DIR)/selftest/sta.log
 	@echo "flat-timing-selftest: PASS, the 500 ps clock failed flat timing"
+
+# The hand-written case of tests/cases/spef_join must join and give wire
+# delay on both sides of each edge, and fail without its joined file, with
+# capacitance in fF in the partition's file, or with a partition port renamed.
+JOIN_CASE      := tests/cases/spef_join
+JOIN_TEST      := $(CHECK_BUILD)/spef_join_selftest
+JOIN_CASE_RUN  := python3 scripts/spef_join.py --top $(JOIN_CASE)/join_top.spef --instances u_part0 u_part1
+
+spef-join-selftest:
+	@rm -rf $(JOIN_TEST) && mkdir -p $(JOIN_TEST)
+	@$(JOIN_CASE_RUN) --part $(JOIN_CASE)/join_part.spef --out $(JOIN_TEST)/joined.spef \
+	  > $(JOIN_TEST)/good.log 2>&1 || { cat $(JOIN_TEST)/good.log; exit 1; }
+	@grep "^spef_join: 7 nets joined (4 driven inside a partition, 3 reaching several partitions)" $(JOIN_TEST)/good.log
+	@JOIN_SPEF=$(JOIN_TEST)/joined.spef sta -no_splash -exit $(JOIN_CASE)/join_check.tcl \
+	  > $(JOIN_TEST)/check.log 2>&1; grep "^join_check:" $(JOIN_TEST)/check.log \
+	  || { tail -5 $(JOIN_TEST)/check.log; exit 1; }
+	@grep -q "^join_check: PASS" $(JOIN_TEST)/check.log
+	@sta -no_splash -exit $(JOIN_CASE)/join_check.tcl > $(JOIN_TEST)/unjoined.log 2>&1; true
+	@grep "^join_check: FAIL, 7 drivers are partially unannotated" $(JOIN_TEST)/unjoined.log \
+	  || { echo "spef-join-selftest: the split nets were not caught"; tail -5 $(JOIN_TEST)/unjoined.log; exit 1; }
+	@sed 's/^\*C_UNIT 1 PF/*C_UNIT 1 FF/' $(JOIN_CASE)/join_part.spef > $(JOIN_TEST)/unit.spef
+	@sed 's/din\[1\]/dix[1]/' $(JOIN_CASE)/join_part.spef > $(JOIN_TEST)/port.spef
+	@for bad in unit port; do \
+	  if $(JOIN_CASE_RUN) --part $(JOIN_TEST)/$$bad.spef --out $(JOIN_TEST)/$$bad.joined.spef \
+	      > $(JOIN_TEST)/$$bad.log 2>&1; then \
+	    cat $(JOIN_TEST)/$$bad.log; echo "spef-join-selftest: the $$bad case passed"; exit 1; \
+	  fi; \
+	done
+	@grep "^spef_join: FAIL, \*C_UNIT differs" $(JOIN_TEST)/unit.log
+	@grep -o "^spef_join: FAIL, pin u_part1:din\[1\] of net link\[1\] is not a port" $(JOIN_TEST)/port.log
+	@echo "spef-join-selftest: PASS, the case joined and its bad copies failed"
 
 # ----------------------------------------------------------------------------
 # Whole sign-off of both levels

@@ -58,6 +58,9 @@ step fourstate-selftest make fourstate-selftest
 step slvt make slvt SLVT_INPUTS="build/trf_part/ci/trf_part.odb build/trf_top/synth/trf_top.v"
 step slvt-selftest make slvt-selftest
 
+# Nets joined across the partition edges, on the hand-written case
+step spef-join-selftest make spef-join-selftest
+
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -4,7 +4,8 @@
 
 # Run as: FLAT_SOURCE=final FLAT_MODE=func FLAT_CORNER=SS sta -no_splash -exit scripts/flat_timing.tcl
 # FLAT_SOURCE=estimate reads the netlists and placement parasitics that
-# scripts/flat_estimate.tcl writes from the placed databases.
+# scripts/flat_estimate.tcl writes from the placed databases. Both sources
+# need the nets across the partition edges that scripts/spef_join.py joins.
 
 proc stop {text} {
   puts "flat_timing: FAIL, $text"
@@ -44,12 +45,13 @@ if {$source eq "final"} {
   set part_spef    $build/flat_timing/estimate/trf_part.spef
   set top_spef     $build/flat_timing/estimate/trf_top.spef
 }
+set joined_spef  $build/flat_timing/$source/joined/$corner.spef
 set sdc          constraints/trf_top_$mode.sdc
 if {[info exists ::env(FLAT_SDC)]} {
   set sdc $::env(FLAT_SDC)
 }
 set sensor_lib   views/trf_sensor_[string tolower $corner].lib
-foreach file [list $part_netlist $top_netlist $part_spef $top_spef $sdc $sensor_lib] {
+foreach file [list $part_netlist $top_netlist $part_spef $top_spef $joined_spef $sdc $sensor_lib] {
   if {![file isfile $file]} {
     stop "missing input $file"
   }
@@ -104,15 +106,24 @@ foreach cell $cells {
   }
 }
 
+# Each level's file holds only its own part of a net that crosses a
+# partition edge, and the timer joins no network across the edge. The
+# joined file is read last, so the driver of such a net finds one network
+# that reaches every load.
 set partitions   {u_part0 u_part1 u_part2 u_part3}
 proc read_parasitics {} {
-  global partitions part_spef top_spef
+  global partitions part_spef top_spef joined_spef
   foreach instance $partitions {
     read_spef -path $instance $part_spef
   }
   read_spef $top_spef
+  read_spef $joined_spef
 }
 read_parasitics
+
+set handle       [open $joined_spef]
+set joined_nets  [regexp -all -line {^\*D_NET } [read $handle]]
+close $handle
 
 # ============================================================================
 # Constraints
@@ -141,23 +152,15 @@ read_parasitics
 # Annotation
 # ============================================================================
 
-# Only nets without a load may lack parasitics. A net that crosses a
-# partition edge is read in two parts, each level's own, and the timer joins
-# no network across the edge: the driver sees its own level's wire, and a
-# load beyond the edge gets no wire delay. Any other partial net fails.
+# Only nets without a load may lack parasitics. A driver that misses some
+# of its loads fails, within one level or across an edge, since a load left
+# out of the network gets no wire delay.
 with_output_to_variable annotation {
   report_parasitic_annotation -report_unannotated
 }
 set handle       [open $out_dir/annotation.rpt w]
 puts $handle $annotation
 close $handle
-
-proc level_of {name} {
-  if {[regexp {^(u_part\d)/} $name -> instance]} {
-    return $instance
-  }
-  return top
-}
 
 proc loads_of {name} {
   set port [get_ports -quiet $name]
@@ -177,22 +180,16 @@ proc loads_of {name} {
 }
 
 set section      ""
-set split_nets   0
 set driver       ""
 foreach line [split $annotation "\n"] {
   if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
     set section $kind
   } elseif {[regexp {^  (\S+)$} $line -> load] && $section eq "partially unannotated" && $driver ne ""} {
-    if {[level_of $driver] eq [level_of [string map {\\ {}} $load]]} {
-      stop "$driver has no parasitics to $load within one level"
-    }
+    stop "$driver has no parasitics to [string map {\\ {}} $load]"
   } elseif {[regexp {^ (\S+)$} $line -> driver]} {
     set driver [string map {\\ {}} $driver]
     if {$section eq "unannotated" && [loads_of $driver] > 0} {
       stop "$driver drives loads without parasitics"
-    }
-    if {$section eq "partially unannotated"} {
-      incr split_nets
     }
   } elseif {[string trim $line] ne ""} {
     stop "unparsed annotation line: $line"
@@ -247,8 +244,8 @@ foreach {side check} {max setup min hold} {
   if {$across eq ""} {
     stop "no $check paths across the partition edges in $mode at $corner"
   }
-  puts [format "flat_timing: %s %s %s WNS %+.1f ps TNS %.1f ps over %d endpoints, across partition edges %+.1f ps (%s, %d nets split at an edge)" \
-    $mode $corner $check $worst $total $count [lindex $across 0] $label $split_nets]
+  puts [format "flat_timing: %s %s %s WNS %+.1f ps TNS %.1f ps over %d endpoints, across partition edges %+.1f ps (%s, %d nets joined at an edge)" \
+    $mode $corner $check $worst $total $count [lindex $across 0] $label $joined_nets]
   if {$worst < 0} {
     incr failures
   }
