@@ -215,16 +215,6 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 set_max_transition 150 [current_design]
 
-# The partition's views hold one table per arc, made with the partition's
-# late derate, so their clock-to-output arcs read long for hold: u_part1's
-# st_data[76] is 202.6 ps at FF in the view against 166.3 ps in flat
-# timing on sign-off's extraction (run T19), a ratio of 0.82 (0.83 at TT,
-# 0.85 at SS), and flat timing missed hold by up to 30.4 ps on such paths
-# that the top's own run read as met. Here the hold repair takes the
-# partitions' delay arcs at 0.82 as their early delay. Their timing checks
-# and the setup paths keep the views' figures.
-set_timing_derate -early 0.82 -cell_delay [get_cells {u_part0 u_part1 u_part2 u_part3}]
-
 proc report_slack {label} {
   global corners
   set line "eco: $label"
