@@ -15,12 +15,12 @@ read_guides $::env(TOP_BUILD)/groute/trf_top.guide
 # ----------------------------------------------------------------------------
 
 # The eco stages route every net again from the repaired placement, so this
-# route only has to give them an extraction, and it stops after 12 passes.
-# In run T20 the violations stood at 87 from the eighth pass on, and the
-# router's stubborn-tile passes then outgrew the machine's memory on 12
-# threads.
+# route only has to give them an extraction, and it stops after 11 passes,
+# before the router's first stubborn-tile pass. In run T20 the violations
+# stood at 87 from the eighth pass on, and that pass outgrew the machine's
+# 47 GB on 12 threads.
 detailed_route \
-  -droute_end_iter 12 \
+  -droute_end_iter 11 \
   -output_drc $out_dir/drc.rpt \
   -output_maze $out_dir/maze.log \
   -drc_report_iter_step 10 \
