@@ -130,7 +130,21 @@ proc clock_sink_split {net_name master x y pins} {
   }
   [$inst findITerm Y] connect $out
   [$inst findITerm A] connect $source
-  $net rename ${net_name}_eco
+
+  # Where every sink moved, the copy takes the driver's place, since a
+  # driver left without loads gets no route guide (DRT-0222 in run T20)
+  set loads  0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  } else {
+    $net rename ${net_name}_eco
+  }
   if {[llength [$source getBTerms]] == 0} {
     $source rename "[$source getName]_eco"
   }
