@@ -121,6 +121,31 @@ the run that covers it.
             so the top was balanced 57 to 81 ps                ps at FF (estimated), then repairs hold
             early, and the views' input hold arcs
             were 43 to 71 ps short
+   DR-29    the rows stopped 3 um from every block,  high      the rows stop 3 um east and west of each       global route of run T20, no overflow after
+            so the 8.1 um strips over the                      block and two rows north and south, pieces     35 s; ``make top-check-floorplan``
+            partitions' pin edges kept 4.0 um of               under 3 um are dropped, and the sensor keeps
+            rows; with the spare store rows the                its 3 um cut on every side
+            strip under the notch was full, the
+            tree stage's legaliser took 320 hold
+            buffers up to 80 um into the east edge
+            channel, and the global route kept an
+            overflow of 268,276
+   DR-30    the eco stage's clock sink buffer went   medium    where the driver is a tree buffer, the sink    sign-off's clock pin slew, run T20 (55.8
+            in series behind the leaf driver, so               buffer is a copy of it on the driver's input   ps); its port skew misses on the load rows
+            the far sinks came a buffer's delay                net, so the far sinks stay at the same tree    for another cause (64.4 ps)
+            late: 24 register port registers sat               level; where every sink moves, the copy takes
+            67.4 ps after the mean arrival against             the driver's place
+            55.6 ps (run T19)
+   DR-31    flat timing read each net across a       high      the flat timing check joins each such net      ``make spef-join-selftest``; flat timing of
+            partition edge in two parts, and the               into one network under the top net's name      T19 again: hold +22.0 / +8.3 / -16.9 ps,
+            timer gave a load beyond the edge no               (5,414 nets on T19) and fails on any           setup -103.8 ps at SS
+            wire delay: on u_part1's st_data[76]               partially annotated driver
+            path it dropped 40.3 ps of clock wire
+            into the partition and 27.4 ps of
+            output wire, so flat hold read -30.4 ps
+            at FF where the top's own run read
+            +62.5 ps, and flat setup read 26.6 ps
+            optimistic
    =======  =======================================  ========  =============================================  ============================================
 
 2. Model counterexamples

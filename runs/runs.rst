@@ -8,14 +8,13 @@ Phrae-TRF flow runs
 
 The partition is signed off. Run P13 repaired hold on the routed
 ``trf_part`` and passed its whole sign-off run (SIGNOFF PASS). The top
-level is routed to GDS, and its sign-off runs failed (SIGNOFF FAIL), last
-in run T16 on hold, setup and clock pin slew. The ECO on those misses
-(T17) was stopped in its detailed route, and T18 and T19 made it in two
-rounds on the partition's corrected timing views; T19's sign-off run
-failed on setup (``st_pop``), hold at FF, port skew, signal slew and one
-router marker (record T18). The figures below are taken
-from each run's record, from ``runs/signoff.csv`` or from the report
-named with them.
+level is routed to GDS, and its sign-off runs failed (SIGNOFF FAIL). T18
+and T19 were two ECO rounds on T15's layout and the partition's corrected
+views. T20 rebuilt the top from synthesis with the registered store port;
+its sign-off run failed on setup and hold, port skew, the check against
+the RTL and the partition's level (record T20). The figures below are
+taken from each run's record, from ``runs/signoff.csv`` or from the
+report named with them.
 
 1. Partition trf_part
 =====================
@@ -52,6 +51,7 @@ core of 13,036 um2.
    P12   p12_routed             sign-off, FAIL         +35.2     0.0     -4.4     0 (28.1%)     0      7,436 (57%)
    P13   p13_hold_eco           sign-off, PASS         +9.9      0.0     +5.4     --            0      7,537 (58%)
    P14   b01_bank_access_check  sign-off, PASS         +9.9      0.0     +5.4     --            0      7,537 (58%)
+   P15   t20_top_rebuild        sign-off, PASS         +9.9      0.0     +5.4     --            0      7,537 (58%)
    ====  =====================  =====================  ========  ======  =======  ============  =====  ==================
 
 P05 differs from P04 only in the result inputs' minimum delay (0 to 15 ps,
@@ -84,6 +84,11 @@ again, and its whole sign-off run passed. Its area was read with
 P14 is the P13 layout signed off again with the bank read bench added to
 the partition's configuration (record b01). Its whole run and its release
 run (``--release``) both gave SIGNOFF PASS, with the same figures as P13.
+
+P15 is the same layout signed off again on the RTL with the registered
+store port of the top (DR-27), since the top's ``levels`` check found P14
+older than ``rtl/trf_row_port.sv``. The partition's own RTL is unchanged,
+and its whole run gave SIGNOFF PASS with the same slack and drop.
 
 A global route probe on the P04 database, with a layer adjustment of 0.25 on
 M2 to M6, reported no overflow at 24% usage (record P03).
@@ -128,6 +133,7 @@ run's hold repair inserted, where its record gives them.
    T17   t16_top_eco            detailed route         --        --         --       0         --     --        9,203
    T18   t18_top_views          sign-off, FAIL         -75.5     --         -44.9    18        0      5,386     2,583
    T19   t18_top_views          sign-off, FAIL         -30.9     --         -9.9     --        0      5,420     356
+   T20   t20_top_rebuild        sign-off, FAIL         -47.2     --         -20.4    0         0      6,232     12,767
    ====  =====================  =====================  ========  =========  =======  ========  =====  ========  ============
 
 T02 and T03 stopped in global placement with a placement region (GPL-0307,
@@ -181,6 +187,15 @@ the route again; its sign-off run failed with 24 checks passed (setup
 -30.9 ps at SS, hold -9.9 ps at FF, port skew 67.4 ps, 72 slew pins, one
 router marker). The hold buffers of T18 and T19 are those of their own
 eco stage; T19's database holds 10,177 in all.
+
+T20 rebuilt the top from synthesis with the store port of DR-27, on the
+partition's views with wires, with the rows two rows from the
+partitions' pin edges (DR-29). Its global route had no overflow, its
+first detailed route stopped after 11 passes with 37 violations, and the
+eco stage repaired hold with 1,748 HB4xp67 cells on the extraction before
+the top was routed again with no violation. Its sign-off run failed with
+23 checks passed (record T20). Its hold buffers are the 11,019 of the tree
+stage and the 1,748 of the eco stage.
 
 3. Placed cells by kind
 =======================
