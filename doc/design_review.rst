@@ -131,10 +131,10 @@ the run that covers it.
             channel, and the global route kept an
             overflow of 268,276
    DR-30    the eco stage's clock sink buffer went   medium    where the driver is a tree buffer, the sink    sign-off's clock pin slew, run T20 (55.8
-            in series behind the leaf driver, so               buffer is a copy of it on the driver's input   ps); its port skew misses on the load rows
-            the far sinks came a buffer's delay                net, so the far sinks stay at the same tree    for another cause (64.4 ps)
-            late: 24 register port registers sat               level; where every sink moves, the copy takes
-            67.4 ps after the mean arrival against             the driver's place
+            in series behind the leaf driver, so               buffer is a copy of it on the driver's input   ps). Open: the partition branches' copies
+            the far sinks came a buffer's delay                net, so the far sinks stay at the same tree    sit midway between two pins 160 um apart,
+            late: 24 register port registers sat               level; where every sink moves, the copy takes  which leaves 189 to 208 ps at the
+            67.4 ps after the mean arrival against             the driver's place                             partitions' clk pins (``make top-report``)
             55.6 ps (run T19)
    DR-31    flat timing read each net across a       high      the flat timing check joins each such net      ``make spef-join-selftest``; flat timing of
             partition edge in two parts, and the               into one network under the top net's name      T19 again: hold +22.0 / +8.3 / -16.9 ps,

@@ -232,7 +232,22 @@ the partitions' registers too. The worst flat hold at FF is
 
 ``make top-crossings`` passed (no net with pins on both sides of the
 partitions), and ``make sensor-drop`` passed with 0.264 mV (0.038%) at
-the sensor's VSS pin, from sign-off's maps of T20.
+the sensor's VSS pin, from sign-off's maps of T20. ``make top-scan-sim``
+passed on the final netlist (chains 16 to 19, 1,787 bits each, no
+mismatch). ``make top-report`` ran to its end (it stopped with a
+segmentation fault in T14) and gives the clock pin slew of the partitions,
+which sign-off's check does not count:
+
+.. code-block:: text
+
+   final: TT clock pin slew, registers 55.8 ps at u_sensor_if.trim_ack_reg/CLK, macros 194.6 ps at u_part0/clk
+   final: SS clock pin slew, registers 68.2 ps at u_sensor_if.trim_ack_reg/CLK, macros 208.3 ps at u_part0/clk
+
+On the first extraction both partition branch nets had both pins past
+50 ps (275.2 and 117.0 ps at TT), so the eco stage's sink rule replaced
+each branch buffer by a copy at the middle of its two pins, 80 um from
+each. The trunk's wire to the copy reads 249.3 ps at its input, the worst
+signal slew of the run. The rule should split such a net per pin instead.
 
 7. Not done
 ===========

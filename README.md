@@ -148,9 +148,16 @@ Open items that are known (each with its figure in `signoff/pending`):
   clock groups' balance on global route parasitics moved by 58 to 94 ps on
   the extraction (the top's register tree faster than estimated), as in
   DR-24.
-- Clock sink buffers replace a driver whose sinks all passed 50 ps at TT
-  (the partition branches in T20, at 275.2 ps and 117.0 ps); why those
-  branch nets were so slow was not traced.
+- The partitions' clock pins see 189 to 208 ps of slew in T20 (194.6 ps
+  at `u_part0/clk` at TT, `make top-report`), which sign-off's clock pin
+  check does not count. On the first extraction both partition branch
+  nets passed 50 ps at both of their pins (275.2 and 117.0 ps), so the eco
+  stage's sink rule replaced each branch buffer by a copy at the middle of
+  its two pins, 80 um from each, and the trunk's wire to that copy reads
+  249.3 ps at its input. Flat timing, which times the partitions' own
+  trees from these pins, gives the hold figures above.
+- `make top-report` (the top's own extracted report) and `make
+  top-scan-sim` (chains 16 to 19, 0 mismatches) ran on T20 and passed.
 - `eco_route.tcl` routes the whole top again (1 h 16 min on 12 threads in
   T20, with stubborn-tile passes at about 45 GB), since neither way of
   routing only an ECO's changed nets served.
