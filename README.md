@@ -71,7 +71,7 @@ The figures below stand as of the commit that adds record T20. T20 was
 built by make in a build folder whose stamps match the committed flow;
 its first detailed route was killed by the kernel at 47 GB and run again
 with the stop after 11 passes, on a machine with 40 GB of swap added.
-Figures of runs P13, P14 and T14 to T20 are sign-off's own, with
+Figures of runs P13 to P15 and T14 to T20 are sign-off's own, with
 extracted parasitics. The others use estimated wires and are estimates.
 Paths through the register file and the sensor rest on their
 typical-only views, and power and drop figures on an activity estimate,
