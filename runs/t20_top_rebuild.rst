@@ -206,6 +206,10 @@ check stands open in ``signoff/pending``.
 ``levels`` fails because the partition's run P14 predates the change of
 ``rtl/trf_row_port.sv``, a top module.
 
+With the pending rows for T20 (the slew and router rows removed), a run
+of ``--only slack,clocks,rtl,electrical`` read slack, clocks and rtl OPEN
+and electrical PASS.
+
 The partition's layout was signed off again on the current RTL (run P15,
 SIGNOFF PASS with the same figures as P14), and the top's ``levels``
 check then passed in a run of that check alone.
