@@ -31,6 +31,12 @@ setattr -unset init
 
 hierarchy -check -top $top
 
+# Register arrays are mapped to flops here, one word at a time, with no
+# read register moved into a port and no words joined. The flops then keep
+# the RTL's names (u_rename.count_q[5][0]), by which sign-off pairs them
+# with the RTL.
+memory -nordff -nowiden
+
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
