@@ -16,8 +16,9 @@ file mkdir $out_dir
 # Hold at the partitions' pins reads a few ps worse in flat timing than at
 # the top alone, and the route after this stage took up to 18 ps from the
 # repaired paths (8 ps on the estimate, -9.9 ps at FF after the route in
-# run T19), so the repair aims 15 ps above zero
-set hold_margin  15
+# run T19; up to 35 ps in run T20), so the repair aims 20 ps above zero.
+# eco_extract.tcl takes hold cells off with the same margin.
+set hold_margin  20
 set setup_margin 5
 
 # ----------------------------------------------------------------------------
@@ -80,9 +81,22 @@ puts "eco: $fill_count fill and decap cells taken out"
 # keeps the driver is renamed, so that the extraction read below, made
 # before the edit, leaves it to the placement estimate.
 set edit_count   0
+set edit_suffix  _eco$eco_tag
+# A net that an earlier edit renamed is found by its new name
+proc edited_net {net_name} {
+  global block
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    set net [$block findNet ${net_name}$::edit_suffix]
+  }
+  if {$net eq "NULL"} {
+    error "eco: no net $net_name"
+  }
+  return $net
+}
 proc clock_sink_buffer {net_name master x y pins} {
   global block edit_count eco_tag
-  set net  [$block findNet $net_name]
+  set net  [edited_net $net_name]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clk_sink_eco${eco_tag}_$edit_count]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -97,7 +111,9 @@ proc clock_sink_buffer {net_name master x y pins} {
   }
   [$inst findITerm Y] connect $out
   [$inst findITerm A] connect $net
-  $net rename ${net_name}_eco
+  if {[$net getName] eq $net_name && [llength [$net getBTerms]] == 0} {
+    $net rename ${net_name}$::edit_suffix
+  }
   incr edit_count
 }
 # The same, with the new buffer beside the net's driver: a copy of the
@@ -105,7 +121,7 @@ proc clock_sink_buffer {net_name master x y pins} {
 # at the driver's level of the tree. Both changed nets are renamed.
 proc clock_sink_split {net_name master x y pins} {
   global block edit_count eco_tag
-  set net    [$block findNet $net_name]
+  set net    [edited_net $net_name]
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -142,11 +158,11 @@ proc clock_sink_split {net_name master x y pins} {
   if {$loads == 0 && [llength [$net getBTerms]] == 0} {
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
-  } else {
-    $net rename ${net_name}_eco
+  } elseif {[$net getName] eq $net_name} {
+    $net rename ${net_name}$::edit_suffix
   }
-  if {[llength [$source getBTerms]] == 0} {
-    $source rename "[$source getName]_eco"
+  if {[llength [$source getBTerms]] == 0 && ![string match *$::edit_suffix [$source getName]]} {
+    $source rename "[$source getName]$::edit_suffix"
   }
   incr edit_count
 }
@@ -166,8 +182,8 @@ proc clock_delay_bypass {name} {
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
-  if {[llength [$source getBTerms]] == 0} {
-    $source rename "[$source getName]_eco"
+  if {[llength [$source getBTerms]] == 0 && ![string match *$::edit_suffix [$source getName]]} {
+    $source rename "[$source getName]$::edit_suffix"
   }
   incr bypass_count
 }
@@ -198,10 +214,35 @@ proc clock_root_delay {name pins} {
   }
   [$inst findITerm Y] connect $net
   [$inst findITerm A] connect $source
-  if {[llength [$source getBTerms]] == 0} {
-    $source rename "[$source getName]_eco"
+  if {[llength [$source getBTerms]] == 0 && ![string match *$::edit_suffix [$source getName]]} {
+    $source rename "[$source getName]$::edit_suffix"
   }
   incr root_delay_count
+}
+# A hold cell is taken out by moving its loads to its input net, which is
+# renamed so that it is timed on the estimate
+set trim_count   0
+proc hold_cell_bypass {name} {
+  global block trim_count old_masters
+  set inst   [$block findInst $name]
+  set source [[$inst findITerm A] getNet]
+  set net    [[$inst findITerm Y] getNet]
+  if {[llength [$net getBTerms]] > 0} {
+    error "eco: hold cell $name drives a port"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $source
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  dict unset old_masters $name
+  if {![string match *$::edit_suffix [$source getName]]} {
+    $source rename "[$source getName]$::edit_suffix"
+  }
+  incr trim_count
 }
 source $extract_dir/clock_edits.tcl
 # Edits chosen by hand on a sign-off run, each with its reason, for a
@@ -209,7 +250,7 @@ source $extract_dir/clock_edits.tcl
 if {[info exists ::env(ECO_EDITS)]} {
   source $::env(ECO_EDITS)
 }
-puts "eco: $edit_count clock sink buffers, $bypass_count partition clock delay buffers taken out, $root_delay_count delay buffers ahead of the top's registers"
+puts "eco: $edit_count clock sink buffers, $bypass_count partition clock delay buffers taken out, $root_delay_count delay buffers ahead of the top's registers, $trim_count hold cells taken out"
 
 # ----------------------------------------------------------------------------
 # Parasitics and constraints

@@ -89,6 +89,7 @@ set typical      [list [sta::find_scene TT]]
 set block        [ord::get_db_block]
 set edits        [open $out_dir/clock_edits.tcl w]
 set count        0
+set pin_count    0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   # A net that an earlier round's sink buffer drives already starts at its
@@ -101,10 +102,9 @@ foreach net [$block getNets] {
       set from_sink_buffer 1
     }
   }
-  if {$from_sink_buffer} continue
   set far   {}
+  set far_blocks {}
   set worst 0.0
-  set macro 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set master [[$iterm getInst] getMaster]
@@ -115,15 +115,45 @@ foreach net [$block getNets] {
     foreach edge {rise fall} {
       set slew [expr {max($slew, [$vertex slew_scenes_string $edge $typical max 0 3])}]
     }
+    if {[$master isBlock]} {
+      if {$slew > $far_limit} {
+        lappend far_blocks $iterm
+      }
+      continue
+    }
     set worst [expr {max($worst, $slew)}]
     if {$slew > $far_limit} {
       lappend far $iterm
-      if {[$master isBlock]} {
-        set macro 1
-      }
     }
   }
-  if {$worst <= $act_limit} continue
+
+  # A partition's clk pin over the far limit gets a BUFx12 of its own just
+  # outside the pin, in series. Both partition branch nets of run T20 had
+  # two pins 160 um apart, and one sink buffer midway left 189 to 208 ps
+  # at the pins. The views take the partition's insertion from the pin as
+  # characterised, so the pin must see a short, strongly driven wire.
+  foreach iterm $far_blocks {
+    set box    [$iterm getBBox]
+    set x      [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y      [expr {([$box yMin] + [$box yMax]) / 2}]
+    set outline [[$iterm getInst] getBBox]
+    if {[$box yMax] >= [$outline yMax]} {
+      set y [expr {[$outline yMax] + 1500}]
+    } elseif {[$box yMin] <= [$outline yMin]} {
+      set y [expr {[$outline yMin] - 1500 - 270}]
+    } elseif {[$box xMax] >= [$outline xMax]} {
+      set x [expr {[$outline xMax] + 1500}]
+    } else {
+      set x [expr {[$outline xMin] - 1500 - 2000}]
+    }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    puts $edits [list clock_sink_buffer [$net getName] BUFx12_ASAP7_75t_$primary_vt $x $y [list $name]]
+    puts [format "eco_extract: clock net %s, partition pin %s gets a BUFx12 in series at (%.2f, %.2f) um" \
+      [$net getName] $name [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    incr pin_count
+  }
+
+  if {$from_sink_buffer || $worst <= $act_limit} continue
   set sum_x 0
   set sum_y 0
   set names {}
@@ -135,7 +165,7 @@ foreach net [$block getNets] {
   }
   set x [expr {$sum_x / [llength $far]}]
   set y [expr {$sum_y / [llength $far]}]
-  set master [expr {$macro ? "BUFx12_ASAP7_75t_$primary_vt" : "BUFx4_ASAP7_75t_$primary_vt"}]
+  set master BUFx4_ASAP7_75t_$primary_vt
   set kind   in_series
   set driver ""
   foreach iterm [$net getITerms] {
@@ -161,7 +191,7 @@ foreach net [$block getNets] {
   incr count
 }
 close $edits
-puts "eco_extract: $count clock nets get a sink buffer"
+puts "eco_extract: $count clock nets get a sink buffer, $pin_count partition clock pins a buffer of their own"
 
 # ----------------------------------------------------------------------------
 # Partition clock delay
@@ -206,52 +236,137 @@ puts "eco_extract: $bypassed partition clock delay buffers taken out"
 # Top register tree delay
 # ----------------------------------------------------------------------------
 
-# Where the partitions' flops still trail the top's registers once every
-# delay buffer ahead of them is out, a buffer of the same kind goes ahead
-# of the free and the gated registers' roots, one step at a time, while the
-# partitions still follow both groups at SS and FF. A step is taken as that
-# of the last buffer taken out (BUFx4, about 28 ps at SS and 16 ps at FF
-# in run T15), or 27 and 15 ps where none was. The eco stage's repair then
-# reads the delay itself on the estimate.
+# A buffer of the same kind goes ahead of the roots of one group of the
+# top's registers, free or gated, one step at a time, while that shrinks
+# the spread of the three group means at SS and FF. The groups are stepped
+# apart because they drift apart: on run T20's final extraction the gated
+# registers led the free ones by 45 ps at SS and 7 ps at FF, and a step
+# ahead of both left that lead in place. A step is taken as that of the
+# last buffer taken out (BUFx4, about 28 ps at SS and 16 ps at FF in run
+# T15), or 27 and 15 ps where none was. The eco stage's repair then reads
+# the delay itself on the estimate.
 if {$bypassed > 0} {
   set top_step $steps
 } else {
   set top_step [dict create SS 27.0 FF 15.0]
 }
 # Root pins of the free and gated registers, by the net that feeds them
-set root_pins    [dict create]
+set root_pins    [dict create free {} gated {}]
 dict for {group iterms} [find_roots] {
   if {$group eq "part"} continue
   foreach iterm $iterms {
-    dict lappend root_pins [list $group [[$iterm getNet] getName]] \
-      "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set net_name [[$iterm getNet] getName]
+    set pins     {}
+    if {[dict exists $root_pins $group $net_name]} {
+      set pins [dict get $root_pins $group $net_name]
+    }
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    dict set root_pins $group $net_name $pins
   }
+}
+proc two_corner_spread {means} {
+  set worst 0.0
+  foreach corner {SS FF} {
+    set values [dict values [dict get $means $corner]]
+    set worst [expr {max($worst, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
+  }
+  return $worst
 }
 set added        0
 for {set step 0} {$step < 8} {incr step} {
-  set fits 1
-  foreach corner {SS FF} {
-    set top [expr {max([dict get $means $corner free], [dict get $means $corner gated])}]
-    if {[dict get $means $corner part] - [dict get $top_step $corner] < $top} {
-      set fits 0
+  set best       ""
+  set best_means $means
+  set best_spread [two_corner_spread $means]
+  foreach group {gated free} {
+    if {[dict size [dict get $root_pins $group]] == 0} continue
+    set trial $means
+    foreach corner {SS FF} {
+      dict set trial $corner $group [expr {[dict get $trial $corner $group] + [dict get $top_step $corner]}]
+    }
+    set trial_spread [two_corner_spread $trial]
+    if {$trial_spread < $best_spread - 1.0} {
+      set best        $group
+      set best_means  $trial
+      set best_spread $trial_spread
     }
   }
-  if {!$fits || [dict size $root_pins] == 0} break
+  if {$best eq ""} break
   set index 0
-  dict for {key pins} $root_pins {
-    set name clk_top_eco${eco_tag}_${step}_$index
+  dict for {net_name pins} [dict get $root_pins $best] {
+    set name clk_top_eco${eco_tag}_${best}_${step}_$index
     puts $delays [list clock_root_delay $name $pins]
     # The next step goes ahead of this buffer, on the same net
-    dict set root_pins $key [list "$name/A"]
+    dict set root_pins $best $net_name [list "$name/A"]
     incr index
   }
-  foreach corner {SS FF} {
-    foreach group {free gated} {
-      dict set means $corner $group [expr {[dict get $means $corner $group] + [dict get $top_step $corner]}]
-    }
-  }
+  puts [format "eco_extract: a delay step ahead of the %s registers, spread %.1f ps at SS and FF" $best $best_spread]
+  set means $best_means
   incr added
 }
 close $delays
 show "after the top tree delay, estimated" $means
-puts "eco_extract: $added delay steps ahead of the top's free and gated registers"
+puts "eco_extract: $added delay steps ahead of the top's register groups"
+
+# ----------------------------------------------------------------------------
+# Hold cells on paths that miss setup
+# ----------------------------------------------------------------------------
+
+# The first round of run T20 met the op_data input budgets at FF with four
+# HB4xp67 cells a path, against a reference register 54 ps ahead of the
+# mean arrival at FF. After the route those paths missed setup by 47.2 ps
+# at SS and kept 158.6 ps of hold at FF. A hold cell on a path under the
+# setup margin at SS is taken out where every path through its output
+# keeps the hold margin at each corner without it. A cell on a port's net
+# stays, since that net keeps its extraction.
+set hold_margin  20
+set setup_margin 5
+# A cell's delay is taken at its slowest, the late delay at SS, at every
+# corner, since the timing arcs give one early and one late figure
+proc late_delay {name} {
+  set edge [get_timing_edges -from [get_pins $name/A] -to [get_pins $name/Y]]
+  return [expr {max([get_property $edge delay_max_rise], [get_property $edge delay_max_fall])}]
+}
+set trimmed      [dict create]
+set trim_edits   [open $out_dir/clock_edits.tcl a]
+# The paths are read first, since each later search frees them
+set setup_paths  {}
+foreach path_end [find_timing_paths -path_delay max -corner SS -group_path_count 500 \
+                    -endpoint_path_count 1 -slack_max $setup_margin] {
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] ne "output"} continue
+    set inst [$pin instance]
+    if {[string match HB* [get_property $inst ref_name]]} {
+      lappend cells [get_full_name $inst]
+    }
+  }
+  lappend setup_paths [list [get_full_name [$path_end pin]] $cells]
+}
+foreach entry $setup_paths {
+  lassign $entry endpoint cells
+  set removed 0.0
+  foreach name $cells {
+    set delay [late_delay $name]
+    if {[dict exists $trimmed $name]} {
+      set removed [expr {$removed + $delay}]
+      continue
+    }
+    set source [[[ord::get_db_block] findInst $name] findITerm A]
+    if {[llength [[$source getNet] getBTerms]] > 0} continue
+    set fits 1
+    foreach corner $corners {
+      set hold [find_timing_paths -path_delay min -through [get_pins $name/Y] -corner $corner]
+      if {[llength $hold] == 0} continue
+      if {[sta::time_sta_ui [[lindex $hold 0] slack]] - $removed - $delay < $hold_margin} {
+        set fits 0
+      }
+    }
+    if {!$fits} continue
+    dict set trimmed $name 1
+    set removed [expr {$removed + $delay}]
+    puts $trim_edits [list hold_cell_bypass $name]
+    puts [format "eco_extract: hold cell %s taken off %s, %.1f ps" $name $endpoint $delay]
+  }
+}
+close $trim_edits
+puts "eco_extract: [dict size $trimmed] hold cells taken off paths under the setup margin"
