@@ -200,25 +200,55 @@ proc balance_groups {prefix estimate_command} {
   show "$prefix, no delay" $means
   for {set step 0} {$step < 40} {incr step} {
     set early ""
+    set late  ""
     dict for {group value} [dict get $means SS] {
       if {[llength [dict get $roots $group]] == 0} continue
       if {$early eq "" || $value < [dict get $means SS $early]} {
         set early $group
       }
+      if {$late eq "" || $value > [dict get $means SS $late]} {
+        set late $group
+      }
     }
     if {$early eq ""} break
-    set inst  [delay_group $early [dict get $roots $early] clk_delay_${prefix}_$step]
-    eval $estimate_command
-    set trial [group_means]
-    if {[spread $trial] >= $best} {
-      undo_delay $inst [dict get $roots $early]
-      eval $estimate_command
-      break
+    # The earliest group alone, else every group but the latest. With two
+    # groups level at SS (run T22's free and gated registers, 0.2 ps apart)
+    # a step on one alone shrinks no spread, and the top's tree stayed 128
+    # ps ahead of the partitions' flops.
+    set choices [list [list $early]]
+    set others  {}
+    dict for {group loads} $roots {
+      if {[llength $loads] > 0 && $group ne $late} {
+        lappend others $group
+      }
     }
-    lappend added $inst
+    if {[llength $others] > 1} {
+      lappend choices $others
+    }
+    set taken {}
+    foreach groups $choices {
+      set insts {}
+      foreach group $groups {
+        lappend insts $group [delay_group $group [dict get $roots $group] clk_delay_${prefix}_${step}_$group]
+      }
+      eval $estimate_command
+      set trial [group_means]
+      if {[spread $trial] < $best} {
+        set taken $groups
+        foreach {group inst} $insts {
+          lappend added $inst
+        }
+        break
+      }
+      foreach {group inst} $insts {
+        undo_delay $inst [dict get $roots $group]
+      }
+      eval $estimate_command
+    }
+    if {$taken eq ""} break
     set means $trial
     set best  [spread $trial]
-    show "$prefix, delay on $early" $means
+    show "$prefix, delay on [join $taken { and }]" $means
   }
   puts [format "clock_groups: %s, %d buffers added, spread of the group means %.1f ps" \
     $prefix [llength $added] $best]
