@@ -21,6 +21,19 @@ if {![regexp {flops \d+ insertion ([0-9.]+)} $text -> part_insertion]} {
 }
 set_clock_latency -$part_insertion [get_pins {u_part*/clk}]
 
+# The row clock gates sit at the top of their registers' subtrees, about
+# 145 ps ahead of them at SS once the tree is built (runs T20 and T22), and
+# each gate's enable has an 80 to 90 ps setup check. With ideal clocks the
+# enables from ld_valid and st_ready looked 170 ps longer than they are,
+# and placement left the load enable's gate beside the sequencer, 160 um
+# west of the load port: after the tree it missed setup by 349 ps (T22).
+# The gates' CLK pins are set early by that depth until the tree stands.
+set gate_clocks [get_pins u_row_port.*.u_icg/CLK]
+if {[llength $gate_clocks] == 0} {
+  error "place: no row clock gate found"
+}
+set_clock_latency -145 $gate_clocks
+
 set block [ord::get_db_block]
 
 # ============================================================================
@@ -135,6 +148,84 @@ foreach iterm [[$block findInst u_sensor] getITerms] {
 }
 seed $sensor_registers $spine_x $spine_y
 puts "place: [llength $seeded] registers seeded at the notch corner and at the north end of the spine"
+
+# ============================================================================
+# Load clock gate enable
+# ============================================================================
+
+# ld_accept (ld_valid and ld_ready) enables the four load clock gates and
+# also feeds the sequencer. Synthesis may build it once for both, and
+# placement then left its gate beside the sequencer, 160 um west of the
+# load port, so that the enable reached the east gates 93.6 to 349 ps late
+# at SS (runs T22 and T22b). The gates get their own copy of the enable's
+# last two gates, which placement puts between the port and the gates.
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+proc copy_gate {inst input_map} {
+  set block [ord::get_db_block]
+  set copy  [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_gate_copy"]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[dict exists $input_map [$net getName]]} {
+      set net [dict get $input_map [$net getName]]
+    }
+    [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+  }
+  set out [odb::dbNet_create $block "[$inst getName]_gate_copy"]
+  [output_iterm $copy] connect $out
+  return $out
+}
+set enable_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[string match u_row_port.g_load*.u_icg [$inst getName]]} {
+    set net [[$inst findITerm ENA] getNet]
+    dict lappend enable_nets [$net getName] [$inst findITerm ENA]
+  }
+}
+if {[dict size $enable_nets] == 0} {
+  error "place: no load clock gate enable found"
+}
+set copied 0
+dict for {net_name pins} $enable_nets {
+  set last  [driver_of [$block findNet $net_name]]
+  if {$last eq "NULL" || [[$last getMaster] isSequential]} continue
+  set inputs {}
+  foreach iterm [$last getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  set map [dict create]
+  if {[llength $inputs] == 1} {
+    set first [driver_of [lindex $inputs 0]]
+    if {$first ne "NULL" && ![[$first getMaster] isSequential]} {
+      dict set map [[lindex $inputs 0] getName] [copy_gate $first {}]
+      incr copied
+    }
+  }
+  set out [copy_gate $last $map]
+  incr copied
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $out
+  }
+}
+puts "place: $copied gates copied for the load clock gates' enable"
 
 # ============================================================================
 # Global placement
