@@ -146,6 +146,29 @@ the run that covers it.
             at FF where the top's own run read
             +62.5 ps, and flat setup read 26.6 ps
             optimistic
+   DR-32    synthesis joined u_rename.count_q's 64   high      register arrays are mapped to flops word by    rtl passes on the synthesized top (7 of 7
+            words into two of 192 bits and moved 24            word before the generic synthesis (memory      items), and equiv proves T20's final netlist
+            read-address registers into unnamed                -nordff -nowiden), so that every flop keeps    equal to the new netlist. Open: no layout of
+            copies, so sign-off's rtl check read 3             its RTL name                                   the new netlist is signed off yet (runs T22
+            registers as different, 7 undecided and                                                           and T22b)
+            721 unmatched on run T20
+   DR-33    on T20's final extraction one sink       high      each partition clk pin over 50 ps gets a       run T21: hold +20.9 / +9.7 / +1.4 ps,
+            buffer drove two partition clk pins 160            BUFx12 of its own beside the pin, the free     partition clk pins 20.0 to 22.4 ps, port
+            um apart (189 to 208 ps at the pins),              and gated groups take delay steps apart, a     skew 57.4 ps (15 over), op_data setup met.
+            the gated registers led the free ones              hold cell on a path under the setup margin     Open: setup -16.4 ps on 6 sequencer paths
+            by 45 ps at SS, and four HB4xp67 hold              comes off where hold keeps its margin, and     and one sensor clock pin at 440.2 ps
+            cells on each op_data path cost 47.2 ps            the hold margin is 20 ps
+            of setup with 158.6 ps of hold left at
+            FF
+   DR-34    with DR-32's netlist the tree stage      high      a step that shrinks no spread is tried on      run T22b: tree stage +10.3 ps and global
+            added no delay, since the free and                 every group but the latest, the row clock      route +4.7 ps at SS, against -133.4 and
+            gated means sat 0.2 ps apart and a step            gates' CLK pins are set 145 ps early during    -194.6 ps in T22
+            on one alone shrank no spread, and the             placement, and the four load gates get their
+            load enable's gate, shared with the                own copy of the enable's last two gates
+            sequencer, was placed 160 um west of
+            the load port, so the enable to
+            g_load[3] missed setup by 349 ps after
+            the tree (run T22)
    =======  =======================================  ========  =============================================  ============================================
 
 2. Model counterexamples

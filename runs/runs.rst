@@ -12,7 +12,9 @@ level is routed to GDS, and its sign-off runs failed (SIGNOFF FAIL). T18
 and T19 were two ECO rounds on T15's layout and the partition's corrected
 views. T20 rebuilt the top from synthesis with the registered store port;
 its sign-off run failed on setup and hold, port skew, the check against
-the RTL and the partition's level (record T20). The figures below are
+the RTL and the partition's level (record T20). T21 was a second eco
+round on T20, whose hold passed, and T22 a rebuild with the synthesis
+that keeps the RTL's register names (record T21 and T22). The figures below are
 taken from each run's record, from ``runs/signoff.csv`` or from the
 report named with them.
 
@@ -134,6 +136,8 @@ run's hold repair inserted, where its record gives them.
    T18   t18_top_views          sign-off, FAIL         -75.5     --         -44.9    18        0      5,386     2,583
    T19   t18_top_views          sign-off, FAIL         -30.9     --         -9.9     --        0      5,420     356
    T20   t20_top_rebuild        sign-off, FAIL         -47.2     --         -20.4    0         0      6,232     12,767
+   T21   t21_t22_closure        sign-off, FAIL         -16.4     --         +1.4     --        0      6,609     16,448
+   T22   t21_t22_closure        global route           -194.6    -1,541.5   -51.2    --        --     --        not recorded
    ====  =====================  =====================  ========  =========  =======  ========  =====  ========  ============
 
 T02 and T03 stopped in global placement with a placement region (GPL-0307,
@@ -196,6 +200,18 @@ eco stage repaired hold with 1,748 HB4xp67 cells on the extraction before
 the top was routed again with no violation. Its sign-off run failed with
 23 checks passed (record T20). Its hold buffers are the 11,019 of the tree
 stage and the 1,748 of the eco stage.
+
+T21 is a second eco round on T20's final database with the eco stages of
+DR-33: a buffer beside each partition clk pin, a delay step ahead of the
+gated registers alone, one hold cell off an ``op_data`` path, and hold
+repaired to a 20 ps margin with 3,677 HB4xp67 cells. Its sign-off run
+failed with 25 checks passed (record T21): hold passed at every corner,
+and setup (-16.4 ps on 6 sequencer paths), one sensor clock pin's slew
+(440.2 ps), port skew (57.4 ps) and the check against the RTL stayed
+open. Its hold buffers are T20's less one, with the 3,682 of its own
+round. T22 rebuilt the top from the synthesis of DR-32 and was stopped
+after global route, where the load enable missed setup by 194.6 ps
+(DR-34).
 
 3. Placed cells by kind
 =======================

@@ -22,60 +22,62 @@ macros and brown blocks the partition instances.
 The partition `trf_part` is signed off. Its whole run
 `signoff run signoff/trf_part.toml` and its release run (`--release`)
 both gave SIGNOFF PASS (run P14, the P13 layout with the bank read bench
-added to its configuration). The top `trf_top` is **not signed off**.
+added to its configuration), and its whole run on the current RTL gave
+SIGNOFF PASS again (P15). The top `trf_top` is **not signed off**.
 
-Run T20 is the top rebuilt by make from synthesis, on the registered
-store port (review finding DR-27) and the partition's views with wires
-(DR-28), from the flow of commit fa929cb with `TOP_THREADS=8
-TOP_BACK_THREADS=12 TOP_BACK_CPUS=0-14` (record
-`runs/t20_top_rebuild.rst`). Its floorplan stops the rows two rows from
-the partitions' pin edges (DR-29), since the strip under the notch was
-full and the global route of the first attempt kept an overflow of
-268,276. T20's global route ended with no overflow, and its final route
-with no violation. The eco stage's clock sink buffers now sit beside
-their driver (DR-30).
+The best top layout is run T21, a second eco round on T20's final
+database with the eco stages of commit 1d4103f (review finding DR-33),
+run by hand with `ECO_SOURCE` and `ECO_TAG=_r2` (record
+`runs/t21_t22_closure.rst`). Each partition clk pin now has a buffer of
+its own (20.0 to 22.4 ps of slew, against 189 to 208 ps in T20), the
+gated and free register groups take their delay steps apart, and a hold
+cell comes off a path that misses setup where hold keeps its margin.
 
-`signoff run signoff/trf_top.toml -j 14 --record` on T20 gave SIGNOFF
-FAIL with 23 checks passed. DRC, LVS, the router check, signal slew
-(worst 249.3 ps against 320 ps), clock pin slew (55.8 ps against 60 ps),
-IR (0.52%), the grid, equivalence with the synthesized netlist, the
-bench on both netlists, coverage and mutants passed. Open:
-- setup -47.2 ps at SS on 21 `op_data` inputs, where the eco stage's hold
-  repair put four HB4xp67 cells on each input path;
-- hold -9.1 / -13.0 / -20.4 ps at SS / TT / FF, on 620 endpoints at FF;
-- port skew 64.4 ps on 237 load row registers, which sit early behind
-  their row clock gates;
-- the check of the final netlist against the RTL (`rtl`), which finds 3
-  registers that differ and 721 unmatched, with the cause not traced;
-- `levels`, since the partition's run P14 predates the store port's RTL.
-  The partition's RTL is unchanged, and its whole run on the current RTL
-  (P15, `--record`) gave SIGNOFF PASS again; the top's `levels` check then
-  passes (`--only levels`).
+`signoff run signoff/trf_top.toml -j 5 --record` on T21 gave SIGNOFF
+FAIL with 25 checks passed. Hold passed at every corner for the first
+time (+20.9 / +9.7 / +1.4 ps at SS / TT / FF). DRC, LVS, the router
+check, clock pin slew (51.1 ps), IR (0.52%), the grid, equivalence with
+the synthesized netlist, the bench on both netlists, coverage, mutants
+and the partition's level passed. Open:
+- setup -16.4 ps at SS on 6 sequencer paths
+  (`u_cow_seq.skid_valid_q_reg` to `u_cow_seq.load_tail_q[0]_reg`);
+- one pin over the signal slew limit, `clk_sink_eco_5/A` at 440.2 ps,
+  on a sensor clock net that both eco rounds split;
+- port skew 57.4 ps on 15 load row registers (T20: 64.4 ps on 237);
+- the check of the final netlist against the RTL (`rtl`).
 
-The first four stand in `signoff/pending` with their figures and causes.
-Flat timing on T20 (`make flat-timing FLAT_SOURCE=final`) meets setup
-across the partition edges (+8.2 ps at SS) and misses hold by 11.7 /
-13.7 / 28.5 ps at SS / TT / FF, 3 to 8 ps worse than the top's own run;
-`make top-crossings` and `make sensor-drop` (0.038%) pass on T20.
+The `rtl` failure is traced (DR-32). Yosys's memory passes joined
+`u_rename.count_q`'s 64 words into two of 192 bits and moved 24
+read-address registers into unnamed copies, so the check could not pair
+the flops with the RTL. Synthesis now maps register arrays word by word
+(`memory -nordff -nowiden`). The check passes on the new netlist, and
+equivalence proves T20's final netlist equal to it. T21 keeps T20's
+synthesis, so its check still fails.
 
-Flat timing now joins each net across a partition edge into one network
-(DR-31). Before, a load beyond the edge got no wire delay, which made the
-hold difference of about 30 ps between flat timing and the top's own run
-that T19 left open. On T19 the joined figures are within 7 ps of the
-top's own hold.
+Run T22 rebuilt the top by make from the new synthesis and was stopped
+at global route. The netlist builds `ld_valid & ld_ready` once for the
+load clock gates and the sequencer, and placement put that gate 160 um
+west of the load port, so the enable missed setup by 194.6 ps (DR-34).
+Placement now gives the load gates their own copy of the enable and
+sets the row clock gates' clock pins early by their depth in the tree.
+Run T22b, the same stages by hand from commit 0d612e5, met setup after
+the tree stage (+10.3 ps) and at global route (+4.7 ps). Its eco round
+was being routed when this record was written.
 
-The RTL was frozen at commit 237e9a9. The store port of DR-27 is the one
-change since, for the reason in its commit.
+The items above stand in `signoff/pending` with their figures and
+causes. Flat timing on T21 (`make flat-timing FLAT_SOURCE=final`) gives
+setup -16.4 ps at SS (+29.0 ps across the partition edges) and hold
++4.4 / -2.9 / -5.0 ps at SS / TT / FF, within 7 ps of the top's own run.
+`make top-crossings`, `make sensor-drop` (0.038%) and the scan shift
+simulation of chains 16 to 19 (`scripts/scan_shift_sim` on T21's final
+netlist, 0 mismatches) pass on T21.
 
-The figures below stand as of the commit that adds record T20. T20 was
-built by make in a build folder whose stamps match the committed flow;
-its first detailed route was killed by the kernel at 47 GB and run again
-with the stop after 11 passes, on a machine with 40 GB of swap added.
-Figures of runs P13 to P15 and T14 to T20 are sign-off's own, with
-extracted parasitics. The others use estimated wires and are estimates.
-Paths through the register file and the sensor rest on their
-typical-only views, and power and drop figures on an activity estimate,
-so those are estimates too.
+The figures below stand as of the commit that adds record T21. Figures
+of runs P13 to P15 and T14 to T21 are sign-off's own, with extracted
+parasitics. The others use estimated wires and are estimates. Paths
+through the register file and the sensor rest on their typical-only
+views, and power and drop figures on an activity estimate, so those are
+estimates too.
 
 | Target                                  | Specification        | Measured                          | Run            |
 |-----------------------------------------|----------------------|-----------------------------------|----------------|
@@ -97,77 +99,61 @@ so those are estimates too.
 | Partition clock latency, skew, slew     | slew at most 60 ps   | 275.4 ps, 39.4 ps, 38.7 ps        | P13            |
 | Partition static IR drop                | 1.0% of 2% per rail  | 0.62% (4.3 mV)                    | P13            |
 | Partition power on the workload         | --                   | 109.7 mW, 103.8 mW of it macros   | P13            |
-| Top setup, SS / TT / FF                 | WNS >= 0             | -47.2 / +171.6 / +256.9 ps        | T20            |
-| Top hold, SS / TT / FF                  | WNS >= 0             | -9.1 / -13.0 / -20.4 ps           | T20            |
-| Top port-register skew                  | at most 55.6 ps      | 64.4 ps, 237 of 2,171 over        | T20            |
-| Top clock pin slew, TT                  | at most 60 ps        | 55.8 ps                           | T20            |
-| Top signal slew                         | at most 320 ps       | 249.3 ps, none over               | T20            |
-| Top nets across a partition             | none                 | 0 (22 in T14)                     | T20            |
-| Static IR drop, top                     | 1.0% of 2% per rail  | 0.52% (3.6 mV)                    | T20            |
-| Static IR drop at the sensor pins       | at most 1%           | 0.038% (0.26 mV at 1.0 mW assumed) | T20           |
-| Flat timing across partition edges      | WNS >= 0             | setup +8.2 ps SS, hold -11.7 / -13.7 / -28.5 ps | T20 |
-| Top DRC, LVS (sign-off's)               | clean                | clean                             | T20            |
-| Top router check (sign-off's)           | clean                | clean                             | T20            |
-| Top netlist against RTL (sign-off's)    | proved equal         | 3 registers differ, 721 unmatched | T20            |
+| Top setup, SS / TT / FF                 | WNS >= 0             | -16.4 / +179.3 / +262.6 ps        | T21            |
+| Top hold, SS / TT / FF                  | WNS >= 0             | +20.9 / +9.7 / +1.4 ps            | T21            |
+| Top port-register skew                  | at most 55.6 ps      | 57.4 ps, 15 of 2,171 over         | T21            |
+| Top clock pin slew, TT                  | at most 60 ps        | 51.1 ps                           | T21            |
+| Top signal slew                         | at most 320 ps       | 440.2 ps, 1 pin over              | T21            |
+| Top nets across a partition             | none                 | 0 (22 in T14)                     | T21            |
+| Static IR drop, top                     | 1.0% of 2% per rail  | 0.52% (3.6 mV)                    | T21            |
+| Static IR drop at the sensor pins       | at most 1%           | 0.038% (0.26 mV at 1.0 mW assumed) | T21           |
+| Flat timing across partition edges      | WNS >= 0             | setup +29.0 ps SS, hold +4.4 / -2.9 / -5.0 ps | T21 |
+| Top DRC, LVS (sign-off's)               | clean                | clean                             | T21            |
+| Top router check (sign-off's)           | clean                | clean                             | T21            |
+| Top netlist against RTL (sign-off's)    | proved equal         | fails on T20's synthesis (DR-32); passes on the new synthesized netlist | T21 |
 | SLVT share of cells                     | at most 32%          | 0% on both final databases        | P13, T14       |
 
 The top's placed cells are counted by kind with `scripts/cell_count.tcl`
-in `runs/runs.rst`, section 3 (P13 and T14). T20's final database holds
-49,991 placed cells: 24,402 logic and flops, 668 clock buffers, 12,767
-hold buffers (11,019 BUFx2 from the tree stage and 1,748 HB4xp67 from the
-eco stage), 5,258 port buffers and 6,896 other repair buffers.
+in `runs/runs.rst`, section 3 (P13 and T14). T21's final database holds
+53,679 placed cells: 24,402 logic and flops, 674 clock buffers, 16,448
+hold buffers (11,019 BUFx2 from the tree stage, 1,747 HB4xp67 from the
+first eco round and 3,682 from the second), 5,258 port buffers and 6,897
+other repair buffers.
 
 ![Routed partition, M2 to M5 (run P13)](doc/img/trf_part_routed.png)
 
-![Routed top level, M2 to M5 (run T20)](doc/img/trf_top_routed.png)
+![Routed top level, M2 to M5 (run T21)](doc/img/trf_top_routed.png)
 
 Open items that are known (each with its figure in `signoff/pending`):
-- Top setup at SS, -47.2 ps on 21 `op_data` inputs (T20). The eco stage's
-  hold repair met the inputs' hold budget at FF with four HB4xp67 cells
-  (about 420 ps at SS) on each path and read +6.7 ps of setup on its
-  estimates.
-- Top hold, -9.1 / -13.0 / -20.4 ps at SS / TT / FF (T20), on scan links
-  from the load rows into the spare store row and on `st_data` into the
-  spare row. The eco stage repaired to +15.0 ps at FF on the extraction
-  with estimates on the changed nets and its new clock sink buffers, and
-  the route took up to 35 ps.
-- Port skew, 64.4 ps on 237 load row registers (T20). On the extraction
-  the gated registers' mean led the free registers by 63 ps and the
-  partitions by 76 ps at SS. The eco stage's tree delay step goes ahead
-  of both top groups or neither, so it added none.
-- The `rtl` check of T20's final netlist: 3 registers differ
-  (`u_cow_seq.pair_delay_q`, `u_rename.count_q[0]` and `[1]`), 7 are
-  undecided and 721 unmatched. The final netlist is proved equal to the
-  synthesized one and the bench passes on both netlists; T19's netlist of
-  the earlier RTL passed. The cause is not traced.
-- Flat timing (T20): hold -11.7 / -13.7 / -28.5 ps at SS / TT / FF
-  (`cmd_wr_addr[2]_reg` into `u_part0` at FF) and setup -66.0 ps at SS on
-  the top's own `op_data` input paths, whose flat port budgets take the
-  mean arrival over the partitions' registers too.
-- The top's tree stage put 11,019 hold buffers on estimated wires. The
-  clock groups' balance on global route parasitics moved by 58 to 94 ps on
-  the extraction (the top's register tree faster than estimated), as in
-  DR-24.
-- The partitions' clock pins see 189 to 208 ps of slew in T20 (194.6 ps
-  at `u_part0/clk` at TT, `make top-report`), which sign-off's clock pin
-  check does not count. On the first extraction both partition branch
-  nets passed 50 ps at both of their pins (275.2 and 117.0 ps), so the eco
-  stage's sink rule replaced each branch buffer by a copy at the middle of
-  its two pins, 80 um from each, and the trunk's wire to that copy reads
-  249.3 ps at its input. Flat timing, which times the partitions' own
-  trees from these pins, gives the hold figures above.
-- `make top-report` (the top's own extracted report) and `make
-  top-scan-sim` (chains 16 to 19, 0 mismatches) ran on T20 and passed.
-- `eco_route.tcl` routes the whole top again (1 h 16 min on 12 threads in
-  T20, with stubborn-tile passes at about 45 GB), since neither way of
-  routing only an ECO's changed nets served.
+- Top setup at SS, -16.4 ps on 6 sequencer paths (T21). The second eco
+  round's repair left them at +6.1 ps on its estimate, and the route
+  took the rest. The `op_data` inputs of T20 (-47.2 ps) pass, since one
+  HB4xp67 cell came off each path where hold kept its margin.
+- One signal pin over 320 ps (T21): `clk_sink_eco_5/A`, 440.2 ps at SS,
+  the input of the first round's copy beside a sensor clock buffer 190 um
+  west of its driver. The second round split the same leaf's net again,
+  so the net was timed on the estimate and no slew repair saw it.
+- Port skew, 57.4 ps on 15 load row registers (T21). The delay step ahead
+  of the gated registers gave 11.6 ps at SS against the 27 ps assumed.
+- The `rtl` check: T21 keeps T20's synthesis (DR-32). No layout of the
+  new synthesis is signed off yet.
+- Flat timing (T21): setup -16.4 ps at SS, the top's own sequencer paths,
+  and hold +4.4 / -2.9 / -5.0 ps at SS / TT / FF across the partition
+  edges. Hold inside a block reads a few ps worse flat than alone.
+- Both eco rounds route the whole top again (1 h 15 min on 12 threads in
+  T21, with stubborn-tile passes at about 48 GB and swap), since neither
+  way of routing only an ECO's changed nets served. Each full route moves
+  hold by up to 20 ps against the eco stage's estimate.
+- The top's tree stage put 11,019 hold buffers on estimated wires, and
+  the clock groups' balance on global route parasitics moved by 58 to 94
+  ps on the extraction, as in DR-24.
 - The partition's detailed route stage reports slack after an extraction
   that it does not read back (its own report only; no view comes from it).
 - One partition mutant (95) survives the bank read bench. It only adds
   loads of a result stage whose write enable stays low (record b01).
-- The release runs of 1.0, the hand-off views from the final databases
-  and `make signoff` from an empty build folder were not run, since the
-  top is not signed off.
+- The release runs of 1.0, the hand-off views from the final databases,
+  `make top-report` on T21 and `make signoff` from an empty build folder
+  were not run, since the top is not signed off.
 
 ## Building and testing
 
