@@ -35,7 +35,7 @@ set rules {
   port    {^(input|output)[0-9]+$}                          {^BUF}
   port    {^scan_(in|out)_buffer_[0-9]+$}                   {^BUF}
   repair  {^(wire|load_slew|place|rebuffer|split|max_length)[0-9]+$}  {^BUF}
-  logic   {^_[0-9]+_$}                                      {.}
+  logic   {^_[0-9]+_(_gate_copy)?$}                         {.}
   logic   {_reg$}                                           {^(SDF|DFF)}
   logic   {u_icg$}                                          {^ICG}
   logic   {.}                                               {^TIE(HI|LO)}

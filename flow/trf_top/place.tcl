@@ -186,7 +186,9 @@ proc copy_gate {inst input_map} {
     }
     [$copy findITerm [[$iterm getMTerm] getName]] connect $net
   }
-  set out [odb::dbNet_create $block "[$inst getName]_gate_copy"]
+  # The net must not take the cell's name, or the written netlist has a
+  # wire and a cell of one name, which Yosys refuses (run T22b)
+  set out [odb::dbNet_create $block "[$inst getName]_gate_copy_out"]
   [output_iterm $copy] connect $out
   return $out
 }
