@@ -17,9 +17,11 @@ file mkdir $out_dir
 # the top alone, and the route after this stage took up to 18 ps from the
 # repaired paths (8 ps on the estimate, -9.9 ps at FF after the route in
 # run T19; up to 35 ps in run T20), so the repair aims 20 ps above zero.
-# eco_extract.tcl takes hold cells off with the same margin.
+# Setup moved by 22.5 ps on T21's route (+6.1 ps on the estimate, -16.4
+# ps at sign-off), so setup aims 15 ps above zero. eco_extract.tcl takes
+# hold cells off with the same margins.
 set hold_margin  20
-set setup_margin 5
+set setup_margin 15
 
 # ----------------------------------------------------------------------------
 # Views of all three corners
