@@ -302,7 +302,10 @@ report_slack "after slew repair"
 # scan_en and test_mode are left free, so that the shift links get their
 # hold buffers together with the functional paths
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin $setup_margin -verbose
+# Buffer removal is skipped: with a 15 ps margin its slew estimate asked
+# the global router for pins of a routed database without guides, and
+# the session crashed (signal 11, run T23)
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 report_slack "after setup repair"
 if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
               -max_buffer_percent 10 -verbose} message]} {
