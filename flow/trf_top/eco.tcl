@@ -17,11 +17,9 @@ file mkdir $out_dir
 # the top alone, and the route after this stage took up to 18 ps from the
 # repaired paths (8 ps on the estimate, -9.9 ps at FF after the route in
 # run T19; up to 35 ps in run T20), so the repair aims 20 ps above zero.
-# Setup moved by 22.5 ps on T21's route (+6.1 ps on the estimate, -16.4
-# ps at sign-off), so setup aims 15 ps above zero. eco_extract.tcl takes
-# hold cells off with the same margins.
+# eco_extract.tcl takes hold cells off with the same margin.
 set hold_margin  20
-set setup_margin 15
+set setup_margin 5
 
 # ----------------------------------------------------------------------------
 # Views of all three corners
@@ -302,10 +300,7 @@ report_slack "after slew repair"
 # scan_en and test_mode are left free, so that the shift links get their
 # hold buffers together with the functional paths
 unset_case_analysis [get_ports {scan_en test_mode}]
-# Buffer removal is skipped: with a 15 ps margin its slew estimate asked
-# the global router for pins of a routed database without guides, and
-# the session crashed (signal 11, run T23)
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $setup_margin -verbose
 report_slack "after setup repair"
 if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
               -max_buffer_percent 10 -verbose} message]} {

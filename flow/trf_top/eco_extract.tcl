@@ -319,7 +319,7 @@ puts "eco_extract: $added delay steps ahead of the top's register groups"
 # keeps the hold margin at each corner without it. A cell on a port's net
 # stays, since that net keeps its extraction.
 set hold_margin  20
-set setup_margin 15
+set setup_margin 5
 # A cell's delay is taken at its slowest, the late delay at SS, at every
 # corner, since the timing arcs give one early and one late figure
 proc late_delay {name} {
