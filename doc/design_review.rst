@@ -147,10 +147,10 @@ the run that covers it.
             +62.5 ps, and flat setup read 26.6 ps
             optimistic
    DR-32    synthesis joined u_rename.count_q's 64   high      register arrays are mapped to flops word by    rtl passes on the synthesized top (7 of 7
-            words into two of 192 bits and moved 24            word before the generic synthesis (memory      items), and equiv proves T20's final netlist
-            read-address registers into unnamed                -nordff -nowiden), so that every flop keeps    equal to the new netlist. Open: no layout of
-            copies, so sign-off's rtl check read 3             its RTL name                                   the new netlist is signed off yet (runs T22
-            registers as different, 7 undecided and                                                           and T22b)
+            words into two of 192 bits and moved 24            word before the generic synthesis (memory      items) and on run T22b's routed netlist, and
+            read-address registers into unnamed                -nordff -nowiden), so that every flop keeps    equiv proves T20's final netlist equal to
+            copies, so sign-off's rtl check read 3             its RTL name                                   the new netlist
+            registers as different, 7 undecided and
             721 unmatched on run T20
    DR-33    on T20's final extraction one sink       high      each partition clk pin over 50 ps gets a       run T21: hold +20.9 / +9.7 / +1.4 ps,
             buffer drove two partition clk pins 160            BUFx12 of its own beside the pin, the free     partition clk pins 20.0 to 22.4 ps, port
@@ -162,9 +162,9 @@ the run that covers it.
             FF
    DR-34    with DR-32's netlist the tree stage      high      a step that shrinks no spread is tried on      run T22b: tree stage +10.3 ps and global
             added no delay, since the free and                 every group but the latest, the row clock      route +4.7 ps at SS, against -133.4 and
-            gated means sat 0.2 ps apart and a step            gates' CLK pins are set 145 ps early during    -194.6 ps in T22
-            on one alone shrank no spread, and the             placement, and the four load gates get their
-            load enable's gate, shared with the                own copy of the enable's last two gates
+            gated means sat 0.2 ps apart and a step            gates' CLK pins are set 145 ps early during    -194.6 ps in T22, and the load enable +144.6
+            on one alone shrank no spread, and the             placement, and the four load gates get their   ps at TT after the route. Open: T22b's hold
+            load enable's gate, shared with the                own copy of the enable's last two gates        after one eco round
             sequencer, was placed 160 um west of
             the load port, so the enable to
             g_load[3] missed setup by 349 ps after

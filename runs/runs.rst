@@ -138,6 +138,8 @@ run's hold repair inserted, where its record gives them.
    T20   t20_top_rebuild        sign-off, FAIL         -47.2     --         -20.4    0         0      6,232     12,767
    T21   t21_t22_closure        sign-off, FAIL         -16.4     --         +1.4     --        0      6,609     16,448
    T22   t21_t22_closure        global route           -194.6    -1,541.5   -51.2    --        --     --        not recorded
+   T22b  t21_t22_closure        sign-off, FAIL         -5.5      --         -38.8    --        0      6,324     13,064
+   T23   t21_t22_closure        eco stage, crashed     --        --         --       --        --     --        --
    ====  =====================  =====================  ========  =========  =======  ========  =====  ========  ============
 
 T02 and T03 stopped in global placement with a placement region (GPL-0307,
@@ -211,7 +213,11 @@ and setup (-16.4 ps on 6 sequencer paths), one sensor clock pin's slew
 open. Its hold buffers are T20's less one, with the 3,682 of its own
 round. T22 rebuilt the top from the synthesis of DR-32 and was stopped
 after global route, where the load enable missed setup by 194.6 ps
-(DR-34).
+(DR-34). T22b repeated it from placement with the load enable copied for
+the load clock gates, and is the first routed top whose netlist passes
+the check against the RTL. Its first eco round left hold at -38.8 /
+-33.9 / -30.2 ps and setup at -5.5 ps. T23, a second round on T22b,
+crashed in its repair (record T21 and T22).
 
 3. Placed cells by kind
 =======================

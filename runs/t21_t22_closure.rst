@@ -2,9 +2,9 @@
 .. t21_t22_closure.rst    Second ECO round and the rebuild with RTL names
 .. ============================================================================
 
-==============================================================
+===============================================================
 T21 and T22 trf_top second ECO round and rebuild with RTL names
-==============================================================
+===============================================================
 
 1. Run T21, a second ECO round on T20
 =====================================
@@ -123,14 +123,60 @@ The eco stage of commit 0d612e5 on T22b's extraction added nine clock
 sink buffers, a buffer beside each partition clk pin and five delay steps
 (three ahead of the gated registers, two ahead of the free ones), then
 repaired setup from -19.4 to +6.6 ps at SS and hold to +29.7 / +28.1 /
-+20.0 ps with 4,711 new cells, all legalised within 5.5 um. Its route and
-sign-off had not finished when this record was written.
++20.0 ps with 4,711 new cells, all legalised within 5.5 um. The route
+ended with no violation after 33 passes (1 h 27 min on 14 threads, peak
+43.6 GB).
+
+``signoff run signoff/trf_top.toml -j 14 --record`` on T22b stopped in
+most netlist checks with an error. The placement stage had named each
+enable copy's net as its cell (``_26795__gate_copy``), so the final
+netlist held a wire and a cell of one name, which Yosys refused, and
+the two nets read as unannotated. Commit 6655014 names the nets apart.
+A copy of T22b's final database with the two nets renamed (the same
+cells, wires and GDS) was then run with
+``--only structure,crossings,equiv,power,ir,gatesim,parasitics,slack,electrical,clocks,rtl``
+and a copy of the configuration that names it. The figures of both runs
+are listed below.
+
+.. table:: Sign-off of run T22b
+
+   ==========================  ==============================================
+   Item                        Result
+   ==========================  ==============================================
+   rtl                         pass: 3,111 of 3,111 outputs and 5,228 of
+                               5,232 registers proved, 4 on random runs
+   equiv, gatesim              pass
+   setup SS / TT / FF          -5.5 / +144.6 / +220.0 ps (5 endpoints at SS,
+                               ``u_cow_seq.skid_valid_q_reg`` to
+                               ``u_cow_seq.res_tail_q[0]_reg``)
+   hold SS / TT / FF           -38.8 / -33.9 / -30.2 ps (510 / 604 / 1,197
+                               endpoints, ``u_part3/st_data`` into the spare
+                               store row, scan links into it at FF)
+   port skew at SS             35.3 ps, none over
+   clock pin slew at TT        45.3 ps
+   signal slew                 249.1 ps, none over
+   IR                          0.52%
+   DRC, LVS, router check      pass (run on the database as routed)
+   ==========================  ==============================================
+
+T22b is the first routed top whose netlist passes ``rtl``. Its hold
+misses are those of a first eco round: its clock edits were timed on the
+estimate, and the route that followed moved hold by up to 68 ps against
+the eco stage's estimate (+29.7 ps to -38.8 ps at SS). Flat timing, ``make sensor-drop`` and the scan shift simulation
+stopped on the duplicate name, and ``make top-crossings`` passed.
+
+T23 was a second eco round on T22b, from commit 1298c39 with a 15 ps
+setup margin. Its extraction made no clock edit. Its repair crashed twice
+(signal 11) inside the global router's callbacks, first in buffer removal
+and then in a Vt swap, so the margin was set back (commit da7e490) and
+T23 ended there.
 
 4. Not run or not checked
 =========================
 
 T21's eco stages ran by hand, not by make, and T22b's stages ran by hand
-on fewer threads than make uses. The T21 route and T22b's stages are not
-reproduced by a make call of any one commit. No third round was run on
-T21. The hand-off views, ``make top-report`` and ``make signoff`` from an
-empty build folder were not run.
+on fewer threads than make uses. Neither is reproduced by a make call of
+one commit, and a second eco round has no make target. No third round
+was run on T21 and no second round completed on T22b. The hand-off views,
+``make top-report`` and ``make signoff`` from an empty build folder were
+not run.

@@ -61,8 +61,17 @@ west of the load port, so the enable missed setup by 194.6 ps (DR-34).
 Placement now gives the load gates their own copy of the enable and
 sets the row clock gates' clock pins early by their depth in the tree.
 Run T22b, the same stages by hand from commit 0d612e5, met setup after
-the tree stage (+10.3 ps) and at global route (+4.7 ps). Its eco round
-was being routed when this record was written.
+the tree stage (+10.3 ps) and at global route (+4.7 ps), and was routed
+with one eco round. It is the first routed top whose netlist passes
+`rtl` (3,111 of 3,111 outputs, 5,228 of 5,232 registers proved). Port
+skew (35.3 ps), clock pin slew (45.3 ps), signal slew (249.1 ps), IR,
+DRC, LVS and the router check pass on it. Hold misses by 38.8 / 33.9 /
+30.2 ps at SS / TT / FF and setup by 5.5 ps at SS, since its one eco
+round timed its clock edits on the estimate. Its own sign-off run
+stopped in the netlist checks, because placement had named each enable
+copy's net as its cell, so those checks were run again on a copy with
+the two nets renamed (now fixed in placement). A second eco round on
+T22b (T23) crashed in its repair and was not completed.
 
 The items above stand in `signoff/pending` with their figures and
 causes. Flat timing on T21 (`make flat-timing FLAT_SOURCE=final`) gives
@@ -110,7 +119,7 @@ estimates too.
 | Flat timing across partition edges      | WNS >= 0             | setup +29.0 ps SS, hold +4.4 / -2.9 / -5.0 ps | T21 |
 | Top DRC, LVS (sign-off's)               | clean                | clean                             | T21            |
 | Top router check (sign-off's)           | clean                | clean                             | T21            |
-| Top netlist against RTL (sign-off's)    | proved equal         | fails on T20's synthesis (DR-32); passes on the new synthesized netlist | T21 |
+| Top netlist against RTL (sign-off's)    | proved equal         | fails on T20's synthesis (DR-32); proved on T22b's routed netlist | T21, T22b |
 | SLVT share of cells                     | at most 32%          | 0% on both final databases        | P13, T14       |
 
 The top's placed cells are counted by kind with `scripts/cell_count.tcl`
@@ -135,8 +144,10 @@ Open items that are known (each with its figure in `signoff/pending`):
   so the net was timed on the estimate and no slew repair saw it.
 - Port skew, 57.4 ps on 15 load row registers (T21). The delay step ahead
   of the gated registers gave 11.6 ps at SS against the 27 ps assumed.
-- The `rtl` check: T21 keeps T20's synthesis (DR-32). No layout of the
-  new synthesis is signed off yet.
+- The `rtl` check: T21 keeps T20's synthesis (DR-32). T22b's routed
+  netlist of the new synthesis passes it, but T22b misses hold by up to
+  38.8 ps after one eco round, and its second round (T23) crashed in
+  repair_timing (signal 11 in the global router's callbacks).
 - Flat timing (T21): setup -16.4 ps at SS, the top's own sequencer paths,
   and hold +4.4 / -2.9 / -5.0 ps at SS / TT / FF across the partition
   edges. Hold inside a block reads a few ps worse flat than alone.
