@@ -168,8 +168,11 @@ stopped on the duplicate name, and ``make top-crossings`` passed.
 T23 was a second eco round on T22b, from commit 1298c39 with a 15 ps
 setup margin. Its extraction made no clock edit. Its repair crashed twice
 (signal 11) inside the global router's callbacks, first in buffer removal
-and then in a Vt swap, so the margin was set back (commit da7e490) and
-T23 ended there.
+and then in a Vt swap, so the margin was set back (commit da7e490). At
+that commit's 5 ps margin the repair crashed again in buffer removal, so
+the crash follows T22b's database and not the margin. T21's repair, the
+same stage on T20's final database, did not crash. The cause was not
+found, and T23 ended there.
 
 4. Not run or not checked
 =========================
