@@ -30,6 +30,28 @@ set setup_margin 5
 set eco_source   [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "$::env(TOP_BUILD)/droute/trf_top.odb"}]
 set eco_tag      [expr {[info exists ::env(ECO_TAG)] ? $::env(ECO_TAG) : ""}]
 read_db $eco_source
+# The routed database keeps its global route guides. The global router
+# loads them at its first query, and repair_timing then estimates buffered
+# nets on those routes, which know no new cell: the repair crashed there
+# (signal 11 in GlobalRouter::getPinGridPositions and in its database
+# callbacks, run T23). The guides go before any query, so that the repair
+# estimates on Steiner trees; eco_route.tcl routes the top again anyway.
+foreach net [[ord::get_db_block] getNets] {
+  $net clearGuides
+}
+if {[grt::have_routes]} {
+  error "eco: the global router still holds routes after the guides were cleared"
+}
+# repair_timing itself switches to routed estimates on a database whose
+# nets all have wires (design_is_routed), and those ask the global router
+# for routes that this session doesn't hold: the crash above came back
+# with the guides cleared (run T24's first attempt). Every net that this
+# session edits is timed on the placement estimate, and the rest keep the
+# extraction read below.
+rename design_is_routed design_is_routed_flow
+proc design_is_routed {args} {
+  return 0
+}
 source $platform_dir/liberty_suppressions.tcl
 set corners      {SS TT FF}
 define_corners {*}$corners
@@ -326,6 +348,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $new_insts] new cells, [dict size $touched] nets to route again"
+# The list goes beside the database, for a route of the changed nets alone
+set handle       [open $out_dir/touched_nets.txt w]
+puts $handle [join [lsort [dict keys $touched]] \n]
+close $handle
 
 # Only the new and resized cells move: every other cell is locked around
 # legalisation
