@@ -8,13 +8,16 @@ TOP_GROUTE        := $(TOP_BUILD)/groute/trf_top.odb
 TOP_ROUTED        := $(TOP_BUILD)/droute/trf_top.odb
 TOP_ECO_SPEF      := $(TOP_BUILD)/eco_extract/trf_top.spef
 TOP_ECO_PLACED    := $(TOP_BUILD)/eco/trf_top_placed.odb
+TOP_ROUTE1        := $(TOP_BUILD)/route1/trf_top.odb
+TOP_ECO2_PLACED   := $(TOP_BUILD)/eco2/trf_top_placed.odb
 TOP_FINAL         := $(TOP_BUILD)/final/trf_top.odb
 TOP_GDS           := $(TOP_BUILD)/final/trf_top.gds
 TOP_PICTURE       := doc/img/trf_top_routed.png
 TOP_BACK_THREADS  ?= 6
 TOP_BACK_CPUS     ?= 9-14
-# The ECO's full route runs alone at the end of a build, on more threads
+# The routes run alone at the end of a build, on more threads and CPUs
 TOP_ROUTE_THREADS ?= 12
+TOP_ROUTE_CPUS    ?= 0-11
 
 TOP_BACK_ENV = FLOW_THREADS=$(TOP_BACK_THREADS) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) \
                TOP_PLACE=$(TOP_PLACE) PART_LEF=$(TOP_PART_LEF) \
@@ -24,7 +27,7 @@ TOP_BACK_ENV = FLOW_THREADS=$(TOP_BACK_THREADS) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$
 TOP_BACK_INPUTS   := flow/trf_top/corners.tcl flow/trf_top/clock_groups.tcl $(FLOW_COMMON) $(TOP_SDC) \
                      $(TOP_PART_LIB) $(PART_BUILD)/clock_report/clock_SS.rpt $(PART_CLOCKS)
 
-.PHONY: top-stitch top-cts top-groute top-droute top-route top-eco-extract top-eco top-report top-gds top-picture top-final
+.PHONY: top-stitch top-cts top-groute top-droute top-route top-eco-extract top-eco top-route1 top-eco2 top-report top-gds top-picture top-final
 
 top-stitch:  $(TOP_STITCH)
 top-cts:     $(TOP_CTS)
@@ -33,18 +36,21 @@ top-droute:  $(TOP_ROUTED)
 top-route:   $(TOP_FINAL)
 top-eco-extract: $(TOP_ECO_SPEF)
 top-eco:     $(TOP_ECO_PLACED)
+top-route1:  $(TOP_ROUTE1)
+top-eco2:    $(TOP_ECO2_PLACED)
 top-report:  $(TOP_BUILD)/final_report/wns.rpt
 top-gds:     $(TOP_GDS)
 top-picture: $(TOP_PICTURE)
 top-final:   $(TOP_GDS) $(TOP_PICTURE) top-report
 
 # Run one back-end stage on its own CPUs, with its log; SETTINGS are
-# environment settings that override those of TOP_BACK_ENV
-#   $(call top_back_stage,SCRIPT,STAGE[,SETTINGS])
+# environment settings that override those of TOP_BACK_ENV, and CPUS
+# another CPU list than TOP_BACK_CPUS
+#   $(call top_back_stage,SCRIPT,STAGE[,SETTINGS[,CPUS]])
 define top_back_stage
 	@mkdir -p $(TOP_BUILD)/$(2)
-	@echo "top: $(2) ($(1), CPUs $(TOP_BACK_CPUS))"
-	@$(TOP_BACK_ENV) $(3) taskset -c $(TOP_BACK_CPUS) $(OPENROAD) $(1) > $(TOP_BUILD)/$(2)/$(2).log 2>&1 \
+	@echo "top: $(2) ($(1), CPUs $(or $(4),$(TOP_BACK_CPUS)))"
+	@$(TOP_BACK_ENV) $(3) taskset -c $(or $(4),$(TOP_BACK_CPUS)) $(OPENROAD) $(1) > $(TOP_BUILD)/$(2)/$(2).log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/$(2)/$(2).log; exit 1; }
 endef
 
@@ -82,37 +88,43 @@ $(TOP_GROUTE): $(TOP_BUILD)/groute/inputs.sha
 	@grep "^groute:" $(TOP_BUILD)/groute/groute.log
 
 $(eval $(call content_stamp,$(TOP_BUILD)/droute/inputs.sha,\
-  flow/trf_top/droute.tcl $(TOP_BACK_INPUTS) $(TOP_GROUTE),$(TOP_BACK_ENV)))
+  flow/trf_top/droute.tcl $(TOP_BACK_INPUTS) $(TOP_GROUTE),$(TOP_BACK_ENV) TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS)))
 
 $(TOP_ROUTED): $(TOP_BUILD)/droute/inputs.sha
-	$(call top_back_stage,flow/trf_top/droute.tcl,droute)
+	$(call top_back_stage,flow/trf_top/droute.tcl,droute,FLOW_THREADS=$(TOP_ROUTE_THREADS),$(TOP_ROUTE_CPUS))
 	@grep "^droute:" $(TOP_BUILD)/droute/droute.log
 
-# Extraction of the routed top and its clock edits, in a session that
-# writes no database
-$(eval $(call content_stamp,$(TOP_BUILD)/eco_extract/inputs.sha,\
-  flow/trf_top/eco_extract.tcl $(TOP_BACK_INPUTS) $(TOP_ROUTED),$(TOP_BACK_ENV)))
+# Two eco rounds follow the detailed route (flow/trf_top/eco_round.tcl).
+# Each extracts its source database and chooses clock edits in a session
+# that writes no database (eco_extract), repairs clock, setup and hold on
+# that extraction (eco), and routes the top again (eco_route). The first
+# round repairs droute/ into route1/, the second route1/ into final/.
+#   $(call top_eco_round,ROUND,STAGE,SOURCE,RESULT)
+define top_eco_round
+$$(eval $$(call content_stamp,$$(TOP_BUILD)/$(2)_extract/inputs.sha,\
+  flow/trf_top/eco_extract.tcl flow/trf_top/eco_round.tcl $$(TOP_BACK_INPUTS) $(3),$$(TOP_BACK_ENV) ECO_ROUND=$(1)))
 
-$(TOP_ECO_SPEF): $(TOP_BUILD)/eco_extract/inputs.sha
-	$(call top_back_stage,flow/trf_top/eco_extract.tcl,eco_extract)
-	@grep "^eco_extract:" $(TOP_BUILD)/eco_extract/eco_extract.log
+$$(TOP_BUILD)/$(2)_extract/trf_top.spef: $$(TOP_BUILD)/$(2)_extract/inputs.sha
+	$$(call top_back_stage,flow/trf_top/eco_extract.tcl,$(2)_extract,ECO_ROUND=$(1))
+	@grep "^eco_extract:" $$(TOP_BUILD)/$(2)_extract/$(2)_extract.log
 
-# Clock, setup and hold repair on that extraction
-$(eval $(call content_stamp,$(TOP_BUILD)/eco/inputs.sha,\
-  flow/trf_top/eco.tcl $(TOP_BACK_INPUTS) $(TOP_ROUTED) $(TOP_ECO_SPEF),$(TOP_BACK_ENV)))
+$$(eval $$(call content_stamp,$$(TOP_BUILD)/$(2)/inputs.sha,\
+  flow/trf_top/eco.tcl flow/trf_top/eco_round.tcl $$(TOP_BACK_INPUTS) $(3) $$(TOP_BUILD)/$(2)_extract/trf_top.spef,$$(TOP_BACK_ENV) ECO_ROUND=$(1)))
 
-$(TOP_ECO_PLACED): $(TOP_BUILD)/eco/inputs.sha
-	$(call top_back_stage,flow/trf_top/eco.tcl,eco)
-	@grep "^eco:" $(TOP_BUILD)/eco/eco.log
+$$(TOP_BUILD)/$(2)/trf_top_placed.odb: $$(TOP_BUILD)/$(2)/inputs.sha
+	$$(call top_back_stage,flow/trf_top/eco.tcl,$(2),ECO_ROUND=$(1))
+	@grep "^eco:" $$(TOP_BUILD)/$(2)/$(2).log
 
-# The repaired top routed again. The final DEF and netlist are written
-# beside the database.
-$(eval $(call content_stamp,$(TOP_BUILD)/eco_route/inputs.sha,\
-  flow/trf_top/eco_route.tcl flow/trf_top/comb_stacks.tcl $(FLOW_COMMON) $(TOP_ECO_PLACED),$(TOP_BACK_ENV) TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS)))
+$$(eval $$(call content_stamp,$$(TOP_BUILD)/$(2)_route/inputs.sha,\
+  flow/trf_top/eco_route.tcl flow/trf_top/eco_round.tcl flow/trf_top/comb_stacks.tcl $$(FLOW_COMMON) $$(TOP_BUILD)/$(2)/trf_top_placed.odb,$$(TOP_BACK_ENV) ECO_ROUND=$(1) TOP_ROUTE_THREADS=$$(TOP_ROUTE_THREADS)))
 
-$(TOP_FINAL): $(TOP_BUILD)/eco_route/inputs.sha
-	$(call top_back_stage,flow/trf_top/eco_route.tcl,eco_route,FLOW_THREADS=$(TOP_ROUTE_THREADS))
-	@grep "^eco_route:" $(TOP_BUILD)/eco_route/eco_route.log
+$(4): $$(TOP_BUILD)/$(2)_route/inputs.sha
+	$$(call top_back_stage,flow/trf_top/eco_route.tcl,$(2)_route,ECO_ROUND=$(1) FLOW_THREADS=$$(TOP_ROUTE_THREADS),$$(TOP_ROUTE_CPUS))
+	@grep "^eco_route:" $$(TOP_BUILD)/$(2)_route/$(2)_route.log
+endef
+
+$(eval $(call top_eco_round,1,eco,$(TOP_ROUTED),$(TOP_ROUTE1)))
+$(eval $(call top_eco_round,2,eco2,$(TOP_ROUTE1),$(TOP_FINAL)))
 
 # Slack and clocks on extracted parasitics, in a session of their own
 $(TOP_BUILD)/final_report/wns.rpt: $(TOP_FINAL) flow/trf_top/final_report.tcl

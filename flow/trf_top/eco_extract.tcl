@@ -8,17 +8,14 @@ source flow/common/procs.tcl
 set threads      [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
 set_thread_count $threads
 
-set out_dir      $::env(TOP_BUILD)/eco_extract
+source flow/trf_top/eco_round.tcl
+set out_dir      $eco_extract_dir
 file mkdir $out_dir
 
 # ----------------------------------------------------------------------------
 # Views of all three corners
 # ----------------------------------------------------------------------------
 
-# A second round (ECO_SOURCE, ECO_TAG) starts from the first round's
-# routed database, and tags its new cells so that no name repeats
-set eco_source   [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "$::env(TOP_BUILD)/droute/trf_top.odb"}]
-set eco_tag      [expr {[info exists ::env(ECO_TAG)] ? $::env(ECO_TAG) : ""}]
 read_db $eco_source
 source $platform_dir/liberty_suppressions.tcl
 set corners      {SS TT FF}

@@ -9,11 +9,12 @@ set max_route_layer M7
 set threads      [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
 set_thread_count $threads
 
-set out_dir      $::env(TOP_BUILD)/eco_route
-set final_dir    $::env(TOP_BUILD)/final
+source flow/trf_top/eco_round.tcl
+set out_dir      $eco_route_dir
+set final_dir    $eco_result_dir
 file mkdir $out_dir $final_dir
 
-read_db $::env(TOP_BUILD)/eco/trf_top_placed.odb
+read_db $eco_dir/trf_top_placed.odb
 source $platform_dir/liberty_suppressions.tcl
 foreach lib [corner_libs SS] {
   read_liberty $lib

@@ -1,0 +1,37 @@
+# ============================================================================
+# eco_round.tcl    Source, tag and folders of one eco round of the top
+# ============================================================================
+
+# The top takes two eco rounds. The first repairs the detailed route's
+# database (droute) and writes route1/, and the second repairs route1/ and
+# writes final/. A round's new cells and renamed nets carry its tag, so
+# that no name repeats. ECO_SOURCE and ECO_TAG name another source and tag
+# for a round run by hand.
+set eco_round    [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+switch -- $eco_round {
+  1 {
+    set eco_source "$::env(TOP_BUILD)/droute/trf_top.odb"
+    set eco_tag    ""
+    set eco_stage  eco
+    set eco_result route1
+  }
+  2 {
+    set eco_source "$::env(TOP_BUILD)/route1/trf_top.odb"
+    set eco_tag    _r2
+    set eco_stage  eco2
+    set eco_result final
+  }
+  default {
+    error "eco_round: no eco round $eco_round"
+  }
+}
+if {[info exists ::env(ECO_SOURCE)]} {
+  set eco_source $::env(ECO_SOURCE)
+}
+if {[info exists ::env(ECO_TAG)]} {
+  set eco_tag    $::env(ECO_TAG)
+}
+set eco_extract_dir $::env(TOP_BUILD)/${eco_stage}_extract
+set eco_dir         $::env(TOP_BUILD)/$eco_stage
+set eco_route_dir   $::env(TOP_BUILD)/${eco_stage}_route
+set eco_result_dir  $::env(TOP_BUILD)/$eco_result
