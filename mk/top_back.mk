@@ -10,6 +10,7 @@ TOP_ECO_SPEF      := $(TOP_BUILD)/eco_extract/trf_top.spef
 TOP_ECO_PLACED    := $(TOP_BUILD)/eco/trf_top_placed.odb
 TOP_ROUTE1        := $(TOP_BUILD)/route1/trf_top.odb
 TOP_ECO2_PLACED   := $(TOP_BUILD)/eco2/trf_top_placed.odb
+TOP_ROUTE2        := $(TOP_BUILD)/route2/trf_top.odb
 TOP_FINAL         := $(TOP_BUILD)/final/trf_top.odb
 TOP_GDS           := $(TOP_BUILD)/final/trf_top.gds
 TOP_PICTURE       := doc/img/trf_top_routed.png
@@ -27,7 +28,7 @@ TOP_BACK_ENV = FLOW_THREADS=$(TOP_BACK_THREADS) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$
 TOP_BACK_INPUTS   := flow/trf_top/corners.tcl flow/trf_top/clock_groups.tcl $(FLOW_COMMON) $(TOP_SDC) \
                      $(TOP_PART_LIB) $(PART_BUILD)/clock_report/clock_SS.rpt $(PART_CLOCKS)
 
-.PHONY: top-stitch top-cts top-groute top-droute top-route top-eco-extract top-eco top-route1 top-eco2 top-report top-gds top-picture top-final
+.PHONY: top-stitch top-cts top-groute top-droute top-route top-eco-extract top-eco top-route1 top-eco2 top-route2 top-report top-gds top-picture top-final
 
 top-stitch:  $(TOP_STITCH)
 top-cts:     $(TOP_CTS)
@@ -38,6 +39,7 @@ top-eco-extract: $(TOP_ECO_SPEF)
 top-eco:     $(TOP_ECO_PLACED)
 top-route1:  $(TOP_ROUTE1)
 top-eco2:    $(TOP_ECO2_PLACED)
+top-route2:  $(TOP_ROUTE2)
 top-report:  $(TOP_BUILD)/final_report/wns.rpt
 top-gds:     $(TOP_GDS)
 top-picture: $(TOP_PICTURE)
@@ -94,11 +96,13 @@ $(TOP_ROUTED): $(TOP_BUILD)/droute/inputs.sha
 	$(call top_back_stage,flow/trf_top/droute.tcl,droute,FLOW_THREADS=$(TOP_ROUTE_THREADS),$(TOP_ROUTE_CPUS))
 	@grep "^droute:" $(TOP_BUILD)/droute/droute.log
 
-# Two eco rounds follow the detailed route (flow/trf_top/eco_round.tcl).
-# Each extracts its source database and chooses clock edits in a session
-# that writes no database (eco_extract), repairs clock, setup and hold on
-# that extraction (eco), and routes the top again (eco_route). The first
-# round repairs droute/ into route1/, the second route1/ into final/.
+# Two eco rounds and a threshold swap follow the detailed route
+# (flow/trf_top/eco_round.tcl). Each round extracts its source database and
+# chooses clock edits in a session that writes no database (eco_extract),
+# repairs clock, setup and hold on that extraction (eco), and routes the
+# top again (eco_route). The first round repairs droute/ into route1/, the
+# second route1/ into route2/. The swap stage extracts route2/ and swaps
+# cells between LVT and RVT on its last misses into final/, with no route.
 #   $(call top_eco_round,ROUND,STAGE,SOURCE,RESULT)
 define top_eco_round
 $$(eval $$(call content_stamp,$$(TOP_BUILD)/$(2)_extract/inputs.sha,\
@@ -124,7 +128,21 @@ $(4): $$(TOP_BUILD)/$(2)_route/inputs.sha
 endef
 
 $(eval $(call top_eco_round,1,eco,$(TOP_ROUTED),$(TOP_ROUTE1)))
-$(eval $(call top_eco_round,2,eco2,$(TOP_ROUTE1),$(TOP_FINAL)))
+$(eval $(call top_eco_round,2,eco2,$(TOP_ROUTE1),$(TOP_ROUTE2)))
+
+$(eval $(call content_stamp,$(TOP_BUILD)/vt_extract/inputs.sha,\
+  flow/trf_top/eco_extract.tcl flow/trf_top/eco_round.tcl $(TOP_BACK_INPUTS) $(TOP_ROUTE2),$(TOP_BACK_ENV) ECO_ROUND=3))
+
+$(TOP_BUILD)/vt_extract/trf_top.spef: $(TOP_BUILD)/vt_extract/inputs.sha
+	$(call top_back_stage,flow/trf_top/eco_extract.tcl,vt_extract,ECO_ROUND=3)
+	@grep "^eco_extract:" $(TOP_BUILD)/vt_extract/vt_extract.log
+
+$(eval $(call content_stamp,$(TOP_BUILD)/vt/inputs.sha,\
+  flow/trf_top/eco_vt.tcl flow/trf_top/eco_round.tcl $(TOP_BACK_INPUTS) $(TOP_ROUTE2) $(TOP_BUILD)/vt_extract/trf_top.spef,$(TOP_BACK_ENV)))
+
+$(TOP_FINAL): $(TOP_BUILD)/vt/inputs.sha
+	$(call top_back_stage,flow/trf_top/eco_vt.tcl,vt)
+	@grep "^eco_vt:" $(TOP_BUILD)/vt/vt.log
 
 # Slack and clocks on extracted parasitics, in a session of their own
 $(TOP_BUILD)/final_report/wns.rpt: $(TOP_FINAL) flow/trf_top/final_report.tcl

@@ -64,6 +64,11 @@ report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $out_
 report_checks -path_delay max -group_path_count 20 -format end -digits 1 > $out_dir/setup.rpt
 report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical.rpt
 
+# The threshold swap stage makes no clock edit
+if {$eco_round == 3} {
+  exit
+}
+
 # ----------------------------------------------------------------------------
 # Clock sinks over the slew limit
 # ----------------------------------------------------------------------------
