@@ -169,6 +169,19 @@ the run that covers it.
             the load port, so the enable to
             g_load[3] missed setup by 349 ps after
             the tree (run T22)
+   DR-35    repair_timing on a routed database       medium    the eco stage clears the route guides and      run T24: setup +9.9 ps and hold +24.0 /
+            switched to routed estimates and asked             answers design_is_routed with 0, so that       +24.3 / +20.0 ps on the estimate, routed
+            the global router for routes of the                every edited net is timed on the placement     with 0 violations
+            cells it added, which that session                 estimate and the rest keep the extraction
+            never held: the second eco round on
+            T22b crashed (signal 11, runs T23 and
+            T24's first attempt)
+   DR-36    each eco round routes the whole top      high      a threshold swap stage after the second        run T25: 131 swaps, hold +29.7 / +18.7 /
+            again, and the route moved hold by up              round swaps cells on failing paths between     +0.2 ps and setup +4.8 ps at SS, SIGNOFF
+            to 29 ps at FF against the round's                 LVT and RVT, whose layouts differ only in      PASS
+            estimate: T24 missed hold by 8.7 ps                implant, so no wire moves and the
+            on 93 endpoints and setup by 1.6 ps on             extraction stays valid
+            one
    =======  =======================================  ========  =============================================  ============================================
 
 2. Model counterexamples

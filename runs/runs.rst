@@ -8,15 +8,18 @@ Phrae-TRF flow runs
 
 The partition is signed off. Run P13 repaired hold on the routed
 ``trf_part`` and passed its whole sign-off run (SIGNOFF PASS). The top
-level is routed to GDS, and its sign-off runs failed (SIGNOFF FAIL). T18
+level is routed to GDS, and its sign-off runs up to T24 failed. T18
 and T19 were two ECO rounds on T15's layout and the partition's corrected
 views. T20 rebuilt the top from synthesis with the registered store port;
 its sign-off run failed on setup and hold, port skew, the check against
 the RTL and the partition's level (record T20). T21 was a second eco
 round on T20, whose hold passed, and T22 a rebuild with the synthesis
-that keeps the RTL's register names (record T21 and T22). The figures below are
-taken from each run's record, from ``runs/signoff.csv`` or from the
-report named with them.
+that keeps the RTL's register names (record T21 and T22). T24 was a
+second eco round on that rebuild, and T25 closed its last misses by
+threshold swaps with no wire moved. T25 passed its whole sign-off run
+(SIGNOFF PASS, record T24 and T25). The figures below are taken from each
+run's record, from ``runs/signoff.csv`` or from the report named with
+them.
 
 1. Partition trf_part
 =====================
@@ -140,6 +143,10 @@ run's hold repair inserted, where its record gives them.
    T22   t21_t22_closure        global route           -194.6    -1,541.5   -51.2    --        --     --        not recorded
    T22b  t21_t22_closure        sign-off, FAIL         -5.5      --         -38.8    --        0      6,324     13,064
    T23   t21_t22_closure        eco stage, crashed     --        --         --       --        --     --        --
+   T24   t24_t25_closure        sign-off, FAIL         -1.6      --         -8.7     --        0      6,525     1,978
+   T24i  t24_t25_closure        detailed route, error  --        --         --       --        --     --        --
+   T24i2 t24_t25_closure        detailed route, stop   --        --         --       --        --     --        --
+   T25   t24_t25_closure        sign-off, PASS         +4.8      0.0        +0.2     --        0      6,525     0
    ====  =====================  =====================  ========  =========  =======  ========  =====  ========  ============
 
 T02 and T03 stopped in global placement with a placement region (GPL-0307,
@@ -218,6 +225,16 @@ the load clock gates, and is the first routed top whose netlist passes
 the check against the RTL. Its first eco round left hold at -38.8 /
 -33.9 / -30.2 ps and setup at -5.5 ps. T23, a second round on T22b,
 crashed in its repair (record T21 and T22).
+
+T24 is that second round again, with the repair timing its edits on the
+placement estimate (DR-35). It added 1,981 cells, 1,978 of them hold
+buffers, and routed with no violation. Its sign-off run failed on hold at
+FF (-8.7 ps, 93 endpoints) and setup at SS (-1.6 ps, one endpoint). T24i
+and T24i2 routed only the nets that T24's repair touched, and were
+dropped (record T24 and T25). T25 swapped 131 cells between LVT and RVT on
+T24's routed database with no wire moved (DR-36), and its sign-off run gave
+SIGNOFF PASS with 29 checks passed, hold +29.7 / +18.7 / +0.2 ps and setup
++4.8 ps at SS. Its database holds 15,042 hold buffers in all.
 
 3. Placed cells by kind
 =======================

@@ -19,70 +19,47 @@ macros and brown blocks the partition instances.
 
 ## Status
 
-The partition `trf_part` is signed off. Its whole run
-`signoff run signoff/trf_part.toml` and its release run (`--release`)
-both gave SIGNOFF PASS (run P14, the P13 layout with the bank read bench
-added to its configuration), and its whole run on the current RTL gave
-SIGNOFF PASS again (P15). The top `trf_top` is **not signed off**.
+Both levels are signed off, on layouts that were built by hand from the
+project's stage scripts. The partition `trf_part` gave SIGNOFF PASS in
+its whole run and its release run (P14) and again on the current RTL
+(P15). The top `trf_top` gave SIGNOFF PASS in its whole run on run T25:
 
-The best top layout is run T21, a second eco round on T20's final
-database with the eco stages of commit 1d4103f (review finding DR-33),
-run by hand with `ECO_SOURCE` and `ECO_TAG=_r2` (record
-`runs/t21_t22_closure.rst`). Each partition clk pin now has a buffer of
-its own (20.0 to 22.4 ps of slew, against 189 to 208 ps in T20), the
-gated and free register groups take their delay steps apart, and a hold
-cell comes off a path that misses setup where hold keeps its margin.
+    SIGNOFF PASS trf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-`signoff run signoff/trf_top.toml -j 5 --record` on T21 gave SIGNOFF
-FAIL with 25 checks passed. Hold passed at every corner for the first
-time (+20.9 / +9.7 / +1.4 ps at SS / TT / FF). DRC, LVS, the router
-check, clock pin slew (51.1 ps), IR (0.52%), the grid, equivalence with
-the synthesized netlist, the bench on both netlists, coverage, mutants
-and the partition's level passed. Open:
-- setup -16.4 ps at SS on 6 sequencer paths
-  (`u_cow_seq.skid_valid_q_reg` to `u_cow_seq.load_tail_q[0]_reg`);
-- one pin over the signal slew limit, `clk_sink_eco_5/A` at 440.2 ps,
-  on a sensor clock net that both eco rounds split;
-- port skew 57.4 ps on 15 load row registers (T20: 64.4 ps on 237);
-- the check of the final netlist against the RTL (`rtl`).
+T25 is the last of three hand runs (record `runs/t24_t25_closure.rst`).
+T22b placed and routed the synthesis that keeps the RTL's register names
+and took one eco round. T24 took a second eco round, whose repair now
+times edited nets on the placement estimate (review finding DR-35), and
+routed with no violation. Its sign-off missed hold at FF by 8.7 ps on 93
+endpoints and setup at SS by 1.6 ps on one, because the full route after
+each round moves hold against the round's estimate. T25 swapped 131
+cells between LVT and RVT on T24's routed database (DR-36). The two
+flavours of an ASAP7 cell differ only in implant, so no wire moved and
+the extraction stayed valid. Hold at FF then passed with 0.2 ps to spare
+and setup at SS with 4.8 ps.
 
-The `rtl` failure is traced (DR-32). Yosys's memory passes joined
-`u_rename.count_q`'s 64 words into two of 192 bits and moved 24
-read-address registers into unnamed copies, so the check could not pair
-the flops with the RTL. Synthesis now maps register arrays word by word
-(`memory -nordff -nowiden`). The check passes on the new netlist, and
-equivalence proves T20's final netlist equal to it. T21 keeps T20's
-synthesis, so its check still fails.
+What is still open:
+- `make signoff` from an empty build folder has not been run. The make
+  flow now holds every stage of T25 (two eco rounds into `route1/` and
+  `route2/`, and the swap stage into `final/`), but T25 itself was not
+  built by one make call, and a first eco round built by make will differ
+  from T22b's. A build from an empty folder by that flow was started for
+  the partition only.
+- The release runs of 1.0 (`--release` on both levels after a clean
+  build) and the release note are not done.
+- Hold at FF has 0.2 ps left on one scan link of the store port
+  (`u_row_port.g_store[3].spare[17]_reg` to `st_data[757]_reg/SI`).
+- Each eco round routes the whole top again, which took 1 h 15 min to
+  2 h 12 min and up to 48 GB with swap. Routing only the changed nets
+  stopped on a pin without an access point, or was no faster (T24i).
 
-Run T22 rebuilt the top by make from the new synthesis and was stopped
-at global route. The netlist builds `ld_valid & ld_ready` once for the
-load clock gates and the sequencer, and placement put that gate 160 um
-west of the load port, so the enable missed setup by 194.6 ps (DR-34).
-Placement now gives the load gates their own copy of the enable and
-sets the row clock gates' clock pins early by their depth in the tree.
-Run T22b, the same stages by hand from commit 0d612e5, met setup after
-the tree stage (+10.3 ps) and at global route (+4.7 ps), and was routed
-with one eco round. It is the first routed top whose netlist passes
-`rtl` (3,111 of 3,111 outputs, 5,228 of 5,232 registers proved). Port
-skew (35.3 ps), clock pin slew (45.3 ps), signal slew (249.1 ps), IR,
-DRC, LVS and the router check pass on it. Hold misses by 38.8 / 33.9 /
-30.2 ps at SS / TT / FF and setup by 5.5 ps at SS, since its one eco
-round timed its clock edits on the estimate. Its own sign-off run
-stopped in the netlist checks, because placement had named each enable
-copy's net as its cell, so those checks were run again on a copy with
-the two nets renamed (now fixed in placement). A second eco round on
-T22b (T23) crashed in its repair and was not completed.
+`make flat-timing FLAT_SOURCE=final`, `make top-crossings`,
+`make sensor-drop` and the scan shift simulation of the top's chains were
+run on T25 (figures below). The hand-off views were built from T25 by
+`make handoff HANDOFF_RUN=T25`.
 
-The items above stand in `signoff/pending` with their figures and
-causes. Flat timing on T21 (`make flat-timing FLAT_SOURCE=final`) gives
-setup -16.4 ps at SS (+29.0 ps across the partition edges) and hold
-+4.4 / -2.9 / -5.0 ps at SS / TT / FF, within 7 ps of the top's own run.
-`make top-crossings`, `make sensor-drop` (0.038%) and the scan shift
-simulation of chains 16 to 19 (`scripts/scan_shift_sim` on T21's final
-netlist, 0 mismatches) pass on T21.
-
-The figures below stand as of the commit that adds record T21. Figures
-of runs P13 to P15 and T14 to T21 are sign-off's own, with extracted
+The figures below stand as of the commit that adds record T25. Figures
+of runs P13 to P15 and T14 to T25 are sign-off's own, with extracted
 parasitics. The others use estimated wires and are estimates. Paths
 through the register file and the sensor rest on their typical-only
 views, and power and drop figures on an activity estimate, so those are
@@ -99,7 +76,7 @@ estimates too.
 | Mutants caught, design's bench          | 26 of 30, 14 of 20   | 30 of 30, 17 of 20 (partition), 29 of 30, 19 of 20 (top) | P14, T15 |
 | Mutants caught with the bank read bench | --                   | 19 of 20 (partition control)      | P14            |
 | Partition cells                         | 22,000 (planned)     | 21,919 at synthesis, 26,013 placed | P13           |
-| Top cells                               | 26,500 (planned)     | 26,329 at synthesis, see below    | T20            |
+| Top cells                               | 26,500 (planned)     | 26,336 at synthesis, 52,048 placed | T25           |
 | Partition die area                      | at most 13,600 um2   | 13,558 um2                        | P14            |
 | Top die area (outline box)              | at most 141,000 um2  | 140,873 um2                       | T15            |
 | Partition setup, SS / TT / FF           | WNS >= 0             | +9.9 / +164.1 / +232.6 ps         | P13, P14       |
@@ -108,63 +85,39 @@ estimates too.
 | Partition clock latency, skew, slew     | slew at most 60 ps   | 275.4 ps, 39.4 ps, 38.7 ps        | P13            |
 | Partition static IR drop                | 1.0% of 2% per rail  | 0.62% (4.3 mV)                    | P13            |
 | Partition power on the workload         | --                   | 109.7 mW, 103.8 mW of it macros   | P13            |
-| Top setup, SS / TT / FF                 | WNS >= 0             | -16.4 / +179.3 / +262.6 ps        | T21            |
-| Top hold, SS / TT / FF                  | WNS >= 0             | +20.9 / +9.7 / +1.4 ps            | T21            |
-| Top port-register skew                  | at most 55.6 ps      | 57.4 ps, 15 of 2,171 over         | T21            |
-| Top clock pin slew, TT                  | at most 60 ps        | 51.1 ps                           | T21            |
-| Top signal slew                         | at most 320 ps       | 440.2 ps, 1 pin over              | T21            |
-| Top nets across a partition             | none                 | 0 (22 in T14)                     | T21            |
-| Static IR drop, top                     | 1.0% of 2% per rail  | 0.52% (3.6 mV)                    | T21            |
-| Static IR drop at the sensor pins       | at most 1%           | 0.038% (0.26 mV at 1.0 mW assumed) | T21           |
-| Flat timing across partition edges      | WNS >= 0             | setup +29.0 ps SS, hold +4.4 / -2.9 / -5.0 ps | T21 |
-| Top DRC, LVS (sign-off's)               | clean                | clean                             | T21            |
-| Top router check (sign-off's)           | clean                | clean                             | T21            |
-| Top netlist against RTL (sign-off's)    | proved equal         | fails on T20's synthesis (DR-32); proved on T22b's routed netlist | T21, T22b |
-| SLVT share of cells                     | at most 32%          | 0% on both final databases        | P13, T14       |
+| Top setup, SS / TT / FF                 | WNS >= 0             | +4.8 / +170.9 / +247.1 ps         | T25            |
+| Top hold, SS / TT / FF                  | WNS >= 0             | +29.7 / +18.7 / +0.2 ps           | T25            |
+| Top port-register skew                  | at most 55.6 ps      | 40.6 ps at TT, 0 of 2,171 over    | T25            |
+| Top clock pin slew, TT                  | at most 60 ps        | 51.7 ps                           | T25            |
+| Top signal slew                         | at most 320 ps       | 273.9 ps, 0 pins over             | T25            |
+| Top nets across a partition             | none                 | 0 (22 in T14)                     | T25            |
+| Static IR drop, top                     | 1.0% of 2% per rail  | 0.52% (3.6 mV)                    | T25            |
+| Static IR drop at the sensor pins       | at most 1%           | 0.038% (0.26 mV at 1.0 mW assumed) | T25           |
+| Flat timing, whole top                  | WNS >= 0             | setup +4.8 ps SS, hold +14.0 / +10.8 / +0.2 ps; across partition edges setup +19.9 ps, hold +14.0 / +17.0 / +4.8 ps | T25 |
+| Top DRC, LVS (sign-off's)               | clean                | clean                             | T25            |
+| Top router check (sign-off's)           | clean                | clean                             | T25            |
+| Top netlist against RTL (sign-off's)    | proved equal         | passes (4 of 21,142 compare points on 20,000 random cycles) | T25 |
+| SLVT share of cells                     | at most 32%          | 0% on both final databases        | P15, T25       |
 
 The top's placed cells are counted by kind with `scripts/cell_count.tcl`
-in `runs/runs.rst`, section 3 (P13 and T14). T21's final database holds
-53,679 placed cells: 24,402 logic and flops, 674 clock buffers, 16,448
-hold buffers (11,019 BUFx2 from the tree stage, 1,747 HB4xp67 from the
-first eco round and 3,682 from the second), 5,258 port buffers and 6,897
-other repair buffers.
+in `runs/runs.rst`, section 3 (P13 and T14). T25's final database holds
+52,048 placed cells: 24,440 logic and flops, 671 clock buffers, 15,042
+hold buffers, 5,241 port buffers and 6,654 other repair buffers.
 
 ![Routed partition, M2 to M5 (run P13)](doc/img/trf_part_routed.png)
 
-![Routed top level, M2 to M5 (run T21)](doc/img/trf_top_routed.png)
+![Routed top level, M2 to M5 (run T25)](doc/img/trf_top_routed.png)
 
-Open items that are known (each with its figure in `signoff/pending`):
-- Top setup at SS, -16.4 ps on 6 sequencer paths (T21). The second eco
-  round's repair left them at +6.1 ps on its estimate, and the route
-  took the rest. The `op_data` inputs of T20 (-47.2 ps) pass, since one
-  HB4xp67 cell came off each path where hold kept its margin.
-- One signal pin over 320 ps (T21): `clk_sink_eco_5/A`, 440.2 ps at SS,
-  the input of the first round's copy beside a sensor clock buffer 190 um
-  west of its driver. The second round split the same leaf's net again,
-  so the net was timed on the estimate and no slew repair saw it.
-- Port skew, 57.4 ps on 15 load row registers (T21). The delay step ahead
-  of the gated registers gave 11.6 ps at SS against the 27 ps assumed.
-- The `rtl` check: T21 keeps T20's synthesis (DR-32). T22b's routed
-  netlist of the new synthesis passes it, but T22b misses hold by up to
-  38.8 ps after one eco round, and its second round (T23) crashed in
-  repair_timing (signal 11 in the global router's callbacks).
-- Flat timing (T21): setup -16.4 ps at SS, the top's own sequencer paths,
-  and hold +4.4 / -2.9 / -5.0 ps at SS / TT / FF across the partition
-  edges. Hold inside a block reads a few ps worse flat than alone.
-- Both eco rounds route the whole top again (1 h 15 min on 12 threads in
-  T21, with stubborn-tile passes at about 48 GB and swap), since neither
-  way of routing only an ECO's changed nets served. Each full route moves
-  hold by up to 20 ps against the eco stage's estimate.
-- The top's tree stage put 11,019 hold buffers on estimated wires, and
-  the clock groups' balance on global route parasitics moved by 58 to 94
-  ps on the extraction, as in DR-24.
+Weaknesses that are known besides the open items above:
+- The top's tree stage puts its hold buffers on estimated wires, and the
+  clock groups' balance on global route parasitics moved by 58 to 94 ps
+  on the extraction, as in DR-24. The eco rounds take this up.
+- Hold inside a block reads a few ps worse in flat timing than alone.
 - The partition's detailed route stage reports slack after an extraction
   that it does not read back (its own report only; no view comes from it).
 - One partition mutant (95) survives the bank read bench. It only adds
   loads of a result stage whose write enable stays low (record b01).
-- The release runs of 1.0, the hand-off views from the final databases,
-  `make top-report` on T21 and `make signoff` from an empty build folder
-  were not run, since the top is not signed off.
+- `make top-report` was not run on T25.
 
 ## Building and testing
 
@@ -182,7 +135,7 @@ Debian package rumur.
 | `make top-place`            | top level placed on the routed partition's abstract              |
 | `make part-abstract`        | partition LEF and Liberty per corner for the top                 |
 | `make part-final`           | partition routed, hold-repaired on the routed layout (`part-eco`), GDS, scan shift simulation, views and clock report |
-| `make top-route`            | top clock tree, global and detailed route, and the eco stages: extraction and clock edits, setup and hold repair, and the route again that writes the final database |
+| `make top-route`            | top clock tree, global and detailed route, two eco rounds (extraction and clock edits, setup and hold repair, the route again), and the threshold swap stage that writes the final database |
 | `make annotation-selftest`  | the partition's view sessions' annotation check, seen failing on a session that does not read its extraction back |
 | `make spef-join-selftest`   | the flat timing check's join of the nets across the partition edges, seen failing on bad inputs |
 | `make top-crossings`        | fails on a top net with pins on both sides of the partitions (`-selftest` moves a driver south) |
