@@ -13,8 +13,13 @@ the top logic and the sensor ``u_sensor`` in a spine between ``u_part1`` and
 ``u_part2``. The block routes on M1 to M7 and brings its supply up to M7
 straps, which are its supply pins. Outline, pins, keep-outs and grid are
 made at the floorplan stage, and the coordinates below were read from the
-global-route database of run T15. Coordinates are in um from the die's
-south-west corner.
+final database of run T25. Coordinates are in um from the die's south-west
+corner.
+
+Run T25 was assembled by hand from build stages of runs T22b and T24, not by
+one make call. It keeps the placement and first eco round of T22b and the
+second eco round of T24, and swaps 131 cells between LVT and RVT on the last
+timing misses with no wire moved.
 
 1. Resets
 =========
@@ -60,8 +65,10 @@ The notch carries a hard placement blockage and a routing obstruction on
 every layer from M1 to M7, each over exactly the notch rectangle, and holds
 no row, cell or wire of the block. It is left to the cache on every layer,
 and the chip can route over the whole block on M8 and above. The block's
-rows stop 1.08 um inside the die edge and the notch faces. Note that the
-abstract covers the notch as well (section 12).
+rows stop 1.08 um inside the west, south and north edges and the notch's
+south face. On the east edge and the notch's west face the 0.054 um site
+grid ends short, so the rows stop 1.086 um and 1.128 um inside them. Note
+that the abstract covers the notch as well (section 12).
 
 3. Pins
 =======
@@ -193,13 +200,29 @@ Chip timing must take the ``clk`` pin as a sink whose insertion delay is
 that mean, and balance the neighbours' registers to the pin's arrival plus
 the mean, not to the pin.
 
-At the clock tree stage of run T15 the mean was about 560 ps at SS and 355
-ps at FF, from the clock budget in Phrae-TRF top-level floorplan, section 9.
-These figures rest on placement parasitics, so they are estimates, and they
-stand until the final layout's are filled in. ``make handoff`` writes the
-mean of every clock at each corner beside the timing models. On the final
-layout of run T15 it was not run, since that layout is not signed off.
-The Liberty models count their arcs from the clock pins, so a chip flow that
+The means of run T25 are given below, on the extracted parasitics of its
+sign-off run. The pin columns take a sharp edge at the clock pin, as
+``make handoff`` does when it writes the mean of every clock beside the
+timing models. The BUFx4 columns drive the pin with ``BUFx4_ASAP7_75t_R``,
+as the SDC does, and are the reference of the port budgets in sign-off. The
+two differ by the driver alone. Chip timing must use the pin figures with
+its own tree driving the pin, and note that a slower edge at the pin adds
+to them.
+
+.. table:: Mean register arrival in ps (run T25)
+
+   ======  ==========  ==========  ================  ================
+   Corner  ``clk``,    ``clk``,    ``sensor_clk``,   ``sensor_clk``,
+           pin         BUFx4       pin               BUFx4
+   ======  ==========  ==========  ================  ================
+   SS      674.8       704.5       245.1             270.4
+   TT      517.2       533.5       196.0             209.5
+   FF      423.9       434.4       167.4             175.9
+   ======  ==========  ==========  ================  ================
+
+Every one of the 2,171 port registers on ``clk`` lies within 55.6 ps of the
+mean, the worst by 38.0 ps at SS, 40.6 ps at TT and 40.1 ps at FF. The
+Liberty models count their arcs from the clock pins, so a chip flow that
 times the block on them sees the insertion already and needs the mean only
 to compare arcs with budgets.
 
@@ -271,24 +294,42 @@ The combs lie at the x ranges below.
    ``u_part3``   587.727 to 590.815
    ============  ======================
 
-Each net has 142 strap pins. The chip's grid must land on the straps from M8
+Each net has 141 strap pins. The chip's grid must land on the straps from M8
 across the whole L, so that every strap is fed as sign-off assumes.
 
 The static drop inside the block may be 2% of the supply on each rail, 1.0%
 in the partition and 1.0% in the top (Phrae-TRF specification, section 7.4).
 Sign-off feeds every M7 strap at the nominal supply, so these figures count
 from the pins, and the drop of the chip's grid down to the pins comes on top
-of them. The partition's own drop is 0.62% (4.3 mV) in run P13. In run T15
-the top drops 1.79 mV (0.26%) on VDD and 3.62 mV (0.52%) on VSS, read from
-the voltage maps ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of the
-top's sign-off run. Both figures rest on an activity estimate and on the
-register file's typical-only power, so they are estimates.
+of them. The measured drops are given below, read from the voltage maps
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of each level's sign-off
+run.
+
+.. table:: Static drop from the supply pins at TT, 0.70 V (estimates)
+
+   ================================  ===============  ===============  =====
+   Node                              VDD              VSS              Run
+   ================================  ===============  ===============  =====
+   Worst in the top                  2.53 mV, 0.36%   3.62 mV, 0.52%   T25
+   Partition, from its own M6 pins   4.32 mV, 0.62%   4.20 mV, 0.60%   P15
+   Sensor supply pins                0.13 mV, 0.019%  0.26 mV, 0.038%  T25
+   ================================  ===============  ===============  =====
+
+The top's worst VDD node is a port buffer in the south strip under
+``u_part0``, and its worst VSS nodes are the partitions' supply nodes. The
+top therefore leaves 0.64% of its 1.0% unused on VDD and 0.48% on VSS.
+Added to the partition's own drop, the block loses at most 0.98% on VDD and
+1.12% on VSS from its pins, within its 2%. The drop of the chip's grid is
+in none of these figures and must be budgeted at chip level. The figures
+rest on an activity estimate and on the register file's typical-only power,
+and those of the top also on the sensor's assumed 1.0 mW, so they are
+estimates.
 
 6. Scan
 =======
 
 The block has 20 chains, listed below. Chain 4k+j is chain j of
-``u_partk`` (k = 0 to 3). Reset synchronizers are on no chain. Six chains
+``u_partk`` (k = 0 to 3). Reset synchronizers are on no chain. Five chains
 leave their ``scan_out`` inverted, which pattern generation must take into
 account.
 
@@ -299,16 +340,20 @@ account.
    =================  ===============  ========  ==============  ==============
    4k, 4k+1, 4k+2     ``u_partk``      1,178     ``clk``         direct
    4k+3               ``u_partk``      1,179     ``clk``         inverted
-   16                 top              1,380     ``clk``         direct
-   17, 18             top              1,381     ``clk``         inverted
+   16, 17             top              1,714     ``clk``         direct
+   18                 top              1,715     ``clk``         inverted
    19                 top, sensor      34        ``sensor_clk``  direct
                       domain
    =================  ===============  ========  ==============  ==============
 
 The chains of the partitions come from the partition's stitch, and those of
-the top from the top's stitch on the T15 placement. Chain 19 holds every
-register on ``sensor_clk``, so it shifts with ``sensor_clk`` and its ports
-are timed against that clock.
+the top from the top's stitch on the T22b placement, which T25 keeps. Chain
+19 holds every register on ``sensor_clk``, so it shifts with ``sensor_clk``
+and its ports are timed against that clock. The scan shift simulation of
+chains 16 to 19 on the final netlist of T25 (``scripts/scan_shift_sim``,
+with the partitions and the sensor as empty models) shifts 1,779 bits
+through each chain with no mismatch. Chains 0 to 15 are not simulated at
+this level.
 
 The test pins set the mode as below. In shift mode the clock gates are held
 open.
@@ -388,7 +433,7 @@ given in Phrae-TRF thermal and voltage sensor, the note for the analog team.
 
 ``make handoff`` fills ``build/handoff`` from the final databases of both
 levels, reading them as plain files so that no flow stage runs, and names
-the run with ``HANDOFF_RUN`` (``make handoff HANDOFF_RUN=T15``). It writes
+the run with ``HANDOFF_RUN`` (``make handoff HANDOFF_RUN=T25``). It writes
 ``manifest.json`` with the source, size and SHA-256 of every file, the
 commit and the run. The files are listed below, by folder.
 
@@ -429,7 +474,13 @@ mean register arrival, meets its SDC budget at every corner.
 ``make handoff-check-selftest`` runs the check on copies with a LEF pin
 dropped, an arc past its budget and the mean arrivals missing or garbled,
 each of which must fail, and on a copy with an output arc just inside its
-budget, which must pass.
+budget, which must pass. Note that ``make handoff-check`` writes the
+manifest again, so it must be given the same ``HANDOFF_RUN``.
+
+``make handoff`` and ``make handoff-check`` were run on T25, and the check
+passes at every corner. It notes 37 ports with a budget and no arc in the
+models, which are the constant ``reg_rdata[31:15]`` and the unread
+``reg_wdata[31:12]``, and the two reset pins, whose arcs have no budget.
 
 12. Limits of the block
 =======================
@@ -453,7 +504,28 @@ limits of the hard block are listed below.
   block's box in the notch.
 * The sensor's current is an assumption (Phrae-TRF specification,
   section 7.4), so the drop figures at its pins are estimates.
-* The top's sign-off in run T15 gives SIGNOFF FAIL, on hold (up to
-  51.2 ps at FF), setup (-25.0 ps at SS), clock pin slew of the sensor
-  clock (112.4 ps), DRC and the router check. The open items are listed
-  with their causes in ``signoff/pending``.
+
+The top's sign-off on run T25 ends with the verdict below.
+
+::
+
+   SIGNOFF PASS trf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup at SS passes by 4.8 ps and hold at FF by 0.2 ps, so the margins are
+thin. Sign-off times the partitions and the sensor by their Liberty views.
+Flat timing of T25 on the final netlists and parasitics of both levels
+passes in both modes, with setup +4.8 ps at SS and hold +14.0, +10.8 and
++0.2 ps at SS, TT and FF. The sign-off run leaves the items below
+unchecked.
+
+* Antenna rules, since the kit has none.
+* DRC outside 286 of the die's 1,428 windows, and 313,467 markers in 16
+  rules that stock blocks also break, which are not judged.
+* Devices. ASAP7 has no LVS deck, so LVS traces the metal and vias to the
+  cells' pins, and the partitions and the sensor only to their pins.
+* Scan mode and the 20 ``scan_out`` ports in the equivalence and RTL
+  checks, which compare with ``scan_en`` and ``test_mode`` at 0. Four of
+  21,142 RTL compare points rest on 20,000 random cycles, not on a proof.
+* Glitch power, since the activity comes from a run without cell delays.
+* Dynamic drop, since the drop analysis is static with ideal supplies at
+  the M7 pins.

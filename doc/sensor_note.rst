@@ -11,7 +11,10 @@ The thermal and voltage sensor ``trf_sensor`` is an analog black box of
 ``sensor_clk`` and gives a 12-bit code. It is placed once in ``trf_top`` as
 ``u_sensor``, low in the spine between ``u_part1`` and ``u_part2``, which is
 the hot spot of the block. The layout figures below were read from the
-global-route database of run T15, in um from the die's south-west corner.
+final database of run T25, in um from the die's south-west corner. Run T25
+was assembled by hand from build stages of runs T22b and T24, not by one
+make call. It keeps the placement and first eco round of T22b and the second
+eco round of T24, and swaps 131 cells between LVT and RVT with no wire moved.
 
 1. Placement
 ============
@@ -39,10 +42,11 @@ the block must stay in R0.
 
 The trim and capture registers and the throttle register sit at the north
 end of the spine, about 80 um north of the pins (y = 96 to 101 um), so the
-22 signal nets run up the spine. None of them crosses a partition at the
-T15 global route. The engine's pins ``opnd_valid``, ``res_valid`` and
-``res_ready`` lie on the south edge west of the sensor (x = 323.292 to
-325.212), and ``eng_throttle`` east of it (x = 347.196).
+22 signal nets run up the spine. In T25 no net of the top has pins on both
+sides of a partition (``make top-crossings``). The engine's pins
+``opnd_valid``, ``res_valid`` and ``res_ready`` lie on the south edge west
+of the sensor (x = 323.292 to 325.212), and ``eng_throttle`` east of it
+(x = 347.196).
 
 2. Keep-outs
 ============
@@ -64,9 +68,12 @@ The keep-outs as built are given below.
    ===================  ==========================================================
 
 The M5 obstruction stops one M5 pitch (0.048 um) short of the pins, which
-are reached from the north. The abstract carries the same obstructions on M1
-to M5. The top has no M6 supply of its own outside the partitions, so the
-sensor's pins are the only M6 supply shapes over the block.
+are reached from the north. In T25 the halo holds no row and no cell, and no
+signal wire crosses the block on any layer. The only signal shapes inside its
+outline are the M5 ends of the 22 nets on their own pins. The abstract
+carries the same obstructions on M1 to M5. The top has no M6 supply of its
+own outside the partitions, so the sensor's pins are the only M6 supply
+shapes over the block.
 
 3. Supply
 =========
@@ -118,12 +125,22 @@ For the drop analysis the sensor is taken to draw 1.0 mW (1.43 mA at
 0.70 V), as in the Phrae-TRF specification, section 7.4. The figure doubles
 an estimate of 0.5 mW for a reference, its bias, a front end and a 12-bit
 converter, and the analog team must confirm it or give its own. The Liberty
-views carry no power, so sign-off adds the figure to ``u_sensor``. The
-static drop at the pins must stay within 1% of the supply (7.0 mV), which
-sets the sensor's accuracy. ``make sensor-drop`` reads it from the voltage
-maps of the top's sign-off run and fails above 1%. In run T15 the drop at
-the pins is 0.13 mV (0.019%) on VDD and 0.26 mV (0.038%) on VSS. It rests on the
-assumed current, so it is an estimate.
+views carry no power, so the top's sign-off configuration
+(``signoff/trf_top.toml``, ``power.macro_mw``) adds the figure to
+``u_sensor``. The static drop at the pins must stay within 1% of the supply
+(7.0 mV), which sets the sensor's accuracy. ``make sensor-drop`` reads it
+from the voltage maps of the top's sign-off run and fails above 1%. The
+figures of run T25 are given below. They rest on the assumed current, so
+they are estimates.
+
+.. table:: Static drop at the sensor pins at TT, 0.70 V (run T25, estimates)
+
+   ======  =========================  ==========  ==========
+   Net     Node                       Drop (mV)   Share
+   ======  =========================  ==========  ==========
+   VDD     (336.192, 14.870) on M1    0.131       0.019%
+   VSS     (336.192, 12.950) on M1    0.264       0.038%
+   ======  =========================  ==========  ==========
 
 4. Signal pins
 ==============
@@ -170,15 +187,23 @@ for the wire and the register's setup. The code pins drive about 80 um of
 wire up the spine, and sign-off's electrical check holds them to their
 20 fF limit.
 
-In run T15 the trim path, from its registers to the sensor's pins, has a
-setup slack of 9,414 ps at SS and 9,527 ps at FF, and a hold slack of
-138 ps at SS and 65 ps at FF. The code path, from the sensor's pins to the
-capture registers, has a setup slack of 8,290 ps at SS and 8,447 ps at FF,
-and a hold slack of 1,057 ps at both. These figures come from an OpenSTA
-session on the final database with the eco stage's extraction and the
-functional SDC, not from the sign-off run.
-The timing applies a 10% derate to the sensor's arcs, because its three
-views are the same, and these figures are estimates.
+The final slack of both paths is given below. The trim path runs from the
+trim registers to the sensor's pins, and the code path from the sensor's
+pins to the capture registers. The figures come from an OpenROAD session on
+the final database of run T25, with the parasitics and libraries of its
+sign-off run and the functional SDC. The sign-off run's own endpoint list
+gives the same trim slacks and code setup slacks. The timing applies a 10%
+derate to the sensor's arcs, because its three views are the same, so these
+figures are estimates.
+
+.. table:: Sensor path slack in ps (run T25, estimates)
+
+   ======  ========  ========  ========  ========
+   Path    Setup SS  Setup FF  Hold SS   Hold FF
+   ======  ========  ========  ========  ========
+   trim    9,434     9,538     146       74
+   code    8,251     8,445     1,051     1,056
+   ======  ========  ========  ========  ========
 
 6. Crossing into the core clock
 ===============================
@@ -293,7 +318,10 @@ as an empty cell.
 The specification sets the 100 MHz reference, the trim setup of 300 ps and
 the output delay of 1.2 ns. The other figures of the views and of the drop
 analysis are assumptions, and the analog team must confirm each one below
-or give its own.
+or give its own. The top's sign-off on run T25 passes, but it sees the
+sensor only through these views. DRC and LVS take the block as its LEF pins
+and timing as its Liberty arcs, so nothing inside the block is checked at
+this level.
 
 .. table:: Assumptions of the views
 
