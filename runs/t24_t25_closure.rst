@@ -167,7 +167,23 @@ sign-off run, with the results below.
    ``make handoff HANDOFF_RUN=T25``            every view built, and ``make handoff-check`` PASS
    ==========================================  ============================================================
 
-5. Not run or not checked
+5. Release bars on T25
+======================
+
+``signoff run signoff/trf_top.toml --release -j 10`` on T25, in a folder of
+its own, compared the run with ``runs/signoff.csv`` as well and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS trf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The partition's release bars, run the same way on the P15 layout that T25
+uses, gave ``SIGNOFF PASS trf_part: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``. Neither is the release run of 1.0,
+which comes after ``make signoff``
+from an empty build folder at the release commit.
+
+6. Not run or not checked
 =========================
 
 T25 is not the product of one make call. Its stages come from three

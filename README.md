@@ -9,13 +9,7 @@ top level, `trf_top`, and four instances of one hardened partition,
 `fakeregfile_64x64` macros. The outline is an L around the L1 data cache
 notch, with a thermal and voltage sensor black box in the spine.
 
-![Placed top level: four partitions along the south edge, the spine with the sensor, top logic in the north-west quarter and the notch in grey](doc/img/trf_top_placed.png)
-
-The placed top level (run T08) is shown above and the placed partition (run
-P08) below. Blue cells are flip-flops, red ones clock gates, green blocks
-macros and brown blocks the partition instances.
-
-![Placed partition](doc/img/trf_part_placed.png)
+![Routed top level (run T25): four partitions along the south edge, the spine with the sensor, top logic in the north-west quarter and the notch to the north-east](doc/img/trf_top_routed.png)
 
 ## Status
 
@@ -45,8 +39,14 @@ What is still open:
   built by one make call, and a first eco round built by make will differ
   from T22b's. A build from an empty folder by that flow was started for
   the partition only.
-- The release runs of 1.0 (`--release` on both levels after a clean
-  build) and the release note are not done.
+- The release of 1.0 is not done. Its release run is `make signoff` from
+  an empty build folder at the release commit, then `--release` on both
+  levels, and its release note waits on that run. The release bars
+  already pass on the current layouts, in runs of their own:
+  `signoff run signoff/trf_top.toml --release` on T25 gave
+  `SIGNOFF PASS trf_top: 30 passed`, and `signoff run
+  signoff/trf_part.toml --release` on the P15 layout gave
+  `SIGNOFF PASS trf_part: 29 passed`.
 - Hold at FF has 0.2 ps left on one scan link of the store port
   (`u_row_port.g_store[3].spare[17]_reg` to `st_data[757]_reg/SI`).
 - Each eco round routes the whole top again, which took 1 h 15 min to
@@ -104,9 +104,16 @@ in `runs/runs.rst`, section 3 (P13 and T14). T25's final database holds
 52,048 placed cells: 24,440 logic and flops, 671 clock buffers, 15,042
 hold buffers, 5,241 port buffers and 6,654 other repair buffers.
 
+The routed partition (run P13) and the placed top level (run T08) and
+partition (run P08) are shown below. In the placed pictures, blue cells are
+flip-flops, red ones clock gates, green blocks macros and brown blocks the
+partition instances.
+
 ![Routed partition, M2 to M5 (run P13)](doc/img/trf_part_routed.png)
 
-![Routed top level, M2 to M5 (run T25)](doc/img/trf_top_routed.png)
+![Placed top level (run T08)](doc/img/trf_top_placed.png)
+
+![Placed partition (run P08)](doc/img/trf_part_placed.png)
 
 Weaknesses that are known besides the open items above:
 - The top's tree stage puts its hold buffers on estimated wires, and the
@@ -118,6 +125,25 @@ Weaknesses that are known besides the open items above:
 - One partition mutant (95) survives the bank read bench. It only adds
   loads of a result stage whose write enable stays low (record b01).
 - `make top-report` was not run on T25.
+
+## Hand-off views
+
+`make handoff` writes the views below into `build/handoff/` from the final
+databases of both levels, with `manifest.json` naming each file's source,
+hashes, the commit and the run (`HANDOFF_RUN`). `make handoff-check`
+compares the ports of the LEF, the timing models and the netlist, the
+LEF's outline and notch with the final DEF, and each interface's arcs with
+its SDC budget. Both were run on T25, and the check passed.
+
+| Folder     | Views                                                                 |
+|------------|-----------------------------------------------------------------------|
+| `gds/`     | the top with the four partitions merged and the sensor as an empty cell, and the partition |
+| `lef/`     | the top's abstract (L outline, notch blocked on M1 to M7, M7 straps as pins), the partition's |
+| `lib/`     | Liberty of `trf_top` and `trf_part` at SS, TT and FF, each from a session of its own, and the top's mean clock arrival per corner |
+| `netlist/` | final Verilog of both levels                                          |
+| `spef/`    | parasitics of both levels at each corner                              |
+| `sdc/`     | constraints of both levels in `func` and `shift`                      |
+| `sensor/`  | the sensor's LEF, Liberty at SS, TT and FF, stub and model            |
 
 ## Building and testing
 
