@@ -150,7 +150,9 @@ extraction, and no wire changed between the extraction and the run.
 ==================================
 
 The project's own checks were run on T25's final databases after its
-sign-off run, with the results below.
+sign-off run, with the results below. The final report ran by hand with
+the recipe's environment, since ``make top-report`` would have built T25's
+stages again in that folder.
 
 .. table:: Own checks of run T25
 
@@ -165,6 +167,8 @@ sign-off run, with the results below.
    scan shift simulation                       PASS, chains 16 to 19, 0 mismatches
    SLVT share (``scripts/slvt_share.tcl``)     PASS, 0.0% (15,501 LVT and 36,547 RVT cells)
    ``make handoff HANDOFF_RUN=T25``            every view built, and ``make handoff-check`` PASS
+   ``flow/trf_top/final_report.tcl``           completed, setup +4.8 / +168.2 / +242.7 ps, hold +29.7 /
+                                               +18.7 / +0.2 ps, clk latency 669.6 to 745.5 ps at SS
    ==========================================  ============================================================
 
 5. Release bars on T25

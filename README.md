@@ -124,7 +124,11 @@ Weaknesses that are known besides the open items above:
   that it does not read back (its own report only; no view comes from it).
 - One partition mutant (95) survives the bank read bench. It only adds
   loads of a result stage whose write enable stays low (record b01).
-- `make top-report` was not run on T25.
+- The top's final report (`flow/trf_top/final_report.tcl`, the recipe of
+  `make top-report`) was run on T25 by hand, since make would have built
+  T25's stages again. It completed, with setup +4.8 / +168.2 / +242.7 ps
+  and hold +29.7 / +18.7 / +0.2 ps at SS / TT / FF and a clock latency
+  spread of 75.9 ps over 5,145 registers at SS.
 
 ## Hand-off views
 
