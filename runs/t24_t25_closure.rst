@@ -194,8 +194,13 @@ T25 is not the product of one make call. Its stages come from three
 hand runs on build folders of their own: T22b (commit 0d612e5, placement
 to the first eco round), T24 and T25. The make flow now holds all of
 them (commits 7a81c73 and 4652390): two eco rounds into ``route1/`` and
-``route2/`` and the swap stage into ``final/``. A build from an empty
-folder by that flow was started for the partition only and not finished,
-and ``make signoff`` from an empty build folder was not run. A first
+``route2/`` and the swap stage into ``final/``. ``make signoff`` from an
+empty build folder was not run. Its partition half was: ``make
+part-final`` in a clean clone at commit 7a81c73, with an empty build
+folder and 6 threads up to global route and 4 from there, wrote a final
+DEF and netlist equal to those of P15 once their header lines are set
+aside. Its whole sign-off run gave ``SIGNOFF PASS trf_part: 28 passed;
+not applicable: lock, frozen, antenna, rebuilt, levels, faults``. The lock
+check found no lock copy beside the clone, and compared nothing. A first
 round built by make will differ from T22b's, since the repair now times
 edited nets on the placement estimate.

@@ -37,8 +37,11 @@ What is still open:
   flow now holds every stage of T25 (two eco rounds into `route1/` and
   `route2/`, and the swap stage into `final/`), but T25 itself was not
   built by one make call, and a first eco round built by make will differ
-  from T22b's. A build from an empty folder by that flow was started for
-  the partition only.
+  from T22b's. The partition half was built from an empty folder:
+  `make part-final` in a clean clone at commit 7a81c73 gave a final DEF
+  and netlist equal to P15's (headers aside), and its whole sign-off run
+  gave `SIGNOFF PASS trf_part: 28 passed` (the lock check had no lock copy
+  beside the clone to compare).
 - The release of 1.0 is not done. Its release run is `make signoff` from
   an empty build folder at the release commit, then `--release` on both
   levels, and its release note waits on that run. The release bars
