@@ -13,13 +13,16 @@ the top logic and the sensor ``u_sensor`` in a spine between ``u_part1`` and
 ``u_part2``. The block routes on M1 to M7 and brings its supply up to M7
 straps, which are its supply pins. Outline, pins, keep-outs and grid are
 made at the floorplan stage, and the coordinates below were read from the
-final database of run T25. Coordinates are in um from the die's south-west
+final database of run T26. Coordinates are in um from the die's south-west
 corner.
 
-Run T25 was assembled by hand from build stages of runs T22b and T24, not by
-one make call. It keeps the placement and first eco round of T22b and the
-second eco round of T24, and swaps 131 cells between LVT and RVT on the last
-timing misses with no wire moved.
+Run T26 was built by one ``make signoff`` from an empty build folder at
+commit c5ac154, with the partition of run P16. Its threshold swap stage
+changes 131 cells between LVT and RVT on the last timing misses with no wire
+moved. Its final DEF and netlist are equal to those of run T25, the run
+assembled by hand that first reached this database. Flat timing, the scan
+shift simulation and the hand-off check had not finished on T26 when its
+figures were read, so their figures below are those of T25.
 
 1. Resets
 =========
@@ -200,7 +203,7 @@ Chip timing must take the ``clk`` pin as a sink whose insertion delay is
 that mean, and balance the neighbours' registers to the pin's arrival plus
 the mean, not to the pin.
 
-The means of run T25 are given below, on the extracted parasitics of its
+The means of run T26 are given below, on the extracted parasitics of its
 sign-off run. The pin columns take a sharp edge at the clock pin, as
 ``make handoff`` does when it writes the mean of every clock beside the
 timing models. The BUFx4 columns drive the pin with ``BUFx4_ASAP7_75t_R``,
@@ -209,7 +212,7 @@ two differ by the driver alone. Chip timing must use the pin figures with
 its own tree driving the pin, and note that a slower edge at the pin adds
 to them.
 
-.. table:: Mean register arrival in ps (run T25)
+.. table:: Mean register arrival in ps (run T26)
 
    ======  ==========  ==========  ================  ================
    Corner  ``clk``,    ``clk``,    ``sensor_clk``,   ``sensor_clk``,
@@ -310,9 +313,9 @@ run.
    ================================  ===============  ===============  =====
    Node                              VDD              VSS              Run
    ================================  ===============  ===============  =====
-   Worst in the top                  2.53 mV, 0.36%   3.62 mV, 0.52%   T25
-   Partition, from its own M6 pins   4.32 mV, 0.62%   4.20 mV, 0.60%   P15
-   Sensor supply pins                0.13 mV, 0.019%  0.26 mV, 0.038%  T25
+   Worst in the top                  2.53 mV, 0.36%   3.62 mV, 0.52%   T26
+   Partition, from its own M6 pins   4.32 mV, 0.62%   4.20 mV, 0.60%   P16
+   Sensor supply pins                0.13 mV, 0.019%  0.26 mV, 0.038%  T26
    ================================  ===============  ===============  =====
 
 The top's worst VDD node is a port buffer in the south strip under
@@ -347,13 +350,14 @@ account.
    =================  ===============  ========  ==============  ==============
 
 The chains of the partitions come from the partition's stitch, and those of
-the top from the top's stitch on the T22b placement, which T25 keeps. Chain
-19 holds every register on ``sensor_clk``, so it shifts with ``sensor_clk``
-and its ports are timed against that clock. The scan shift simulation of
-chains 16 to 19 on the final netlist of T25 (``scripts/scan_shift_sim``,
-with the partitions and the sensor as empty models) shifts 1,779 bits
-through each chain with no mismatch. Chains 0 to 15 are not simulated at
-this level.
+the top from the top's stitch. They were traced in the final databases of
+runs P16 and T26. Chain 19 holds every register on ``sensor_clk``, so it
+shifts with ``sensor_clk`` and its ports are timed against that clock. The
+scan shift simulation of chains 16 to 19 on the final netlist of T25
+(``scripts/scan_shift_sim``, with the partitions and the sensor as empty
+models) shifts 1,779 bits through each chain with no mismatch. It has not
+yet been run on T26, whose netlist is the same. Chains 0 to 15 are not
+simulated at this level.
 
 The test pins set the mode as below. In shift mode the clock gates are held
 open.
@@ -481,6 +485,7 @@ manifest again, so it must be given the same ``HANDOFF_RUN``.
 passes at every corner. It notes 37 ports with a budget and no arc in the
 models, which are the constant ``reg_rdata[31:15]`` and the unread
 ``reg_wdata[31:12]``, and the two reset pins, whose arcs have no budget.
+They have not yet been run on T26.
 
 12. Limits of the block
 =======================
@@ -505,18 +510,20 @@ limits of the hard block are listed below.
 * The sensor's current is an assumption (Phrae-TRF specification,
   section 7.4), so the drop figures at its pins are estimates.
 
-The top's sign-off on run T25 ends with the verdict below.
+The top's sign-off on run T26 ends with the verdict below. The lock check
+has no lock copy to compare in the clean clone, so it is not applicable
+there.
 
 ::
 
-   SIGNOFF PASS trf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS trf_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 Setup at SS passes by 4.8 ps and hold at FF by 0.2 ps, so the margins are
 thin. Sign-off times the partitions and the sensor by their Liberty views.
 Flat timing of T25 on the final netlists and parasitics of both levels
 passes in both modes, with setup +4.8 ps at SS and hold +14.0, +10.8 and
-+0.2 ps at SS, TT and FF. The sign-off run leaves the items below
-unchecked.
++0.2 ps at SS, TT and FF. Flat timing of T26 was still running when these
+figures were read. The sign-off run leaves the items below unchecked.
 
 * Antenna rules, since the kit has none.
 * DRC outside 286 of the die's 1,428 windows, and 313,467 markers in 16

@@ -11,10 +11,11 @@ The thermal and voltage sensor ``trf_sensor`` is an analog black box of
 ``sensor_clk`` and gives a 12-bit code. It is placed once in ``trf_top`` as
 ``u_sensor``, low in the spine between ``u_part1`` and ``u_part2``, which is
 the hot spot of the block. The layout figures below were read from the
-final database of run T25, in um from the die's south-west corner. Run T25
-was assembled by hand from build stages of runs T22b and T24, not by one
-make call. It keeps the placement and first eco round of T22b and the second
-eco round of T24, and swaps 131 cells between LVT and RVT with no wire moved.
+final database of run T26, in um from the die's south-west corner. Run T26
+was built by one ``make signoff`` from an empty build folder at commit
+c5ac154. Its threshold swap stage changes 131 cells between LVT and RVT with
+no wire moved. Its final DEF and netlist are equal to those of run T25, the
+run assembled by hand that first reached this database.
 
 1. Placement
 ============
@@ -42,7 +43,7 @@ the block must stay in R0.
 
 The trim and capture registers and the throttle register sit at the north
 end of the spine, about 80 um north of the pins (y = 96 to 101 um), so the
-22 signal nets run up the spine. In T25 no net of the top has pins on both
+22 signal nets run up the spine. In T26 no net of the top has pins on both
 sides of a partition (``make top-crossings``). The engine's pins
 ``opnd_valid``, ``res_valid`` and ``res_ready`` lie on the south edge west
 of the sensor (x = 323.292 to 325.212), and ``eng_throttle`` east of it
@@ -68,7 +69,7 @@ The keep-outs as built are given below.
    ===================  ==========================================================
 
 The M5 obstruction stops one M5 pitch (0.048 um) short of the pins, which
-are reached from the north. In T25 the halo holds no row and no cell, and no
+are reached from the north. In T26 the halo holds no row and no cell, and no
 signal wire crosses the block on any layer. The only signal shapes inside its
 outline are the M5 ends of the 22 nets on their own pins. The abstract
 carries the same obstructions on M1 to M5. The top has no M6 supply of its
@@ -130,10 +131,10 @@ views carry no power, so the top's sign-off configuration
 ``u_sensor``. The static drop at the pins must stay within 1% of the supply
 (7.0 mV), which sets the sensor's accuracy. ``make sensor-drop`` reads it
 from the voltage maps of the top's sign-off run and fails above 1%. The
-figures of run T25 are given below. They rest on the assumed current, so
+figures of run T26 are given below. They rest on the assumed current, so
 they are estimates.
 
-.. table:: Static drop at the sensor pins at TT, 0.70 V (run T25, estimates)
+.. table:: Static drop at the sensor pins at TT, 0.70 V (run T26, estimates)
 
    ======  =========================  ==========  ==========
    Net     Node                       Drop (mV)   Share
@@ -190,13 +191,13 @@ wire up the spine, and sign-off's electrical check holds them to their
 The final slack of both paths is given below. The trim path runs from the
 trim registers to the sensor's pins, and the code path from the sensor's
 pins to the capture registers. The figures come from an OpenROAD session on
-the final database of run T25, with the parasitics and libraries of its
+the final database of run T26, with the parasitics and libraries of its
 sign-off run and the functional SDC. The sign-off run's own endpoint list
 gives the same trim slacks and code setup slacks. The timing applies a 10%
 derate to the sensor's arcs, because its three views are the same, so these
 figures are estimates.
 
-.. table:: Sensor path slack in ps (run T25, estimates)
+.. table:: Sensor path slack in ps (run T26, estimates)
 
    ======  ========  ========  ========  ========
    Path    Setup SS  Setup FF  Hold SS   Hold FF
@@ -318,7 +319,7 @@ as an empty cell.
 The specification sets the 100 MHz reference, the trim setup of 300 ps and
 the output delay of 1.2 ns. The other figures of the views and of the drop
 analysis are assumptions, and the analog team must confirm each one below
-or give its own. The top's sign-off on run T25 passes, but it sees the
+or give its own. The top's sign-off on run T26 passes, but it sees the
 sensor only through these views. DRC and LVS take the block as its LEF pins
 and timing as its Liberty arcs, so nothing inside the block is checked at
 this level.
