@@ -20,9 +20,7 @@ Run T26 was built by one ``make signoff`` from an empty build folder at
 commit c5ac154, with the partition of run P16. Its threshold swap stage
 changes 131 cells between LVT and RVT on the last timing misses with no wire
 moved. Its final DEF and netlist are equal to those of run T25, the run
-assembled by hand that first reached this database. Flat timing, the scan
-shift simulation and the hand-off check had not finished on T26 when its
-figures were read, so their figures below are those of T25.
+assembled by hand that first reached this database.
 
 1. Resets
 =========
@@ -353,11 +351,10 @@ The chains of the partitions come from the partition's stitch, and those of
 the top from the top's stitch. They were traced in the final databases of
 runs P16 and T26. Chain 19 holds every register on ``sensor_clk``, so it
 shifts with ``sensor_clk`` and its ports are timed against that clock. The
-scan shift simulation of chains 16 to 19 on the final netlist of T25
-(``scripts/scan_shift_sim``, with the partitions and the sensor as empty
-models) shifts 1,779 bits through each chain with no mismatch. It has not
-yet been run on T26, whose netlist is the same. Chains 0 to 15 are not
-simulated at this level.
+scan shift simulation of chains 16 to 19 on the final netlist of T26
+(``make top-scan-sim``, with the partitions and the sensor as empty
+models) shifts 1,779 bits through each chain with no mismatch. Chains 0
+to 15 are not simulated at this level.
 
 The test pins set the mode as below. In shift mode the clock gates are held
 open.
@@ -437,7 +434,7 @@ given in Phrae-TRF thermal and voltage sensor, the note for the analog team.
 
 ``make handoff`` fills ``build/handoff`` from the final databases of both
 levels, reading them as plain files so that no flow stage runs, and names
-the run with ``HANDOFF_RUN`` (``make handoff HANDOFF_RUN=T25``). It writes
+the run with ``HANDOFF_RUN`` (``make handoff HANDOFF_RUN=T26``). It writes
 ``manifest.json`` with the source, size and SHA-256 of every file, the
 commit and the run. The files are listed below, by folder.
 
@@ -481,11 +478,10 @@ each of which must fail, and on a copy with an output arc just inside its
 budget, which must pass. Note that ``make handoff-check`` writes the
 manifest again, so it must be given the same ``HANDOFF_RUN``.
 
-``make handoff`` and ``make handoff-check`` were run on T25, and the check
-passes at every corner. It notes 37 ports with a budget and no arc in the
+``make handoff`` ran inside ``make signoff`` on T26, and ``make
+handoff-check HANDOFF_RUN=T26`` passes at every corner. It notes 37 ports with a budget and no arc in the
 models, which are the constant ``reg_rdata[31:15]`` and the unread
 ``reg_wdata[31:12]``, and the two reset pins, whose arcs have no budget.
-They have not yet been run on T26.
 
 12. Limits of the block
 =======================
@@ -520,10 +516,9 @@ there.
 
 Setup at SS passes by 4.8 ps and hold at FF by 0.2 ps, so the margins are
 thin. Sign-off times the partitions and the sensor by their Liberty views.
-Flat timing of T25 on the final netlists and parasitics of both levels
+Flat timing of T26 on the final netlists and parasitics of both levels
 passes in both modes, with setup +4.8 ps at SS and hold +14.0, +10.8 and
-+0.2 ps at SS, TT and FF. Flat timing of T26 was still running when these
-figures were read. The sign-off run leaves the items below unchecked.
++0.2 ps at SS, TT and FF. The sign-off run leaves the items below unchecked.
 
 * Antenna rules, since the kit has none.
 * DRC outside 286 of the die's 1,428 windows, and 313,467 markers in 16
