@@ -17,7 +17,10 @@ round on T20, whose hold passed, and T22 a rebuild with the synthesis
 that keeps the RTL's register names (record T21 and T22). T24 was a
 second eco round on that rebuild, and T25 closed its last misses by
 threshold swaps with no wire moved. T25 passed its whole sign-off run
-(SIGNOFF PASS, record T24 and T25). The figures below are taken from each
+(SIGNOFF PASS, record T24 and T25). T26 and P16 are release 1.0, built by
+one ``make signoff`` from an empty build folder. T26 repeats T25's final
+database exactly, and both levels passed their release bars (record
+T26). The figures below are taken from each
 run's record, from ``runs/signoff.csv`` or from the report named with
 them.
 
@@ -57,6 +60,7 @@ core of 13,036 um2.
    P13   p13_hold_eco           sign-off, PASS         +9.9      0.0     +5.4     --            0      7,537 (58%)
    P14   b01_bank_access_check  sign-off, PASS         +9.9      0.0     +5.4     --            0      7,537 (58%)
    P15   t20_top_rebuild        sign-off, PASS         +9.9      0.0     +5.4     --            0      7,537 (58%)
+   P16   t26_clean_build        sign-off, PASS         +9.9      0.0     +5.4     --            0      7,537 (58%)
    ====  =====================  =====================  ========  ======  =======  ============  =====  ==================
 
 P05 differs from P04 only in the result inputs' minimum delay (0 to 15 ps,
@@ -95,6 +99,13 @@ store port of the top (DR-27), since the top's ``levels`` check found P14
 older than ``rtl/trf_row_port.sv``. The partition's own RTL is unchanged,
 and its whole run gave SIGNOFF PASS with the same slack and drop.
 
+P16 is the partition built by ``make part-final`` from an empty build
+folder in a clean clone, whose final DEF and netlist equal those of P15
+once their header lines are set aside. ``make signoff`` at commit c5ac154
+reused it, since no input of a partition stage had changed, and its
+whole run, its ``--record`` run and its release run gave SIGNOFF PASS
+with the figures of P15 (record T26).
+
 A global route probe on the P04 database, with a layer adjustment of 0.25 on
 M2 to M6, reported no overflow at 24% usage (record P03).
 
@@ -116,38 +127,39 @@ run's hold repair inserted, where its record gives them.
 
 .. table:: Top runs
 
-   ====  =====================  =====================  ========  =========  =======  ========  =====  ========  ============
-   Run   Record                 Stage reached          WNS ps    TNS ps     Hold ps  Overflow  DRC    Area um2  Hold buffers
-   ====  =====================  =====================  ========  =========  =======  ========  =====  ========  ============
-   T01   t01_top_placement      placement              -108.5    -193.0     +19.9    0.179     --     3,889.4   not recorded
-   T02   t01_top_placement      global placement       --        --         --       --        --     --        not recorded
-   T03   t01_top_placement      global placement       --        --         --       --        --     --        not recorded
-   T04   t01_top_placement      placement              -96.2     -136.8     +19.9    --        --     3,984.5   not recorded
-   T05   t01_top_placement      placement              -206.1    -1,949.3   +19.9    0.098     --     4,345.9   not recorded
-   T06   t01_top_placement      placement              -87.7     -114.8     +19.9    0.097     --     4,391.0   not recorded
-   T07   t01_top_placement      placement              -2.8      -5.2       +19.9    0.097     --     5,005.2   not recorded
-   T08   t01_top_placement      placement              -2.8      -5.2       +19.9    0.097     --     5,020.8   not recorded
-   T09   t02_top_ir             placement, IR          -2.8      -5.2       +19.9    0.097     --     5,020.8   not recorded
-   T10   t10_top_scan_stitch    scan stitch            --        --         --       --        --     --        not recorded
-   T11   t11_top_clock_tree     clock tree             -351.3    -8,385.6   -9.5     --        --     --        13,400
-   T12   t12_top_global_route   global route           -413.0    -28,376.5  -11.4    0         --     --        not recorded
-   T13   t13_top_clock_tree     global route           -38.6     -113.5     -10.1    0         --     --        6,897
-   T14   t14_top_routed         sign-off, FAIL         +2.6      0.0        -32.0    0         0      5,209     not recorded
-   T15   t15_top_rebuild        sign-off, FAIL         -25.0     --         -51.2    0         fail   --        7,281
-   T16   t16_top_eco            sign-off, FAIL         -25.0     --         -51.2    0         0      --        7,281
-   T17   t16_top_eco            detailed route         --        --         --       0         --     --        9,203
-   T18   t18_top_views          sign-off, FAIL         -75.5     --         -44.9    18        0      5,386     2,583
-   T19   t18_top_views          sign-off, FAIL         -30.9     --         -9.9     --        0      5,420     356
-   T20   t20_top_rebuild        sign-off, FAIL         -47.2     --         -20.4    0         0      6,232     12,767
-   T21   t21_t22_closure        sign-off, FAIL         -16.4     --         +1.4     --        0      6,609     16,448
-   T22   t21_t22_closure        global route           -194.6    -1,541.5   -51.2    --        --     --        not recorded
-   T22b  t21_t22_closure        sign-off, FAIL         -5.5      --         -38.8    --        0      6,324     13,064
-   T23   t21_t22_closure        eco stage, crashed     --        --         --       --        --     --        --
-   T24   t24_t25_closure        sign-off, FAIL         -1.6      --         -8.7     --        0      6,525     1,978
-   T24i  t24_t25_closure        detailed route, error  --        --         --       --        --     --        --
-   T24i2 t24_t25_closure        detailed route, stop   --        --         --       --        --     --        --
-   T25   t24_t25_closure        sign-off, PASS         +4.8      0.0        +0.2     --        0      6,525     0
-   ====  =====================  =====================  ========  =========  =======  ========  =====  ========  ============
+   =====  =====================  =====================  ========  =========  =======  ========  =====  ========  ============
+   Run    Record                 Stage reached          WNS ps    TNS ps     Hold ps  Overflow  DRC    Area um2  Hold buffers
+   =====  =====================  =====================  ========  =========  =======  ========  =====  ========  ============
+   T01    t01_top_placement      placement              -108.5    -193.0     +19.9    0.179     --     3,889.4   not recorded
+   T02    t01_top_placement      global placement       --        --         --       --        --     --        not recorded
+   T03    t01_top_placement      global placement       --        --         --       --        --     --        not recorded
+   T04    t01_top_placement      placement              -96.2     -136.8     +19.9    --        --     3,984.5   not recorded
+   T05    t01_top_placement      placement              -206.1    -1,949.3   +19.9    0.098     --     4,345.9   not recorded
+   T06    t01_top_placement      placement              -87.7     -114.8     +19.9    0.097     --     4,391.0   not recorded
+   T07    t01_top_placement      placement              -2.8      -5.2       +19.9    0.097     --     5,005.2   not recorded
+   T08    t01_top_placement      placement              -2.8      -5.2       +19.9    0.097     --     5,020.8   not recorded
+   T09    t02_top_ir             placement, IR          -2.8      -5.2       +19.9    0.097     --     5,020.8   not recorded
+   T10    t10_top_scan_stitch    scan stitch            --        --         --       --        --     --        not recorded
+   T11    t11_top_clock_tree     clock tree             -351.3    -8,385.6   -9.5     --        --     --        13,400
+   T12    t12_top_global_route   global route           -413.0    -28,376.5  -11.4    0         --     --        not recorded
+   T13    t13_top_clock_tree     global route           -38.6     -113.5     -10.1    0         --     --        6,897
+   T14    t14_top_routed         sign-off, FAIL         +2.6      0.0        -32.0    0         0      5,209     not recorded
+   T15    t15_top_rebuild        sign-off, FAIL         -25.0     --         -51.2    0         fail   --        7,281
+   T16    t16_top_eco            sign-off, FAIL         -25.0     --         -51.2    0         0      --        7,281
+   T17    t16_top_eco            detailed route         --        --         --       0         --     --        9,203
+   T18    t18_top_views          sign-off, FAIL         -75.5     --         -44.9    18        0      5,386     2,583
+   T19    t18_top_views          sign-off, FAIL         -30.9     --         -9.9     --        0      5,420     356
+   T20    t20_top_rebuild        sign-off, FAIL         -47.2     --         -20.4    0         0      6,232     12,767
+   T21    t21_t22_closure        sign-off, FAIL         -16.4     --         +1.4     --        0      6,609     16,448
+   T22    t21_t22_closure        global route           -194.6    -1,541.5   -51.2    --        --     --        not recorded
+   T22b   t21_t22_closure        sign-off, FAIL         -5.5      --         -38.8    --        0      6,324     13,064
+   T23    t21_t22_closure        eco stage, crashed     --        --         --       --        --     --        --
+   T24    t24_t25_closure        sign-off, FAIL         -1.6      --         -8.7     --        0      6,525     1,978
+   T24i   t24_t25_closure        detailed route, error  --        --         --       --        --     --        --
+   T24i2  t24_t25_closure        detailed route, stop   --        --         --       --        --     --        --
+   T25    t24_t25_closure        sign-off, PASS         +4.8      0.0        +0.2     --        0      6,525     0
+   T26    t26_clean_build        release, PASS          +4.8      0.0        +0.2     --        0      6,525     15,042
+   =====  =====================  =====================  ========  =========  =======  ========  =====  ========  ============
 
 T02 and T03 stopped in global placement with a placement region (GPL-0307,
 GPL-0305). T09 halved the pitch of the M7 straps, which brought the
@@ -235,6 +247,12 @@ dropped (record T24 and T25). T25 swapped 131 cells between LVT and RVT on
 T24's routed database with no wire moved (DR-36), and its sign-off run gave
 SIGNOFF PASS with 29 checks passed, hold +29.7 / +18.7 / +0.2 ps and setup
 +4.8 ps at SS. Its database holds 15,042 hold buffers in all.
+
+T26 is the top of release 1.0, built by ``make signoff`` at commit c5ac154
+from an empty build folder. Every stage printed the same summary as the
+hand run that it repeats, and its final DEF and netlist equal T25's. Its
+hold buffer count is that of the whole run, tree and both eco rounds
+(record T26).
 
 3. Placed cells by kind
 =======================

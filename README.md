@@ -9,60 +9,46 @@ top level, `trf_top`, and four instances of one hardened partition,
 `fakeregfile_64x64` macros. The outline is an L around the L1 data cache
 notch, with a thermal and voltage sensor black box in the spine.
 
-![Routed top level (run T25): four partitions along the south edge, the spine with the sensor, top logic in the north-west quarter and the notch to the north-east](doc/img/trf_top_routed.png)
+![Routed top level (run T26): four partitions along the south edge, the spine with the sensor, top logic in the north-west quarter and the notch to the north-east](doc/img/trf_top_routed.png)
 
 ## Status
 
-Both levels are signed off, on layouts that were built by hand from the
-project's stage scripts. The partition `trf_part` gave SIGNOFF PASS in
-its whole run and its release run (P14) and again on the current RTL
-(P15). The top `trf_top` gave SIGNOFF PASS in its whole run on run T25:
+Release 1.0 is signed off. Its design is that of commit c5ac154, from
+which one `make signoff` in an empty build folder built both levels
+(runs P16 and T26, record `runs/t26_clean_build.rst`), and both passed
+their release bars:
 
-    SIGNOFF PASS trf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS trf_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS trf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-T25 is the last of three hand runs (record `runs/t24_t25_closure.rst`).
-T22b placed and routed the synthesis that keeps the RTL's register names
-and took one eco round. T24 took a second eco round, whose repair now
-times edited nets on the placement estimate (review finding DR-35), and
-routed with no violation. Its sign-off missed hold at FF by 8.7 ps on 93
-endpoints and setup at SS by 1.6 ps on one, because the full route after
-each round moves hold against the round's estimate. T25 swapped 131
-cells between LVT and RVT on T24's routed database (DR-36). The two
-flavours of an ASAP7 cell differ only in implant, so no wire moved and
-the extraction stayed valid. Hold at FF then passed with 0.2 ps to spare
-and setup at SS with 4.8 ps.
+The release note is `doc/release_1.0.rst`. The make build repeats the hand
+runs that first closed the top, stage by stage. Its final DEF and netlist
+equal those of T25 (record `runs/t24_t25_closure.rst`): T22b placed and
+routed the top and took one eco round, T24 took a second eco round, whose
+repair times edited nets on the placement estimate (review finding
+DR-35), and T25 swapped 131 cells between LVT and RVT on the routed
+database with no wire moved (DR-36).
 
-What is still open:
-- `make signoff` from an empty build folder has not been run. The make
-  flow now holds every stage of T25 (two eco rounds into `route1/` and
-  `route2/`, and the swap stage into `final/`), but T25 itself was not
-  built by one make call, and a first eco round built by make will differ
-  from T22b's. The partition half was built from an empty folder:
-  `make part-final` in a clean clone at commit 7a81c73 gave a final DEF
-  and netlist equal to P15's (headers aside), and its whole sign-off run
-  gave `SIGNOFF PASS trf_part: 28 passed` (the lock check had no lock copy
-  beside the clone to compare).
-- The release of 1.0 is not done. Its release run is `make signoff` from
-  an empty build folder at the release commit, then `--release` on both
-  levels, and its release note waits on that run. The release bars
-  already pass on the current layouts, in runs of their own:
-  `signoff run signoff/trf_top.toml --release` on T25 gave
-  `SIGNOFF PASS trf_top: 30 passed`, and `signoff run
-  signoff/trf_part.toml --release` on the P15 layout gave
-  `SIGNOFF PASS trf_part: 29 passed`.
+Nothing of the specification is open. The closure leaves these limits:
 - Hold at FF has 0.2 ps left on one scan link of the store port
   (`u_row_port.g_store[3].spare[17]_reg` to `st_data[757]_reg/SI`).
-- Each eco round routes the whole top again, which took 1 h 15 min to
-  2 h 12 min and up to 48 GB with swap. Routing only the changed nets
-  stopped on a pin without an access point, or was no faster (T24i).
+- Each eco round routes the whole top again, and `make signoff` took
+  5 h 25 min with the top built from synthesis on 12 route threads (two
+  full eco routes of 1 h 38 min and 1 h 28 min in T26). Routing only the changed nets stopped on a pin
+  without an access point, or was no faster (T24i).
 
-`make flat-timing FLAT_SOURCE=final`, `make top-crossings`,
-`make sensor-drop` and the scan shift simulation of the top's chains were
-run on T25 (figures below). The hand-off views were built from T25 by
-`make handoff HANDOFF_RUN=T25`.
+`make signoff` ended with `signoff: both levels SIGNOFF PASS and every own
+check passed`. Inside it, besides both levels' whole sign-off runs, the
+floorplan, four-state and SLVT checks, `make flat-timing
+FLAT_SOURCE=final`, `make top-crossings` and `make sensor-drop` passed on
+T26, and `make handoff` built every view. After it, in the same build,
+`make handoff-check HANDOFF_RUN=T26` and the top's scan shift simulation
+(`make top-scan-sim`) passed. The release runs were made from the project's
+checkout on that build. The `--record` runs on it left `runs/signoff.csv`
+unchanged, since P16 and T26 give the figures of P15 and T25.
 
-The figures below stand as of the commit that adds record T25. Figures
-of runs P13 to P15 and T14 to T25 are sign-off's own, with extracted
+The figures below stand as of the commit that adds record T26. Figures
+of runs P13 to P16 and T14 to T26 are sign-off's own, with extracted
 parasitics. The others use estimated wires and are estimates. Paths
 through the register file and the sensor rest on their typical-only
 views, and power and drop figures on an activity estimate, so those are
@@ -79,7 +65,7 @@ estimates too.
 | Mutants caught, design's bench          | 26 of 30, 14 of 20   | 30 of 30, 17 of 20 (partition), 29 of 30, 19 of 20 (top) | P14, T15 |
 | Mutants caught with the bank read bench | --                   | 19 of 20 (partition control)      | P14            |
 | Partition cells                         | 22,000 (planned)     | 21,919 at synthesis, 26,013 placed | P13           |
-| Top cells                               | 26,500 (planned)     | 26,336 at synthesis, 52,048 placed | T25           |
+| Top cells                               | 26,500 (planned)     | 26,336 at synthesis, 52,048 placed | T26           |
 | Partition die area                      | at most 13,600 um2   | 13,558 um2                        | P14            |
 | Top die area (outline box)              | at most 141,000 um2  | 140,873 um2                       | T15            |
 | Partition setup, SS / TT / FF           | WNS >= 0             | +9.9 / +164.1 / +232.6 ps         | P13, P14       |
@@ -88,22 +74,22 @@ estimates too.
 | Partition clock latency, skew, slew     | slew at most 60 ps   | 275.4 ps, 39.4 ps, 38.7 ps        | P13            |
 | Partition static IR drop                | 1.0% of 2% per rail  | 0.62% (4.3 mV)                    | P13            |
 | Partition power on the workload         | --                   | 109.7 mW, 103.8 mW of it macros   | P13            |
-| Top setup, SS / TT / FF                 | WNS >= 0             | +4.8 / +170.9 / +247.1 ps         | T25            |
-| Top hold, SS / TT / FF                  | WNS >= 0             | +29.7 / +18.7 / +0.2 ps           | T25            |
-| Top port-register skew                  | at most 55.6 ps      | 40.6 ps at TT, 0 of 2,171 over    | T25            |
-| Top clock pin slew, TT                  | at most 60 ps        | 51.7 ps                           | T25            |
-| Top signal slew                         | at most 320 ps       | 273.9 ps, 0 pins over             | T25            |
-| Top nets across a partition             | none                 | 0 (22 in T14)                     | T25            |
-| Static IR drop, top                     | 1.0% of 2% per rail  | 0.52% (3.6 mV)                    | T25            |
-| Static IR drop at the sensor pins       | at most 1%           | 0.038% (0.26 mV at 1.0 mW assumed) | T25           |
-| Flat timing, whole top                  | WNS >= 0             | setup +4.8 ps SS, hold +14.0 / +10.8 / +0.2 ps; across partition edges setup +19.9 ps, hold +14.0 / +17.0 / +4.8 ps | T25 |
-| Top DRC, LVS (sign-off's)               | clean                | clean                             | T25            |
-| Top router check (sign-off's)           | clean                | clean                             | T25            |
-| Top netlist against RTL (sign-off's)    | proved equal         | passes (4 of 21,142 compare points on 20,000 random cycles) | T25 |
-| SLVT share of cells                     | at most 32%          | 0% on both final databases        | P15, T25       |
+| Top setup, SS / TT / FF                 | WNS >= 0             | +4.8 / +170.9 / +247.1 ps         | T26            |
+| Top hold, SS / TT / FF                  | WNS >= 0             | +29.7 / +18.7 / +0.2 ps           | T26            |
+| Top port-register skew                  | at most 55.6 ps      | 40.6 ps at TT, 0 of 2,171 over    | T26            |
+| Top clock pin slew, TT                  | at most 60 ps        | 51.7 ps                           | T26            |
+| Top signal slew                         | at most 320 ps       | 273.9 ps, 0 pins over             | T26            |
+| Top nets across a partition             | none                 | 0 (22 in T14)                     | T26            |
+| Static IR drop, top                     | 1.0% of 2% per rail  | 0.52% (3.6 mV)                    | T26            |
+| Static IR drop at the sensor pins       | at most 1%           | 0.038% (0.26 mV at 1.0 mW assumed) | T26           |
+| Flat timing, whole top                  | WNS >= 0             | setup +4.8 ps SS, hold +14.0 / +10.8 / +0.2 ps; across partition edges setup +19.9 ps, hold +14.0 / +17.0 / +4.8 ps | T26 |
+| Top DRC, LVS (sign-off's)               | clean                | clean                             | T26            |
+| Top router check (sign-off's)           | clean                | clean                             | T26            |
+| Top netlist against RTL (sign-off's)    | proved equal         | passes (4 of 21,142 compare points on 20,000 random cycles) | T26 |
+| SLVT share of cells                     | at most 32%          | 0% on both final databases        | P16, T26       |
 
 The top's placed cells are counted by kind with `scripts/cell_count.tcl`
-in `runs/runs.rst`, section 3 (P13 and T14). T25's final database holds
+in `runs/runs.rst`, section 3 (P13 and T14). T26's final database holds
 52,048 placed cells: 24,440 logic and flops, 671 clock buffers, 15,042
 hold buffers, 5,241 port buffers and 6,654 other repair buffers.
 
@@ -128,8 +114,8 @@ Weaknesses that are known besides the open items above:
 - One partition mutant (95) survives the bank read bench. It only adds
   loads of a result stage whose write enable stays low (record b01).
 - The top's final report (`flow/trf_top/final_report.tcl`, the recipe of
-  `make top-report`) was run on T25 by hand, since make would have built
-  T25's stages again. It completed, with setup +4.8 / +168.2 / +242.7 ps
+  `make top-report`) was run by hand on T25, whose final database T26
+  repeats, since make would have built T25's stages again in its folder. It completed, with setup +4.8 / +168.2 / +242.7 ps
   and hold +29.7 / +18.7 / +0.2 ps at SS / TT / FF and a clock latency
   spread of 75.9 ps over 5,145 registers at SS.
 
@@ -140,7 +126,7 @@ databases of both levels, with `manifest.json` naming each file's source,
 hashes, the commit and the run (`HANDOFF_RUN`). `make handoff-check`
 compares the ports of the LEF, the timing models and the netlist, the
 LEF's outline and notch with the final DEF, and each interface's arcs with
-its SDC budget. Both were run on T25, and the check passed.
+its SDC budget. Both were run on T26, and the check passed.
 
 | Folder     | Views                                                                 |
 |------------|-----------------------------------------------------------------------|
@@ -192,5 +178,5 @@ Outputs go to `build/`, which is best made a link to a folder under
 | `syn/`, `flow/`, `mk/` | Yosys and OpenROAD scripts and make fragments     |
 | `signoff/`    | sign-off configurations and limits                         |
 | `model/`      | Murphi models                                              |
-| `doc/`        | specification, interface, floorplan, budgets, review, integration and sensor notes |
+| `doc/`        | specification, interface, floorplan, budgets, review, integration and sensor notes, release note |
 | `runs/`       | run table and run records                                  |
