@@ -13,8 +13,9 @@ The plan (Phrae-TRF architecture) was reviewed against the requirements
 before design work began, and the findings are numbered as in the Phrae-TRF
 design review of the plan. DR-12 to DR-14 come from a second reading of the
 plan, DR-15 to DR-18 from the Murphi models (Phrae-TRF specification,
-section 11), and DR-19 on from the closure of the routed top. Each finding is listed below with its failing case, its fix and
-the run that covers it.
+section 11), DR-19 to DR-36 from the closure of the routed top, and DR-37
+on from the hold buffer classes of release 1.0 (record R11). Each finding
+is listed below with its failing case, its fix and the run that covers it.
 
 .. table:: Review findings
 
@@ -42,8 +43,12 @@ the run that covers it.
             or is lost                                         transfer is idle
    DR-10    a reserve stage would put the engine's   medium    all seven cycles used, every stage closes      latency figure of the ``workload`` run,
             sample at edge 8                                   in one cycle by placement                      placed timing
-   DR-11    port budgets from the far instances      medium    one window per port, maximum from the          flat timing, open: hold -63.9 ps at SS and
-            leave hold in the near ones unbudgeted             farthest, minimum from the nearest             -55.4 ps at FF across the edges in run T16
+   DR-11    port budgets from the far instances      medium    one window per port, maximum from the          flat timing. Closed in T24: every path
+            leave hold in the near ones unbudgeted             farthest, minimum from the nearest             across a partition edge met, with hold
+                                                                                                              +14.0 / +17.0 / +4.8 ps at SS / TT / FF
+                                                                                                              against -63.9 / -57.4 / -55.4 ps in T16.
+                                                                                                              T25's flat timing passed with the same
+                                                                                                              figures
    DR-12    one load holding register, busy two      high      four-row load buffer with credits              LOAD phase of the ``workload`` run, one row
             cycles per row, halves the LOAD rate                                                              per cycle with ``ld_valid`` always high
    DR-13    after a sensor reset, a code converted   medium    epoch rule, codes of older conversions         ``reset_sensor`` run with a stub whose code
@@ -64,10 +69,12 @@ the run that covers it.
             before the edge takes a row with no                edge's own transfers                           LOADs with ``ld_valid`` held high and the
             LOAD waiting                                                                                      second held at issue
    DR-19    the top was placed on shifted views of   high      the top built on the routed partition's        flat timing on the routed netlists
-            the placed partition, balanced against             views, and its groups balanced against the     (``make flat-timing FLAT_SOURCE=final``),
-            195.1 ps and signed off on the routed              routed tree's insertion measured as the views  open: setup -71.6 ps at SS in run T16
-            views, so flat timing missed setup by              are written (186.2 ps at SS)
-            116.9 ps and hold by 66.0 ps
+            the placed partition, balanced against             views, and its groups balanced against the     (``make flat-timing FLAT_SOURCE=final``).
+            195.1 ps and signed off on the routed              routed tree's insertion measured as the views  Closed in T24: every path across a
+            views, so flat timing missed setup by              are written (186.2 ps at SS)                   partition edge met, with setup +19.9 ps at
+            116.9 ps and hold by 66.0 ps                                                                      SS and hold +14.0 / +17.0 / +4.8 ps. T20
+                                                                                                              first met setup across the edges (+8.2 ps
+                                                                                                              at SS against -71.6 ps in T16)
    DR-20    static analysis enters each partition's  high      a comb of narrow M7 pairs over each            sign-off's static drop, 0.52% in run T15
             157 mA at its centre on every M6 strip,            partition's and the sensor's centre, a strap
             1.7 um from the nearest strap, so the              of each net within 0.2 um
@@ -131,10 +138,10 @@ the run that covers it.
             channel, and the global route kept an
             overflow of 268,276
    DR-30    the eco stage's clock sink buffer went   medium    where the driver is a tree buffer, the sink    sign-off's clock pin slew, run T20 (55.8
-            in series behind the leaf driver, so               buffer is a copy of it on the driver's input   ps). Open: the partition branches' copies
-            the far sinks came a buffer's delay                net, so the far sinks stay at the same tree    sit midway between two pins 160 um apart,
-            late: 24 register port registers sat               level; where every sink moves, the copy takes  which leaves 189 to 208 ps at the
-            67.4 ps after the mean arrival against             the driver's place                             partitions' clk pins (``make top-report``)
+            in series behind the leaf driver, so               buffer is a copy of it on the driver's input   ps). Closed in T21: a BUFx12 beside each
+            the far sinks came a buffer's delay                net, so the far sinks stay at the same tree    partition clk pin (DR-33) brought the
+            late: 24 register port registers sat               level; where every sink moves, the copy takes  partitions' clk pins from 189 to 208 ps
+            67.4 ps after the mean arrival against             the driver's place                             down to 20.0 to 22.4 ps
             55.6 ps (run T19)
    DR-31    flat timing read each net across a       high      the flat timing check joins each such net      ``make spef-join-selftest``; flat timing of
             partition edge in two parts, and the               into one network under the top net's name      T19 again: hold +22.0 / +8.3 / -16.9 ps,
@@ -155,19 +162,19 @@ the run that covers it.
    DR-33    on T20's final extraction one sink       high      each partition clk pin over 50 ps gets a       run T21: hold +20.9 / +9.7 / +1.4 ps,
             buffer drove two partition clk pins 160            BUFx12 of its own beside the pin, the free     partition clk pins 20.0 to 22.4 ps, port
             um apart (189 to 208 ps at the pins),              and gated groups take delay steps apart, a     skew 57.4 ps (15 over), op_data setup met.
-            the gated registers led the free ones              hold cell on a path under the setup margin     Open: setup -16.4 ps on 6 sequencer paths
-            by 45 ps at SS, and four HB4xp67 hold              comes off where hold keeps its margin, and     and one sensor clock pin at 440.2 ps
-            cells on each op_data path cost 47.2 ps            the hold margin is 20 ps
+            the gated registers led the free ones              hold cell on a path under the setup margin     Closed in T25 (SIGNOFF PASS): setup +4.8
+            by 45 ps at SS, and four HB4xp67 hold              comes off where hold keeps its margin, and     ps at SS, no pin over the slew limit
+            cells on each op_data path cost 47.2 ps            the hold margin is 20 ps                       (273.9 ps) and port skew at most 40.6 ps
             of setup with 158.6 ps of hold left at
             FF
    DR-34    with DR-32's netlist the tree stage      high      a step that shrinks no spread is tried on      run T22b: tree stage +10.3 ps and global
             added no delay, since the free and                 every group but the latest, the row clock      route +4.7 ps at SS, against -133.4 and
             gated means sat 0.2 ps apart and a step            gates' CLK pins are set 145 ps early during    -194.6 ps in T22, and the load enable +144.6
-            on one alone shrank no spread, and the             placement, and the four load gates get their   ps at TT after the route. Open: T22b's hold
-            load enable's gate, shared with the                own copy of the enable's last two gates        after one eco round
-            sequencer, was placed 160 um west of
-            the load port, so the enable to
-            g_load[3] missed setup by 349 ps after
+            on one alone shrank no spread, and the             placement, and the four load gates get their   ps at TT after the route. Closed in T25:
+            load enable's gate, shared with the                own copy of the enable's last two gates        hold +29.7 / +18.7 / +0.2 ps at SS / TT /
+            sequencer, was placed 160 um west of                                                              FF after T24's second eco round and T25's
+            the load port, so the enable to                                                                   threshold swaps, against -38.8 / -33.9 /
+            g_load[3] missed setup by 349 ps after                                                            -30.2 ps in T22b
             the tree (run T22)
    DR-35    repair_timing on a routed database       medium    the eco stage clears the route guides and      run T24: setup +9.9 ps and hold +24.0 /
             switched to routed estimates and asked             answers design_is_routed with 0, so that       +24.3 / +20.0 ps on the estimate, routed
@@ -182,6 +189,36 @@ the run that covers it.
             estimate: T24 missed hold by 8.7 ps                implant, so no wire moves and the
             on 93 endpoints and setup by 1.6 ps on             extraction stays valid
             one
+   DR-37    the scan chains are stitched by          high      each chain is reordered on the built tree,     record R11; P17 tree stage: 226 links under
+            location before the tree, so half their            leaf net by leaf net, the latest leaf first,   the margin, need -514 ps against -5,352
+            links capture later than they launch:              with its first and last flops and its members
+            1,567 links of P16 and 528 of T26 under            kept
+            the hold margin at the tree stage,
+            2,896 and 3,764 hold buffers in release
+            1.0
+   DR-38    a top input's minimum delay counts from  high      hold repair with delay cells (DR-40); the      record R11
+            the reference register, and the timer              insertion at the top's port registers is the
+            gives a port path no credit for the                lever that is left
+            clock path that it shares, so the
+            derates act on about 400 ps of
+            insertion at FF on both sides: 5,595
+            hold buffers on the load row inputs and
+            2,699 on the result row inputs in T26
+   DR-39    the partitions' trunk and the top's      medium    a BUFx12 at each partition clk pin from the    record R11
+            tree part at the clk port, so paths                tree stage on, so the routed trunk is the
+            between the top and a partition share              balanced one; a shared trunk is the next
+            no clock path (CRPR 0.0) and lose about            candidate
+            40 ps of hold at FF and 65 ps of setup
+            at SS
+   DR-40    hold repair uses BUFx2 alone (13 ps at   medium    hold repair frees HB1xp67 to HB4xp67 (34 ps    record R11; P17 tree stage: 534 hold buffers
+            FF), since the platform's dont-use list            at FF for 1.4 times a BUFx2's area) while it   against 780 with BUFx2 alone
+            bars the HB delay cells: a load row                runs
+            input took 5.5 buffers
+   DR-41    the routed clock moved against the tree  high      the partition pin buffers of DR-39 at the      record R11
+            stage's balance: T26's first eco round             tree stage; the eco rounds' clock edits are
+            found hold at -83.8 ps at SS against               the next candidate
+            -40.9 ps at global route, and added
+            4,697 hold buffers to a 20 ps margin
    =======  =======================================  ========  =============================================  ============================================
 
 2. Model counterexamples
