@@ -42,7 +42,7 @@ $(PART_STITCH): $(PART_BUILD)/scan_stitch/inputs.sha
 # ----------------------------------------------------------------------------
 
 $(eval $(call content_stamp,$(PART_BUILD)/cts/inputs.sha,\
-  flow/trf_part/cts.tcl $(PART_CORNERS) $(FLOW_COMMON) $(PART_SDC) $(PART_STITCH),))
+  flow/trf_part/cts.tcl flow/common/scan_order.tcl flow/common/hold_repair.tcl $(PART_CORNERS) $(FLOW_COMMON) $(PART_SDC) $(PART_STITCH),))
 
 $(PART_CTS): $(PART_BUILD)/cts/inputs.sha
 	$(call part_stage,flow/trf_part/cts.tcl,cts)
@@ -54,7 +54,7 @@ $(PART_CTS): $(PART_BUILD)/cts/inputs.sha
 # ----------------------------------------------------------------------------
 
 $(eval $(call content_stamp,$(PART_BUILD)/groute/inputs.sha,\
-  flow/trf_part/groute.tcl $(PART_CORNERS) $(FLOW_COMMON) $(PART_SDC) $(PART_CTS),))
+  flow/trf_part/groute.tcl flow/common/hold_repair.tcl $(PART_CORNERS) $(FLOW_COMMON) $(PART_SDC) $(PART_CTS),))
 
 $(PART_GROUTE): $(PART_BUILD)/groute/inputs.sha
 	$(call part_stage,flow/trf_part/groute.tcl,groute)
@@ -73,7 +73,7 @@ $(PART_ROUTED): $(PART_BUILD)/droute/inputs.sha
 # ----------------------------------------------------------------------------
 
 $(eval $(call content_stamp,$(PART_BUILD)/eco/inputs.sha,\
-  flow/trf_part/eco.tcl $(FLOW_COMMON) $(PART_SDC) $(PART_ROUTED),))
+  flow/trf_part/eco.tcl flow/common/hold_repair.tcl $(FLOW_COMMON) $(PART_SDC) $(PART_ROUTED),))
 
 $(PART_FINAL): $(PART_BUILD)/eco/inputs.sha
 	$(call part_stage,flow/trf_part/eco.tcl,eco)

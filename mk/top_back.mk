@@ -72,7 +72,7 @@ $(TOP_STITCH): $(TOP_BUILD)/scan_stitch/inputs.sha
 # ----------------------------------------------------------------------------
 
 $(eval $(call content_stamp,$(TOP_BUILD)/cts/inputs.sha,\
-  flow/trf_top/cts.tcl $(TOP_BACK_INPUTS) $(TOP_STITCH),$(TOP_BACK_ENV)))
+  flow/trf_top/cts.tcl flow/common/scan_order.tcl flow/common/hold_repair.tcl $(TOP_BACK_INPUTS) $(TOP_STITCH),$(TOP_BACK_ENV)))
 
 $(TOP_CTS): $(TOP_BUILD)/cts/inputs.sha
 	$(call top_back_stage,flow/trf_top/cts.tcl,cts)
@@ -113,7 +113,7 @@ $$(TOP_BUILD)/$(2)_extract/trf_top.spef: $$(TOP_BUILD)/$(2)_extract/inputs.sha
 	@grep "^eco_extract:" $$(TOP_BUILD)/$(2)_extract/$(2)_extract.log
 
 $$(eval $$(call content_stamp,$$(TOP_BUILD)/$(2)/inputs.sha,\
-  flow/trf_top/eco.tcl flow/trf_top/eco_round.tcl $$(TOP_BACK_INPUTS) $(3) $$(TOP_BUILD)/$(2)_extract/trf_top.spef,$$(TOP_BACK_ENV) ECO_ROUND=$(1)))
+  flow/trf_top/eco.tcl flow/trf_top/eco_round.tcl flow/common/hold_repair.tcl $$(TOP_BACK_INPUTS) $(3) $$(TOP_BUILD)/$(2)_extract/trf_top.spef,$$(TOP_BACK_ENV) ECO_ROUND=$(1)))
 
 $$(TOP_BUILD)/$(2)/trf_top_placed.odb: $$(TOP_BUILD)/$(2)/inputs.sha
 	$$(call top_back_stage,flow/trf_top/eco.tcl,$(2),ECO_ROUND=$(1))

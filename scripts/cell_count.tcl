@@ -30,7 +30,7 @@ if {$block eq "NULL" || $block eq ""} {
 # the first rule that matches both wins. Buffer classes accept buffers and
 # inverters only, so a renamed repair step shows up as an unclassified cell.
 set rules {
-  clock   {^(clkbuf_|clkload[0-9]|delaybuf_|macro_clk_|clk_part_(trunk|branch)_|clk_delay_|clk_sink_eco_|clk_top_eco_)}  {^(BUF|INV|CKINV)}
+  clock   {^(clkbuf_|clkload[0-9]|delaybuf_|macro_clk_|clk_part_(trunk|branch|pin)_|clk_delay_|clk_sink_eco_|clk_top_eco_)}  {^(BUF|INV|CKINV)}
   hold    {^hold[0-9]+$}                                    {^(BUF|HB)}
   port    {^(input|output)[0-9]+$}                          {^BUF}
   port    {^scan_(in|out)_buffer_[0-9]+$}                   {^BUF}

@@ -4,6 +4,8 @@
 
 source flow/common/corners.tcl
 source flow/common/procs.tcl
+source flow/common/scan_order.tcl
+source flow/common/hold_repair.tcl
 
 set build_dir    $::env(PART_BUILD)
 set out_dir      $build_dir/cts
@@ -239,6 +241,16 @@ dict for {row iterms} $rows {
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Scan order
+# ----------------------------------------------------------------------------
+
+# The chains were stitched by location before the tree existed, and links
+# between leaves of the tree took most of the hold buffers in release 1.0
+# (runs/r11_hold_classes.rst). Each chain now goes leaf by leaf, latest first.
+reorder_scan_chains cts
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Constraints on the built tree
 # ----------------------------------------------------------------------------
 
@@ -278,7 +290,7 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_design
 repair_timing -setup -setup_margin 40 -repair_tns 100
-repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 30
+repair_hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 30
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

@@ -11,6 +11,7 @@
 
 source flow/common/platform.tcl
 source flow/common/procs.tcl
+source flow/common/hold_repair.tcl
 
 set threads      [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
 set_thread_count $threads
@@ -104,7 +105,7 @@ remove_fillers
 # hold buffers together with the functional paths
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+repair_hold -hold_margin $hold_margin -setup_margin $setup_margin \
   -max_buffer_percent 2 -verbose
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]

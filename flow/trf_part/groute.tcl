@@ -4,6 +4,7 @@
 
 source flow/common/corners.tcl
 source flow/common/procs.tcl
+source flow/common/hold_repair.tcl
 
 set build_dir    $::env(PART_BUILD)
 set out_dir      $build_dir/groute
@@ -51,7 +52,7 @@ for {set round 1} {$round <= 3} {incr round} {
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
   repair_timing -setup -setup_margin 15
-  repair_timing -hold -hold_margin 5 -setup_margin 5
+  repair_hold -hold_margin 5 -setup_margin 5
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
   detailed_placement

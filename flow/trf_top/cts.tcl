@@ -7,6 +7,8 @@ file mkdir $out_dir
 set stage_input  $::env(TOP_BUILD)/scan_stitch/trf_top.odb
 source flow/trf_top/corners.tcl
 source flow/common/procs.tcl
+source flow/common/scan_order.tcl
+source flow/common/hold_repair.tcl
 source flow/common/settings.tcl
 read_sdc $::env(TOP_SDC)
 
@@ -75,8 +77,18 @@ foreach x {2.0 112.0 224.0 336.0} {
 }
 set west         [clock_buffer clk_part_branch_w $trunk_master 246.0 99.0 $trunk]
 set east         [clock_buffer clk_part_branch_e $trunk_master 426.0 99.0 $trunk]
+
+# Each clk pin gets a BUFx12 of its own 1.5 um above the partition's north
+# edge. The views take the partition's insertion from a pin driven so, and
+# in release 1.0 the eco stage added these buffers after the route (run
+# T21), which moved the partitions' arrival against the balanced tree.
 dict for {part branch} [dict create u_part0 $west u_part1 $west u_part2 $east u_part3 $east] {
-  [[$block findInst $part] findITerm clk] connect $branch
+  set pin     [[$block findInst $part] findITerm clk]
+  set box     [$pin getBBox]
+  set outline [[$block findInst $part] getBBox]
+  set x       [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu - 1.0}]
+  set y       [expr {([$outline yMax] + 1500) / double($dbu)}]
+  $pin connect [clock_buffer clk_part_pin_[string range $part 2 end] $trunk_master $x $y $branch]
 }
 
 # ----------------------------------------------------------------------------
@@ -88,6 +100,12 @@ set_propagated_clock [all_clocks]
 lappend clock_cells {*}[balance_groups cts {estimate_parasitics -placement}]
 estimate_parasitics -placement
 retap_port_registers cts 25.0 60.0
+
+# The chains were stitched by location before the tree existed, and links
+# between leaves of the tree took 3,764 hold buffers in release 1.0
+# (runs/r11_hold_classes.rst). Each chain now goes leaf by leaf, latest first.
+reorder_scan_chains cts
+detailed_placement
 
 write_db $out_dir/tree.odb
 
@@ -162,7 +180,7 @@ puts [format "cts: after setup repair %.1f ps, tns %.1f ps" \
 
 # A hold miss left over at the buffer limit is reported rather than fatal
 # (run T11 stopped there at 13,400 buffers on a deeper tree).
-if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 30} message]} {
+if {[catch {repair_hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 30} message]} {
   puts "cts: hold repair stopped: $message"
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]

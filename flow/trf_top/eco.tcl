@@ -4,6 +4,7 @@
 
 source flow/common/platform.tcl
 source flow/common/procs.tcl
+source flow/common/hold_repair.tcl
 
 set max_route_layer M7
 set threads      [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
@@ -321,7 +322,7 @@ report_slack "after slew repair"
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin -verbose
 report_slack "after setup repair"
-if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+if {[catch {repair_hold -hold_margin $hold_margin -setup_margin $setup_margin \
               -max_buffer_percent 10 -verbose} message]} {
   puts "eco: hold repair stopped: $message"
 }
