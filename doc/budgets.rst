@@ -97,7 +97,39 @@ the top's port buffers on the way to the partition, which gives 15 ps. The
 outputs take 0, the top's own minimum at its pins, with no credit for its
 buffer.
 
-4. Flat timing
+4. Hold at the minima
+=====================
+
+A minimum is met by hold delay on the paths behind it. Inside the
+partition only the result inputs need it, about 11 ps each at FF on the
+extraction, because the 15 ps minimum does not cover the hold uncertainty,
+the derates and the hold time at those registers. The load inputs and the
+command broadcast carry enough delay of their own.
+
+At the top, two more costs come on top of the windows. A path from a top
+input counts from the reference register of the port budgets, and the
+timer gives it no credit for the clock path that the reference register
+shares with the capturing register. A path between the top and a
+partition shares no clock path, because the partitions' trunk and the
+top's tree part at the ``clk`` port. On both kinds the 5% early and late
+derates act on the whole insertion of each side, about 400 ps at FF, which
+costs about 40 ps. The table below gives the need of each interface at
+the tree stage of release 1.0, before any repair (FF, placement estimate,
+record R11), and the hold buffers that its final layout carried.
+
+.. table:: Hold need of the top's interfaces, release 1.0
+
+   ======================================  =====  =========  ============
+   Paths                                   Count  Need mean  Hold buffers
+   ======================================  =====  =========  ============
+   ``ld_*`` inputs to the load rows        1,024  48 ps      5,595
+   ``res_*`` inputs to the partitions      1,020  15 ps      2,699
+   partitions' ``st_*`` to the store rows  439    10 ps      1,049
+   load rows to the partitions' ``ld_*``   305    12 ps      998
+   ``op_*`` and ``reg_*`` inputs           59     49 ps      336
+   ======================================  =====  =========  ============
+
+5. Flat timing
 ==============
 
 The windows cover each level alone. Hold across the boundary at FF is

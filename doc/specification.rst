@@ -245,6 +245,56 @@ clear its synchronizers and holding registers, and the core sees the
 out-of-reset flag fall within 2 ``clk`` edges, so 4 ``sensor_clk`` edges are
 again enough.
 
+5.1 Clock distribution
+----------------------
+
+Inside a partition the tree starts at the ``clk`` pin on the north edge.
+It is built of BUFx4 to BUFx12 (LVT) cells on an M5 wire estimate, with
+each clock gate as a node of its own about 190 ps ahead of its flops. The
+16 macros hang on a branch of their own, one BUFx12 for each row of
+macros and one at each macro's pin edge, tapped from the ungated tree so
+that they are clocked 60 to 120 ps ahead of the flops. The partition's
+views carry its mean flop insertion from the pin, 267 ps at SS and 165 ps
+at FF in run P16.
+
+In the top, ``clk`` enters at the west edge. A trunk of BUFx12 cells, one
+every 110 um along the row above the partitions, reaches the middle of the
+spine, where an H of two branch buffers serves the four partitions. Each
+partition's ``clk`` pin has a BUFx12 of its own 1.5 um outside its edge, so
+that every pin sees the short, strongly driven wire that its views were
+characterized with. The top's own registers and clock gates take a tree of
+their own from the port, and delay buffers at its root bring the mean
+arrival of the top's free registers, of its gated registers and of the
+partitions' flops together at SS.
+
+The scan chains are stitched by location after placement, when the tree
+does not yet exist. Once it is built, each chain is reordered leaf net by
+leaf net, the leaf with the latest arrival first, and keeps its flops, its
+first flop and its last flop, so that the scan ports and the chain list
+stay as stitched. A link between two leaves then never captures later
+than it launches, and a link within one leaf sees only that leaf's wire.
+
+5.2 Hold
+--------
+
+Hold is repaired at SS and FF together, with ``scan_en`` and ``test_mode``
+free so that the shift paths are repaired with the functional ones: at the
+tree stage on the placement estimate with a 5 ps margin, in the partition
+again at global route, and on the extraction after the detailed route,
+with 10 ps in the partition and 20 ps in the top. The repair may use the
+kit's delay cells HB1xp67 to HB4xp67, which the platform's dont-use list
+otherwise bars. HB4xp67 gives 34 ps at FF for 1.4 times the area of a
+BUFx2, which gives 13 ps.
+
+The minimum of a top input's budget is 0 ps from the reference register of
+the port budgets, and the timer gives a path from a port no credit for the
+clock path that the reference register shares with the capturing register.
+The early and late derates of 5% therefore act on the whole insertion on
+both sides, which is about 40 ps at FF for an insertion of 400 ps. Each of
+the 2,048 load and result row inputs needs that delay, so the insertion of
+the top's registers, which follows the partitions' flops, sets most of the
+top's hold delay.
+
 6. Crossings
 ============
 

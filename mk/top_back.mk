@@ -96,13 +96,14 @@ $(TOP_ROUTED): $(TOP_BUILD)/droute/inputs.sha
 	$(call top_back_stage,flow/trf_top/droute.tcl,droute,FLOW_THREADS=$(TOP_ROUTE_THREADS),$(TOP_ROUTE_CPUS))
 	@grep "^droute:" $(TOP_BUILD)/droute/droute.log
 
-# Two eco rounds and a threshold swap follow the detailed route
-# (flow/trf_top/eco_round.tcl). Each round extracts its source database and
+# One eco round and a threshold swap follow the detailed route
+# (flow/trf_top/eco_round.tcl). The round extracts its source database and
 # chooses clock edits in a session that writes no database (eco_extract),
 # repairs clock, setup and hold on that extraction (eco), and routes the
-# top again (eco_route). The first round repairs droute/ into route1/, the
-# second route1/ into route2/. The swap stage extracts route2/ and swaps
-# cells between LVT and RVT on its last misses into final/, with no route.
+# top again (eco_route), from droute/ into route1/. TOP_ECO_ROUNDS=2 adds
+# a second round from route1/ into route2/. The swap stage extracts the
+# last round's result and swaps cells between LVT and RVT on its last
+# misses into final/, with no route.
 #   $(call top_eco_round,ROUND,STAGE,SOURCE,RESULT)
 define top_eco_round
 $$(eval $$(call content_stamp,$$(TOP_BUILD)/$(2)_extract/inputs.sha,\
@@ -130,18 +131,22 @@ endef
 $(eval $(call top_eco_round,1,eco,$(TOP_ROUTED),$(TOP_ROUTE1)))
 $(eval $(call top_eco_round,2,eco2,$(TOP_ROUTE1),$(TOP_ROUTE2)))
 
+# The swap stage takes the last round's result: route1/ by default
+TOP_ECO_ROUNDS    ?= 1
+TOP_ECO_LAST      := $(TOP_BUILD)/route$(TOP_ECO_ROUNDS)/trf_top.odb
+
 $(eval $(call content_stamp,$(TOP_BUILD)/vt_extract/inputs.sha,\
-  flow/trf_top/eco_extract.tcl flow/trf_top/eco_round.tcl $(TOP_BACK_INPUTS) $(TOP_ROUTE2),$(TOP_BACK_ENV) ECO_ROUND=3))
+  flow/trf_top/eco_extract.tcl flow/trf_top/eco_round.tcl $(TOP_BACK_INPUTS) $(TOP_ECO_LAST),$(TOP_BACK_ENV) ECO_ROUND=3 ECO_ROUNDS=$(TOP_ECO_ROUNDS)))
 
 $(TOP_BUILD)/vt_extract/trf_top.spef: $(TOP_BUILD)/vt_extract/inputs.sha
-	$(call top_back_stage,flow/trf_top/eco_extract.tcl,vt_extract,ECO_ROUND=3)
+	$(call top_back_stage,flow/trf_top/eco_extract.tcl,vt_extract,ECO_ROUND=3 ECO_ROUNDS=$(TOP_ECO_ROUNDS))
 	@grep "^eco_extract:" $(TOP_BUILD)/vt_extract/vt_extract.log
 
 $(eval $(call content_stamp,$(TOP_BUILD)/vt/inputs.sha,\
-  flow/trf_top/eco_vt.tcl flow/trf_top/eco_round.tcl $(TOP_BACK_INPUTS) $(TOP_ROUTE2) $(TOP_BUILD)/vt_extract/trf_top.spef,$(TOP_BACK_ENV)))
+  flow/trf_top/eco_vt.tcl flow/trf_top/eco_round.tcl $(TOP_BACK_INPUTS) $(TOP_ECO_LAST) $(TOP_BUILD)/vt_extract/trf_top.spef,$(TOP_BACK_ENV) ECO_ROUNDS=$(TOP_ECO_ROUNDS)))
 
 $(TOP_FINAL): $(TOP_BUILD)/vt/inputs.sha
-	$(call top_back_stage,flow/trf_top/eco_vt.tcl,vt)
+	$(call top_back_stage,flow/trf_top/eco_vt.tcl,vt,ECO_ROUNDS=$(TOP_ECO_ROUNDS))
 	@grep "^eco_vt:" $(TOP_BUILD)/vt/vt.log
 
 # Slack and clocks on extracted parasitics, in a session of their own

@@ -8,7 +8,7 @@ source flow/common/procs.tcl
 set threads      [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
 set_thread_count $threads
 
-# The last misses after the second eco round are mended by swapping the
+# The last misses after the last eco round are mended by swapping the
 # threshold flavour of cells on their paths. The LVT and RVT layouts of a
 # cell differ only in their implant layers, so a swap keeps every pin and
 # wire, and the routed database needs neither placement nor routing. Hold

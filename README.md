@@ -154,7 +154,7 @@ Debian package rumur.
 | `make top-place`            | top level placed on the routed partition's abstract              |
 | `make part-abstract`        | partition LEF and Liberty per corner for the top                 |
 | `make part-final`           | partition routed, hold-repaired on the routed layout (`part-eco`), GDS, scan shift simulation, views and clock report |
-| `make top-route`            | top clock tree, global and detailed route, two eco rounds (extraction and clock edits, setup and hold repair, the route again), and the threshold swap stage that writes the final database |
+| `make top-route`            | top clock tree, global and detailed route, one eco round (extraction and clock edits, setup and hold repair, the route again; `TOP_ECO_ROUNDS=2` adds a second), and the threshold swap stage that writes the final database |
 | `make annotation-selftest`  | the partition's view sessions' annotation check, seen failing on a session that does not read its extraction back |
 | `make spef-join-selftest`   | the flat timing check's join of the nets across the partition edges, seen failing on bad inputs |
 | `make top-crossings`        | fails on a top net with pins on both sides of the partitions (`-selftest` moves a driver south) |
