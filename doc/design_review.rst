@@ -189,10 +189,10 @@ is listed below with its failing case, its fix and the run that covers it.
             estimate: T24 missed hold by 8.7 ps                implant, so no wire moves and the
             on 93 endpoints and setup by 1.6 ps on             extraction stays valid
             one
-   DR-37    the scan chains are stitched by          high      each chain is reordered on the built tree,     record R11; P17 tree stage: 226 links under
-            location before the tree, so half their            leaf net by leaf net, the latest leaf first,   the margin, need -514 ps against -5,352
-            links capture later than they launch:              with its first and last flops and its members
-            1,567 links of P16 and 528 of T26 under            kept
+   DR-37    the scan chains are stitched by          high      each chain is reordered on the built tree,     record R11; P17: 226 links under the margin
+            location before the tree, so half their            leaf net by leaf net, the latest leaf first,   at the tree stage (need -514 ps against
+            links capture later than they launch:              with its first and last flops and its members  -5,352), 385 hold cells on scan links
+            1,567 links of P16 and 528 of T26 under            kept                                           against 2,896, SIGNOFF PASS
             the hold margin at the tree stage,
             2,896 and 3,764 hold buffers in release
             1.0
@@ -210,9 +210,9 @@ is listed below with its failing case, its fix and the run that covers it.
             no clock path (CRPR 0.0) and lose about            candidate
             40 ps of hold at FF and 65 ps of setup
             at SS
-   DR-40    hold repair uses BUFx2 alone (13 ps at   medium    hold repair frees HB1xp67 to HB4xp67 (34 ps    record R11; P17 tree stage: 534 hold buffers
-            FF), since the platform's dont-use list            at FF for 1.4 times a BUFx2's area) while it   against 780 with BUFx2 alone
-            bars the HB delay cells: a load row                runs
+   DR-40    hold repair uses BUFx2 alone (13 ps at   medium    hold repair frees HB1xp67 to HB4xp67 (34 ps    record R11; P17: 534 hold cells at the tree
+            FF), since the platform's dont-use list            at FF for 1.4 times a BUFx2's area) while it   stage against 780 with BUFx2 alone, 829 in
+            bars the HB delay cells: a load row                runs                                           all against 3,739
             input took 5.5 buffers
    DR-41    the routed clock moved against the tree  high      the partition pin buffers of DR-39 at the      record R11
             stage's balance: T26's first eco round             tree stage; the eco rounds' clock edits are

@@ -202,6 +202,7 @@ On P16's tree, the reorder took the scan links under the margin from
 of the tree stage from 2,181 to 780. With the delay cells as well they
 came to 534. On T26's tree the reorder took the links under the margin
 from 528 to 59 (-5,260 to -403 ps), and with the delay cells the tree
-stage's hold buffers came to 3,744 against 8,367. The port paths and the
-trunk are unchanged by these fixes. The runs that follow are recorded in
-``runs/runs.rst``.
+stage's hold buffers came to 3,744 against 8,367, and to 3,316 with the
+partition pin buffers as well (run T27). The port paths and the trunk are
+unchanged by these fixes. The runs that follow are P17 and T28 (records
+P17 and T28).

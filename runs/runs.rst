@@ -61,6 +61,7 @@ core of 13,036 um2.
    P14   b01_bank_access_check  sign-off, PASS         +9.9      0.0     +5.4     --            0      7,537 (58%)
    P15   t20_top_rebuild        sign-off, PASS         +9.9      0.0     +5.4     --            0      7,537 (58%)
    P16   t26_clean_build        sign-off, PASS         +9.9      0.0     +5.4     --            0      7,537 (58%)
+   P17   p17_hold_recovery      sign-off, PASS         +10.4     0.0     +7.6     --            0      7,349 (56%)
    ====  =====================  =====================  ========  ======  =======  ============  =====  ==================
 
 P05 differs from P04 only in the result inputs' minimum delay (0 to 15 ps,
@@ -105,6 +106,13 @@ once their header lines are set aside. ``make signoff`` at commit c5ac154
 reused it, since no input of a partition stage had changed, and its
 whole run, its ``--record`` run and its release run gave SIGNOFF PASS
 with the figures of P15 (record T26).
+
+P17 is the partition built again from its tree stage with the scan chains
+reordered on the built tree and hold repair free to use the HB delay
+cells (review findings DR-37 and DR-40). It carries 829 hold buffers
+against P16's 3,739, and its whole sign-off run passed once the placement
+figures had been recorded again (record P17). Its hold at SS is 0.1 ps
+under P16's.
 
 A global route probe on the P04 database, with a layer adjustment of 0.25 on
 M2 to M6, reported no overflow at 24% usage (record P03).
@@ -159,6 +167,7 @@ run's hold repair inserted, where its record gives them.
    T24i2  t24_t25_closure        detailed route, stop   --        --         --       --        --     --        --
    T25    t24_t25_closure        sign-off, PASS         +4.8      0.0        +0.2     --        0      6,525     0
    T26    t26_clean_build        release, PASS          +4.8      0.0        +0.2     --        0      6,525     15,042
+   T27    r11_hold_classes       global route, stopped  +2.2      0.0        -37.8    --        --     --        3,316
    =====  =====================  =====================  ========  =========  =======  ========  =====  ========  ============
 
 T02 and T03 stopped in global placement with a placement region (GPL-0307,
@@ -253,6 +262,13 @@ from an empty build folder. Every stage printed the same summary as the
 hand run that it repeats, and its final DEF and netlist equal T25's. Its
 hold buffer count is that of the whole run, tree and both eco rounds
 (record T26).
+
+T27 tried the reordered scan chains, the delay cells and a BUFx12 at each
+partition clk pin from the tree stage on, on P16's views. Its tree stage
+took 3,316 hold buffers against T26's 8,367, and global route read setup
+at +2.2 ps and hold at -37.8 ps against +4.7 and -40.9 ps. It was stopped
+in its detailed route once P17 was ready, so that the top could be built
+on P17's views (record R11).
 
 3. Placed cells by kind
 =======================

@@ -20,7 +20,7 @@ trf_part,bench_tracked_pairs,656
 trf_part,bench_trim_write_spacing_cycles,56
 trf_part,bench_zero_load_rate_x1000,1000
 trf_part,bench_zero_load_rename_rate_x1000,1000
-trf_part,cell_area_um2,3725.53
+trf_part,cell_area_um2,3537.56
 trf_part,core_area_um2,13040.4
 trf_part,die_area_um2,13557.7
 trf_part,excepted_endpoints,0
