@@ -204,9 +204,9 @@ is listed below with its failing case, its fix and the run that covers it.
             insertion at FF on both sides: 5,595
             hold buffers on the load row inputs and
             2,699 on the result row inputs in T26
-   DR-39    the partitions' trunk and the top's      medium    a BUFx12 at each partition clk pin from the    record R11
-            tree part at the clk port, so paths                tree stage on, so the routed trunk is the
-            between the top and a partition share              balanced one; a shared trunk is the next
+   DR-39    the partitions' trunk and the top's      medium    a BUFx12 at each partition clk pin from the    record R11; T28: the eco round added no
+            tree part at the clk port, so paths                tree stage on, so the routed trunk is the      partition pin buffer, and the trunk's shared
+            between the top and a partition share              balanced one; a shared trunk is the next       path is still to come
             no clock path (CRPR 0.0) and lose about            candidate
             40 ps of hold at FF and 65 ps of setup
             at SS
@@ -214,10 +214,10 @@ is listed below with its failing case, its fix and the run that covers it.
             FF), since the platform's dont-use list            at FF for 1.4 times a BUFx2's area) while it   stage against 780 with BUFx2 alone, 829 in
             bars the HB delay cells: a load row                runs                                           all against 3,739
             input took 5.5 buffers
-   DR-41    the routed clock moved against the tree  high      the partition pin buffers of DR-39 at the      record R11
-            stage's balance: T26's first eco round             tree stage; the eco rounds' clock edits are
-            found hold at -83.8 ps at SS against               the next candidate
-            -40.9 ps at global route, and added
+   DR-41    the routed clock moved against the tree  high      the partition pin buffers of DR-39 at the      record R11; T28: one eco round met hold
+            stage's balance: T26's first eco round             tree stage; the eco rounds' clock edits are    (+23.6 / +15.3 / +3.7 ps) but missed setup
+            found hold at -83.8 ps at SS against               the next candidate                             by 65.4 ps at SS on the flow's extraction,
+            -40.9 ps at global route, and added                                                               so the round's estimate is still open
             4,697 hold buffers to a 20 ps margin
    =======  =======================================  ========  =============================================  ============================================
 

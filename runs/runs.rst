@@ -20,7 +20,9 @@ threshold swaps with no wire moved. T25 passed its whole sign-off run
 (SIGNOFF PASS, record T24 and T25). T26 and P16 are release 1.0, built by
 one ``make signoff`` from an empty build folder. T26 repeats T25's final
 database exactly, and both levels passed their release bars (record
-T26). The figures below are taken from each
+T26). P17 and T28 are the first builds of release 1.1, which recovers the
+hold buffers of release 1.0 (records R11, P17 and T28): P17 is signed off,
+and T28 misses setup after its one eco round. The figures below are taken from each
 run's record, from ``runs/signoff.csv`` or from the report named with
 them.
 
@@ -168,6 +170,7 @@ run's hold repair inserted, where its record gives them.
    T25    t24_t25_closure        sign-off, PASS         +4.8      0.0        +0.2     --        0      6,525     0
    T26    t26_clean_build        release, PASS          +4.8      0.0        +0.2     --        0      6,525     15,042
    T27    r11_hold_classes       global route, stopped  +2.2      0.0        -37.8    --        --     --        3,316
+   T28    t28_hold_recovery      swap stage, setup      -54.0     --         +3.7     --        --     --        9,159
    =====  =====================  =====================  ========  =========  =======  ========  =====  ========  ============
 
 T02 and T03 stopped in global placement with a placement region (GPL-0307,
@@ -269,6 +272,14 @@ took 3,316 hold buffers against T26's 8,367, and global route read setup
 at +2.2 ps and hold at -37.8 ps against +4.7 and -40.9 ps. It was stopped
 in its detailed route once P17 was ready, so that the top could be built
 on P17's views (record R11).
+
+T28 built the top on P17's views with the same changes and one eco round
+(record T28). Its tree stage took 2,702 hold buffers, and the eco round
+6,457 more. On the flow's extraction of the eco route, hold met at SS, TT
+and FF (+23.6 / +15.3 / +3.7 ps), and setup missed by 65.4 ps at SS on
+the row port's clock gate enables and on sequencer paths, which the swap
+stage brought to -54.0 ps. Its hold and setup are the flow's figures, and
+its whole sign-off was not run. The eco route left one router violation.
 
 3. Placed cells by kind
 =======================

@@ -21,15 +21,46 @@ their release bars:
     SIGNOFF PASS trf_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS trf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The release note is `doc/release_1.0.rst`. The make build repeats the hand
-runs that first closed the top, stage by stage. Its final DEF and netlist
-equal those of T25 (record `runs/t24_t25_closure.rst`): T22b placed and
-routed the top and took one eco round, T24 took a second eco round, whose
-repair times edited nets on the placement estimate (review finding
-DR-35), and T25 swapped 131 cells between LVT and RVT on the routed
-database with no wire moved (DR-36).
+To build release 1.0 again, check out c5ac154 in a clean clone, link its
+`build/` to an empty folder and run `make signoff` (about 5.5 h on 14
+threads). The release note is `doc/release_1.0.rst`.
 
-Nothing of the specification is open. The closure leaves these limits:
+Release 1.1 is in progress on main and is not signed off. It recovers the
+hold buffers of release 1.0, 30,000 in all, of which record
+`runs/r11_hold_classes.rst` classes every one by the path it serves and
+finds five causes (review findings DR-37 to DR-41). Three fixes have
+landed: the scan chains are reordered on the built tree by leaf clock
+net, hold repair may use the kit's delay cells, and the top's tree stage
+puts a BUFx12 at each partition clk pin. The top now takes one eco round
+before its threshold swap. The state of release 1.1 is given below, with
+release 1.0's figures beside it. Records `runs/p17_hold_recovery.rst` and
+`runs/t28_hold_recovery.rst` give the runs. P17 is the partition of main
+as it stands, signed off. T28's top misses setup after one eco round, and
+its record names the causes that are left: the eco stage's 20 ps hold
+margin on paths between registers, the global route stage's clock
+balance, and the derates on the top inputs' whole insertion (DR-38). P17's
+scan shift simulation passed inside `make part-final`. The flat timing,
+the hand-off views and the top's scan shift simulation were not run on P17
+and T28.
+
+| Release 1.1 target                     | Release 1.0 (P16, T26) | Target          | Now                    | Run, commit       |
+|----------------------------------------|------------------------|-----------------|------------------------|-------------------|
+| Partition hold buffers                 | 3,739                  | at most 1,500   | 829                    | P17, ecba88d      |
+| Partition placed cells                 | 26,013                 | at most 24,000  | 23,103                 | P17, ecba88d      |
+| Partition setup SS, hold SS / TT / FF  | +9.9, +13.7 / +10.8 / +5.4 ps | no worse | +10.4, +13.6 / +14.0 / +7.6 ps (SS hold 0.1 ps worse) | P17, ecba88d |
+| Partition power on the workload        | 109.69 mW              | no higher       | 109.48 mW              | P17, ecba88d      |
+| Partition sign-off                     | SIGNOFF PASS           | SIGNOFF PASS    | SIGNOFF PASS, 29 passed | P17, ecba88d     |
+| Top hold buffers                       | 15,042                 | at most 5,000   | 2,702 after the tree, 9,159 after the eco round (open) | T28, 91dbaff |
+| Block hold buffers                     | 30,000                 | at most 11,000  | 12,475 (open)          | P17, T28          |
+| Top placed cells                       | 52,048                 | at most 42,000  | 46,291 after the eco round (open) | T28, 91dbaff |
+| Top eco rounds                         | 2                      | 1               | 1 closes hold (+23.6 / +15.3 / +3.7 ps, flow's extraction) but not setup (-54.0 ps at SS after the swaps) (open) | T28, 91dbaff |
+| Top sign-off                           | SIGNOFF PASS           | SIGNOFF PASS    | not run, setup misses (open) | T28, 91dbaff |
+| Top power, and its own share           | 452.7 mW, 14.0 mW own (less 4 x 109.7) | no higher | not measured | --     |
+| `make signoff` from an empty folder    | 5 h 25 min             | stated          | not run                | --                |
+
+Release 1.0's figures and the known limits of its closure follow.
+
+Nothing of the specification is open in release 1.0. The closure leaves these limits:
 - Hold at FF has 0.2 ps left on one scan link of the store port
   (`u_row_port.g_store[3].spare[17]_reg` to `st_data[757]_reg/SI`).
 - Each eco round routes the whole top again, and `make signoff` took
@@ -47,7 +78,7 @@ T26, and `make handoff` built every view. After it, in the same build,
 checkout on that build. The `--record` runs on it left `runs/signoff.csv`
 unchanged, since P16 and T26 give the figures of P15 and T25.
 
-The figures below stand as of the commit that adds record T26. Figures
+The figures below are release 1.0's and stand as of the commit that adds record T26. Figures
 of runs P13 to P16 and T14 to T26 are sign-off's own, with extracted
 parasitics. The others use estimated wires and are estimates. Paths
 through the register file and the sensor rest on their typical-only
@@ -93,16 +124,17 @@ in `runs/runs.rst`, section 3 (P13 and T14). T26's final database holds
 52,048 placed cells: 24,440 logic and flops, 671 clock buffers, 15,042
 hold buffers, 5,241 port buffers and 6,654 other repair buffers.
 
-The routed partition (run P13) and the placed top level (run T08) and
-partition (run P08) are shown below. In the placed pictures, blue cells are
+The routed partition (run P13) and the placed top level and partition of
+release 1.1's builds (the placement stages of runs T28 and P17, whose
+partition placement equals P16's) are shown below. In the placed pictures, blue cells are
 flip-flops, red ones clock gates, green blocks macros and brown blocks the
 partition instances.
 
 ![Routed partition, M2 to M5 (run P13)](doc/img/trf_part_routed.png)
 
-![Placed top level (run T08)](doc/img/trf_top_placed.png)
+![Placed top level (run T28)](doc/img/trf_top_placed.png)
 
-![Placed partition (run P08)](doc/img/trf_part_placed.png)
+![Placed partition (run P17)](doc/img/trf_part_placed.png)
 
 Weaknesses that are known besides the open items above:
 - The top's tree stage puts its hold buffers on estimated wires, and the
@@ -161,6 +193,7 @@ Debian package rumur.
 | `make sensor-drop`          | static drop at the sensor's supply pins from the top's sign-off maps (`-selftest` lowers a pin) |
 | `make handoff`              | hand-off views of both levels into `build/handoff`, with `make handoff-check` and its self-test |
 | `make top-scan-sim`         | scan shift simulation of the top's own chains on its final netlist |
+| `make hold-classes`         | hold, port and repair buffers of both final databases by the paths they serve, and each tree stage's hold need (after both sign-off runs) |
 | `make model`                | Murphi models of the row streams and the rename pipeline (not in CI) |
 | `make pictures`             | the layout pictures above                                        |
 
