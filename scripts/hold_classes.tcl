@@ -126,7 +126,7 @@ proc input_iterm {inst} {
 # Path ends of a buffer
 # ----------------------------------------------------------------------------
 
-# Pin names in the timer's form. A term of the block is its port.
+# Instance pin name, as the timer and the odb name it
 proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
