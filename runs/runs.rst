@@ -170,7 +170,7 @@ run's hold repair inserted, where its record gives them.
    T25    t24_t25_closure        sign-off, PASS         +4.8      0.0        +0.2     --        0      6,525     0
    T26    t26_clean_build        release, PASS          +4.8      0.0        +0.2     --        0      6,525     15,042
    T27    r11_hold_classes       global route, stopped  +2.2      0.0        -37.8    --        --     --        3,316
-   T28    t28_hold_recovery      swap stage, setup      -54.0     --         +3.7     --        --     --        9,159
+   T28    t28_hold_recovery      slack check, FAIL      -57.6     --         +3.0     --        --     --        9,159
    =====  =====================  =====================  ========  =========  =======  ========  =====  ========  ============
 
 T02 and T03 stopped in global placement with a placement region (GPL-0307,
@@ -278,7 +278,8 @@ T28 built the top on P17's views with the same changes and one eco round
 6,457 more. On the flow's extraction of the eco route, hold met at SS, TT
 and FF (+23.6 / +15.3 / +3.7 ps), and setup missed by 65.4 ps at SS on
 the row port's clock gate enables and on sequencer paths, which the swap
-stage brought to -54.0 ps. Its hold and setup are the flow's figures, and
+stage brought to -54.0 ps. Sign-off's slack check alone read hold at
++23.6 / +15.3 / +3.0 ps and setup at -57.6 ps at SS on two endpoints, and
 its whole sign-off was not run. The eco route left one router violation.
 
 3. Placed cells by kind

@@ -135,9 +135,17 @@ The table below sets T28's final database against T26's.
    ============================  ======================  ======================
 
 T26's figures are sign-off's. T28's are the flow's own extraction
-(``flow/trf_top/eco_extract.tcl``), not sign-off's. A sign-off run of the slack
-and clock checks alone was started on T28 (``build/signoff/t28_timing``),
-and the whole sign-off of T28 was not run, since setup misses.
+(``flow/trf_top/eco_extract.tcl``), not sign-off's. Sign-off's slack check
+alone (``signoff run signoff/trf_top.toml --only slack,clocks``) read hold
+at +23.6 / +15.3 / +3.0 ps at SS / TT / FF in both modes, and failed setup
+on two endpoints:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 139 s
+           fail setup/func/SS: -0.057627 ns (at least 0), ld_valid to u_row_port.g_load[3].u_load_gate.u_icg/ENA; 2 of 12720 endpoints miss, by 0.1152 ns in all
+
+The whole sign-off of T28 was not run, since setup misses.
 
 With P17's 829 hold cells in each partition, the block holds 12,475 hold
 cells against 30,000, where release 1.1 aims at 11,000 at most.
