@@ -145,7 +145,10 @@ on two endpoints:
    FAIL  slack        35 of 36 items passed, 139 s
            fail setup/func/SS: -0.057627 ns (at least 0), ld_valid to u_row_port.g_load[3].u_load_gate.u_icg/ENA; 2 of 12720 endpoints miss, by 0.1152 ns in all
 
-The whole sign-off of T28 was not run, since setup misses.
+The whole sign-off of T28 was not run, since setup misses. On the worst
+path the load enable's last buffer (``load_slew15517``, BUFx12) drives
+31.9 fF to the gate of column 3, whose ``ENA`` pin sees 310.6 ps of slew
+and 102.5 ps of wire, and the gate's setup time grows to 98.1 ps.
 
 With P17's 829 hold cells in each partition, the block holds 12,475 hold
 cells against 30,000, where release 1.1 aims at 11,000 at most.
@@ -156,9 +159,9 @@ cells against 30,000, where release 1.1 aims at 11,000 at most.
 One eco round closed hold but not setup. The row port's clock gate
 enables and the sequencer paths lost 60 to 70 ps of setup between the eco
 stage's estimate (+5.8 ps) and the route, which is the same kind of move
-as hold took in T26's first round. A second round (``TOP_ECO_ROUNDS=2``)
-is the fallback, and the estimate of the edited clock nets is where a
-single round must improve.
+as hold took in T26's first round. The enables' routed wires are long
+and slow (section 4), so they need their drivers near the gates before
+the route. A second round (``TOP_ECO_ROUNDS=2``) is the fallback.
 
 The eco round, not the tree, now sets the top's hold cells. Three causes
 are left, in order of size:
