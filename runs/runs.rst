@@ -279,8 +279,9 @@ T28 built the top on P17's views with the same changes and one eco round
 and FF (+23.6 / +15.3 / +3.7 ps), and setup missed by 65.4 ps at SS on
 the row port's clock gate enables and on sequencer paths, which the swap
 stage brought to -54.0 ps. Sign-off's slack check alone read hold at
-+23.6 / +15.3 / +3.0 ps and setup at -57.6 ps at SS on two endpoints, and
-its whole sign-off was not run. The eco route left one router violation.
++23.6 / +15.3 / +3.0 ps and setup at -57.6 ps at SS on two endpoints, its
+clock check failed on port skew (67.7 ps at SS against 55.6 ps), and its
+whole sign-off was not run. The eco route left one router violation.
 
 3. Placed cells by kind
 =======================

@@ -145,6 +145,14 @@ on two endpoints:
    FAIL  slack        35 of 36 items passed, 139 s
            fail setup/func/SS: -0.057627 ns (at least 0), ld_valid to u_row_port.g_load[3].u_load_gate.u_icg/ENA; 2 of 12720 endpoints miss, by 0.1152 ns in all
 
+Its clock check failed on port skew, since the eco round's delay steps
+left the store rows early:
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed, 1153 s
+           fail port_skew/func/SS/clk: 0.067693 ns (at most 0.05555), st_data[696]_reg/CLK at 0.5964, mean 0.6641; 254 of 2171 port registers over
+
 The whole sign-off of T28 was not run, since setup misses. On the worst
 path the load enable's last buffer (``load_slew15517``, BUFx12) drives
 31.9 fF to the gate of column 3, whose ``ENA`` pin sees 310.6 ps of slew

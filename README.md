@@ -54,7 +54,7 @@ and T28.
 | Block hold buffers                     | 30,000                 | at most 11,000  | 12,475 (open)          | P17, T28          |
 | Top placed cells                       | 52,048                 | at most 42,000  | 46,291 after the eco round (open) | T28, 91dbaff |
 | Top eco rounds                         | 2                      | 1               | 1 closes hold (+23.6 / +15.3 / +3.0 ps, sign-off's slack check) but not setup (-57.6 ps at SS on 2 endpoints) (open) | T28, 91dbaff |
-| Top sign-off                           | SIGNOFF PASS           | SIGNOFF PASS    | slack check fails on setup; the whole run not made (open) | T28, 91dbaff |
+| Top sign-off                           | SIGNOFF PASS           | SIGNOFF PASS    | slack fails on setup, clocks on port skew (67.7 ps, 254 of 2,171 over); the whole run not made (open) | T28, 91dbaff |
 | Top power, and its own share           | 452.7 mW, 14.0 mW own (less 4 x 109.7) | no higher | not measured | --     |
 | `make signoff` from an empty folder    | 5 h 25 min             | stated          | not run                | --                |
 
