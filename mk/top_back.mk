@@ -121,7 +121,7 @@ $$(TOP_BUILD)/$(2)/trf_top_placed.odb: $$(TOP_BUILD)/$(2)/inputs.sha
 	@grep "^eco:" $$(TOP_BUILD)/$(2)/$(2).log
 
 $$(eval $$(call content_stamp,$$(TOP_BUILD)/$(2)_route/inputs.sha,\
-  flow/trf_top/eco_route.tcl flow/trf_top/eco_round.tcl flow/trf_top/comb_stacks.tcl $$(FLOW_COMMON) $$(TOP_BUILD)/$(2)/trf_top_placed.odb,$$(TOP_BACK_ENV) ECO_ROUND=$(1) TOP_ROUTE_THREADS=$$(TOP_ROUTE_THREADS)))
+  flow/trf_top/eco_route.tcl flow/trf_top/eco_round.tcl flow/trf_top/comb_stacks.tcl $$(TOP_BACK_INPUTS) $$(TOP_BUILD)/$(2)/trf_top_placed.odb,$$(TOP_BACK_ENV) ECO_ROUND=$(1) TOP_ROUTE_THREADS=$$(TOP_ROUTE_THREADS)))
 
 $(4): $$(TOP_BUILD)/$(2)_route/inputs.sha
 	$$(call top_back_stage,flow/trf_top/eco_route.tcl,$(2)_route,ECO_ROUND=$(1) FLOW_THREADS=$$(TOP_ROUTE_THREADS),$$(TOP_ROUTE_CPUS))

@@ -18,10 +18,24 @@ file mkdir $out_dir
 # Hold at the partitions' pins reads a few ps worse in flat timing than at
 # the top alone, and the route after this stage took up to 18 ps from the
 # repaired paths (8 ps on the estimate, -9.9 ps at FF after the route in
-# run T19; up to 35 ps in run T20), so the repair aims 20 ps above zero.
-# eco_extract.tcl takes hold cells off with the same margin.
+# run T19; up to 35 ps in run T20), so the repair aims 20 ps above zero on
+# paths from or to a port or a partition pin. eco_extract.tcl takes hold
+# cells off with the same margin.
+# Paths between the top's own registers, the scan links among them, aim
+# 15 ps above zero. In run T28 the 20 ps margin put a cell on nearly every
+# link under it: on the detailed route's extraction those links would have
+# had +16.8 ps on average without their cell. The route after the eco
+# round took at most 16.3 ps from a repaired link at FF (st_data[687] to
+# g_store[2].spare[176], +20.0 to +3.7 ps), so a link can still end 1.3 ps
+# short at FF; sign-off reads it.
 set hold_margin  20
-set setup_margin 5
+set reg_hold_margin 15
+# The route after this stage took up to 40 ps of setup from the sequencer's
+# paths in run T28 (u_cow_seq.load_ready_q, +5.8 ps on the estimate and
+# -39.9 after the route), so setup is repaired to 20 ps. Hold repair may
+# spend setup down to 5 ps, which the threshold swap stage then reads.
+set setup_margin 20
+set hold_setup_margin 5
 
 # ----------------------------------------------------------------------------
 # Views of all three corners
@@ -322,9 +336,22 @@ report_slack "after slew repair"
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin -verbose
 report_slack "after setup repair"
-if {[catch {repair_hold -hold_margin $hold_margin -setup_margin $setup_margin \
+# Hold is repaired in two passes. The first repairs the paths from or to a
+# port or a partition pin to their margin, with hold between the top's own
+# registers set false for that pass alone; the second repairs every path to
+# the registers' margin, which leaves the first pass's paths alone.
+set reg_clock_pins [all_registers -clock_pins]
+set reg_data_pins  [all_registers -data_pins]
+set_false_path -hold -from $reg_clock_pins -to $reg_data_pins
+if {[catch {repair_hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
               -max_buffer_percent 10 -verbose} message]} {
-  puts "eco: hold repair stopped: $message"
+  puts "eco: hold repair of the port and partition paths stopped: $message"
+}
+unset_path_exceptions -hold -from $reg_clock_pins -to $reg_data_pins
+report_slack "after hold repair of the port and partition paths"
+if {[catch {repair_hold -hold_margin $reg_hold_margin -setup_margin $hold_setup_margin \
+              -max_buffer_percent 10 -verbose} message]} {
+  puts "eco: hold repair between registers stopped: $message"
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_slack "after hold repair (func)"

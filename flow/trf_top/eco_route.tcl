@@ -19,7 +19,17 @@ source $platform_dir/liberty_suppressions.tcl
 foreach lib [corner_libs SS] {
   read_liberty $lib
 }
+read_liberty $::env(SENSOR_LIB)
+read_liberty $::env(PART_LIB)
 source flow/common/settings.tcl
+
+# The global route takes its clock nets from the timer, as in groute.tcl.
+# Without the SDC it found none (GRT-0019 in run T28's eco route), so the
+# clock layers M4 to M7 did not apply to the routed tree, and the route
+# moved the clock arrivals that the eco stage had balanced.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 set block        [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -54,8 +64,14 @@ foreach net [$block getNets] {
 # congestion iterations left a few overflows, and the router then took off
 # one clock net's rule at a time and began again (GRT-0273), for over 35
 # minutes. The overflow is left to the detailed router.
+# The layers are assigned by resistance on the tenth of the nets with the
+# least slack, as in groute.tcl: the plain assignment of run T28 put the
+# load enable of column 3 on 147 um of M2, where the first route had it on
+# M6, and setup missed by 57.6 ps at SS on that enable.
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
+estimate_parasitics -placement
 global_route -congestion_iterations 10 -allow_congestion \
+  -resistance_aware -critical_nets_percentage 10 \
   -congestion_report_file $out_dir/congestion.rpt -verbose
 
 # ----------------------------------------------------------------------------

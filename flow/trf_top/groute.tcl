@@ -38,7 +38,15 @@ set_propagated_clock [all_clocks]
 # A quarter of every layer is held back, as in the partition
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
 
-global_route -congestion_iterations 50 \
+# The layers are assigned by resistance on the tenth of the nets with the
+# least slack, on the placement estimate, as in the eco route
+# (flow/trf_top/eco_route.tcl). In run T28 the eco route's plain
+# assignment left the row port's load enable of column 3 on 147 um of M2
+# (310 ps of slew at the clock gate's ENA, setup -57.6 ps at SS), where
+# this stage had put it on M6; with these options a trial global route of
+# T28's eco placement put it on M6 again, with no overflow.
+estimate_parasitics -placement
+global_route -congestion_iterations 50 -resistance_aware -critical_nets_percentage 10 \
   -congestion_report_file $out_dir/congestion.rpt -verbose
 
 # ----------------------------------------------------------------------------
@@ -64,7 +72,7 @@ report_slack "before repair"
 
 # Setup is repaired on the routed guides first, with scan_en and test_mode
 # free, since repair_timing stopped (EST-0104) in a second incremental
-# route after the clock balance below.
+# route after the clock balance that this stage made up to run T28.
 # Hold is not: on these parasitics repair_timing -hold spent ten minutes in
 # its first iteration over 1,266 endpoints (run T13), so the hold misses
 # that the route leaves are read at sign-off. A setup miss beyond 150 ps is
@@ -81,33 +89,15 @@ if {[sta::worst_slack_cmd max] < 0 && [sta::time_sta_ui [sta::worst_slack_cmd ma
   report_slack "after repair"
 }
 
-# The routed clock wires move the three clock groups apart again (the
-# gated registers 28 ps after the partitions' flops at SS in run T13).
-# From the means on the guides, each early group gets one delay buffer
-# (about 25 ps at SS) for every 25 ps that it leads the latest group, all
-# in one incremental route.
+# The group means on the guides are shown, not balanced. Balancing on them
+# put a delay buffer of 38.7 ps at SS ahead of the partitions' clock in run
+# T28, which the eco round took out again on the extraction: the guides read
+# the gated registers at 733.4 ps at SS, and the extraction at 637.0. The
+# tree stage's balance on the placement estimate stands until the eco
+# round, which balances on the extraction (flow/trf_top/eco_extract.tcl).
 source flow/trf_top/clock_groups.tcl
 set gated_flops  [find_gated_flops]
-set means        [group_means]
-show "groute, routed" $means
-set roots        [find_roots]
-set latest       [tcl::mathfunc::max {*}[dict values [dict get $means SS]]]
-global_route -start_incremental
-retap_port_registers groute 25.0 60.0
-dict for {group value} [dict get $means SS] {
-  set count [expr {int(round(($latest - $value) / 25.0))}]
-  for {set step 0} {$step < $count && [llength [dict get $roots $group]] > 0} {incr step} {
-    set inst [delay_group $group [dict get $roots $group] clk_delay_groute_${group}_$step]
-    dict set roots $group [list [$inst findITerm A]]
-  }
-  puts "groute: $count delay buffers ahead of the $group group"
-}
-detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/congestion_balance.rpt
-global_connect
-estimate_parasitics -global_routing
-show "groute, balanced" [group_means]
-report_slack "after clock balance"
+show "groute, routed" [group_means]
 
 check_placement -verbose
 if {[check_supply_pins]} {
