@@ -225,15 +225,18 @@ spef-join-selftest:
 # Whole sign-off of both levels
 # ----------------------------------------------------------------------------
 
-# The partition is built and signed off first, since the top reads its
-# routed views and the top's run judges the partition's. Every step runs
-# even when an earlier one failed, and the failures close the run. Only
-# SIGNOFF PASS counts, as OPEN leaves items on the pending list. The
-# recipe is one shell line that calls make, so make -n runs it in full,
-# sign-off included.
+# The partition is built first, since the top reads its routed views. Its
+# sign-off runs beside the top's build, on the CPUs that the top's stages
+# leave free (PART_SIGNOFF_CPUS, against TOP_BACK_CPUS and TOP_ROUTE_CPUS),
+# and its log is shown once the top is built. Every step runs even when an
+# earlier one failed, and the failures close the run. Only SIGNOFF PASS
+# counts, as OPEN leaves items on the pending list. The recipe is one shell
+# line that calls make, so make -n runs it in full, sign-off included.
 TOP_FINAL      := $(BUILD)/trf_top/final/trf_top.odb
 TOP_GDS        := $(BUILD)/trf_top/final/trf_top.gds
 SIGNOFF_JOBS   ?= 8
+PART_SIGNOFF_JOBS ?= 3
+PART_SIGNOFF_CPUS ?= 12-14
 
 signoff:
 	@mkdir -p $(CHECK_BUILD)
@@ -244,9 +247,15 @@ signoff:
 	  tail -n 1 $(CHECK_BUILD)/signoff_$$1.log | grep -q "^SIGNOFF PASS"; \
 	}; \
 	step part-build $(MAKE) part-final; \
-	step part-signoff level trf_part; \
+	echo "=== part-signoff (beside top-build, log $(CHECK_BUILD)/signoff_trf_part.log)"; \
+	taskset -c $(PART_SIGNOFF_CPUS) signoff run signoff/trf_part.toml -j $(PART_SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/trf_part > $(CHECK_BUILD)/signoff_trf_part.log 2>&1 & part_job=$$!; \
 	step top-build $(MAKE) $(TOP_GDS); \
+	wait $$part_job; \
+	cat $(CHECK_BUILD)/signoff_trf_part.log; \
+	tail -n 1 $(CHECK_BUILD)/signoff_trf_part.log | grep -q "^SIGNOFF PASS" || failed="$$failed part-signoff"; \
 	step top-signoff level trf_top; \
+	step top-scan-sim $(MAKE) top-scan-sim; \
 	step sensor-drop $(MAKE) sensor-drop; \
 	step top-crossings $(MAKE) top-crossings; \
 	step part-floorplan $(MAKE) check-floorplan; \

@@ -3,7 +3,7 @@
 # ============================================================================
 
 TOP_BUILD       := $(BUILD)/trf_top
-TOP_THREADS     ?= 4
+TOP_THREADS     ?= 10
 TOP_RTL         := $(call design_files,design.json)
 TOP_SDC         := constraints/trf_top_func.sdc
 TOP_PART_LEF    ?= $(PART_BUILD)/abstract_final/trf_part.lef

@@ -14,8 +14,10 @@ TOP_ROUTE2        := $(TOP_BUILD)/route2/trf_top.odb
 TOP_FINAL         := $(TOP_BUILD)/final/trf_top.odb
 TOP_GDS           := $(TOP_BUILD)/final/trf_top.gds
 TOP_PICTURE       := doc/img/trf_top_routed.png
-TOP_BACK_THREADS  ?= 6
-TOP_BACK_CPUS     ?= 9-14
+# The back-end stages leave CPUs 12 to 14 to the partition's sign-off,
+# which make signoff runs beside the top's build
+TOP_BACK_THREADS  ?= 10
+TOP_BACK_CPUS     ?= 0-9
 # The routes run alone at the end of a build, on more threads and CPUs
 TOP_ROUTE_THREADS ?= 12
 TOP_ROUTE_CPUS    ?= 0-11
