@@ -265,7 +265,15 @@ that every pin sees the short, strongly driven wire that its views were
 characterized with. The top's own registers and clock gates take a tree of
 their own from the port, and delay buffers at its root bring the mean
 arrival of the top's free registers, of its gated registers and of the
-partitions' flops together at SS.
+partitions' flops together at SS. The tree stage balances them on the
+placement estimate and the eco round again on the extraction. The global
+route stage changes no clock cell, because the delays on its guides are
+too far from the extraction (96 ps at SS on the gated registers in run
+T28).
+
+The top's routes keep its clock nets on M4 to M7, and assign the layers of
+the tenth of the nets with the least slack by resistance, so that a long
+enable or clock wire is not left on M2.
 
 The scan chains are stitched by location after placement, when the tree
 does not yet exist. Once it is built, each chain is reordered leaf net by
@@ -280,8 +288,11 @@ than it launches, and a link within one leaf sees only that leaf's wire.
 Hold is repaired at SS and FF together, with ``scan_en`` and ``test_mode``
 free so that the shift paths are repaired with the functional ones: at the
 tree stage on the placement estimate with a 5 ps margin, in the partition
-again at global route, and on the extraction after the detailed route,
-with 10 ps in the partition and 20 ps in the top. The repair may use the
+again at global route, and on the extraction after the detailed route.
+The margin on the extraction is 10 ps in the partition. In the top it is
+20 ps on the paths that the partitions or the top's port registers
+capture, whose two ends the route can move apart, and 15 ps on the others,
+the scan links between the top's own registers among them. The repair may use the
 kit's delay cells HB1xp67 to HB4xp67, which the platform's dont-use list
 otherwise bars. HB4xp67 gives 34 ps at FF for 1.4 times the area of a
 BUFx2, which gives 13 ps.

@@ -19,10 +19,10 @@ file mkdir $out_dir
 # the top alone, and the route after this stage took up to 18 ps from the
 # repaired paths (8 ps on the estimate, -9.9 ps at FF after the route in
 # run T19; up to 35 ps in run T20), so the repair aims 20 ps above zero on
-# paths from or to a port or a partition pin. eco_extract.tcl takes hold
-# cells off with the same margin.
-# Paths between the top's own registers, the scan links among them, aim
-# 15 ps above zero. In run T28 the 20 ps margin put a cell on nearly every
+# the paths that the partitions or the top's port registers capture.
+# eco_extract.tcl takes hold cells off with the same margin.
+# Other paths, the scan links between the top's own registers among them,
+# aim 15 ps above zero. In run T28 the 20 ps margin put a cell on nearly every
 # link under it: on the detailed route's extraction those links would have
 # had +16.8 ps on average without their cell. The route after the eco
 # round took at most 16.3 ps from a repaired link at FF (st_data[687] to
@@ -336,23 +336,44 @@ report_slack "after slew repair"
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin -verbose
 report_slack "after setup repair"
-# Hold is repaired in two passes. The first repairs the paths from or to a
-# port or a partition pin to their margin, with hold between the top's own
-# registers set false for that pass alone; the second repairs every path to
-# the registers' margin, which leaves the first pass's paths alone.
-set reg_clock_pins [all_registers -clock_pins]
-set reg_data_pins  [all_registers -data_pins]
-set_false_path -hold -from $reg_clock_pins -to $reg_data_pins
-if {[catch {repair_hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
-              -max_buffer_percent 10 -verbose} message]} {
-  puts "eco: hold repair of the port and partition paths stopped: $message"
+# The clock pins of the partitions and of the top's port registers take
+# the margins' difference as extra hold uncertainty for this repair, so
+# that one pass gives the paths they capture 20 ps and the rest 15 ps. A
+# pass with hold between registers set false grew this session past 48 GB.
+source flow/trf_top/clock_groups.tcl
+set edge_pins    {}
+set probe_cell   ""
+foreach inst [port_registers] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    lappend edge_pins [get_pins [$inst getName]/CLK]
+    if {$probe_cell eq ""} {
+      set probe_cell [get_cells [$inst getName]]
+    }
+  }
 }
-unset_path_exceptions -hold -from $reg_clock_pins -to $reg_data_pins
-report_slack "after hold repair of the port and partition paths"
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match u_part* [$inst getName]]} {
+    lappend edge_pins [get_pins [$inst getName]/clk]
+  }
+}
+proc cell_hold_slack {cell} {
+  set ends [find_timing_paths -path_delay min -to $cell -group_path_count 1]
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+set edge_uncertainty [expr {8 + $hold_margin - $reg_hold_margin}]
+set before       [cell_hold_slack $probe_cell]
+set_clock_uncertainty -hold $edge_uncertainty $edge_pins
+set after        [cell_hold_slack $probe_cell]
+puts [format "eco: %d port register and partition clock pins at %d ps of hold uncertainty, %s hold %.1f ps before and %.1f ps after" \
+  [llength $edge_pins] $edge_uncertainty [get_full_name $probe_cell] $before $after]
+if {$before - $after < $hold_margin - $reg_hold_margin - 0.5} {
+  error "eco: the pin hold uncertainty did not apply"
+}
 if {[catch {repair_hold -hold_margin $reg_hold_margin -setup_margin $hold_setup_margin \
               -max_buffer_percent 10 -verbose} message]} {
-  puts "eco: hold repair between registers stopped: $message"
+  puts "eco: hold repair stopped: $message"
 }
+unset_clock_uncertainty -hold $edge_pins
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_slack "after hold repair (func)"
 
