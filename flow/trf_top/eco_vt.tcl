@@ -24,7 +24,10 @@ set spef_dir     [expr {[info exists ::env(VT_SPEF_DIR)] ? $::env(VT_SPEF_DIR) :
 set out_dir      [expr {[info exists ::env(VT_OUT)] ? $::env(VT_OUT) : $eco_result_dir}]
 file mkdir $out_dir
 set hold_margin  [expr {[info exists ::env(VT_HOLD_MARGIN)] ? $::env(VT_HOLD_MARGIN) : 3}]
-set setup_margin [expr {[info exists ::env(VT_SETUP_MARGIN)] ? $::env(VT_SETUP_MARGIN) : 3}]
+# Setup keeps 10 ps at the top alone, since flat timing reads the paths
+# into the partitions worse: run T29's res_valid to u_part0's result stage
+# clock gate met at the top and read -1.9 ps flat at SS
+set setup_margin [expr {[info exists ::env(VT_SETUP_MARGIN)] ? $::env(VT_SETUP_MARGIN) : 10}]
 # A swap to RVT costs up to about 10 ps of setup at SS
 set guard        15
 
