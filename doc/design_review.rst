@@ -219,6 +219,33 @@ is listed below with its failing case, its fix and the run that covers it.
             found hold at -83.8 ps at SS against               the next candidate                             by 65.4 ps at SS on the flow's extraction,
             -40.9 ps at global route, and added                                                               so the round's estimate is still open
             4,697 hold buffers to a 20 ps margin
+   DR-42    the top's eco route read no SDC, so its  high      the eco route reads the SDC before its global  run T29: 696 clock nets found in the eco
+            global route found no clock net                    route, as the global route stage does          route, port skew 54.1 ps at SS with 0 of
+            (GRT-0019) and routed the tree off M4                                                             2,171 registers over
+            to M7: the store rows' clock arrivals
+            spread from 35 ps on T28's detailed
+            route to 73 ps after its eco route, and
+            254 port registers broke the port skew
+            limit
+   DR-43    the eco route's plain layer assignment   high      both top routes assign the layers of the       run T29: global route setup -15.8 ps before
+            put the load enable of column 3 on 147             tenth of the nets with the least slack by      repair against -46.2 ps, eco route setup
+            um of M2, where the first route had it             resistance                                     -27.8 ps against -65.4 ps, closed by 21
+            on M6, so its ENA pin saw 310 ps of                                                               swaps
+            slew and setup missed by 57.6 ps at SS
+            (T28)
+   DR-44    the global route stage balanced the      medium    the stage shows the group means and adds no    run T29: detailed route hold -47.9 ps at FF
+            clock groups on its guides, which read             clock cell                                     against -78.1 ps
+            the gated registers 96 ps later than
+            the extraction: the 38.7 ps delay that
+            it put ahead of the partitions came out
+            again in T28's eco round and moved the
+            result inputs' hold by about 46 ps
+   DR-45    the eco stage's 20 ps hold margin put a  medium    the partitions' and port registers' clock      run T29: 1,629 hold cells on scan links
+            cell on nearly every scan link under it            pins take 5 ps of extra hold uncertainty       against 2,186, and 7,428 in the top against
+            (2,186 in T28), though the route moves             during the repair, whose margin is 15 ps       9,159
+            a link between two of the top's
+            registers less than a path into a
+            partition
    =======  =======================================  ========  =============================================  ============================================
 
 2. Model counterexamples

@@ -21,8 +21,9 @@ threshold swaps with no wire moved. T25 passed its whole sign-off run
 one ``make signoff`` from an empty build folder. T26 repeats T25's final
 database exactly, and both levels passed their release bars (record
 T26). P17 and T28 are the first builds of release 1.1, which recovers the
-hold buffers of release 1.0 (records R11, P17 and T28): P17 is signed off,
-and T28 misses setup after its one eco round. The figures below are taken from each
+hold buffers of release 1.0 (records R11, P17, T28 and T29): P17 is signed
+off, T28 misses setup after its one eco round, and T29 closes with one eco
+round. The figures below are taken from each
 run's record, from ``runs/signoff.csv`` or from the report named with
 them.
 
@@ -171,6 +172,7 @@ run's hold repair inserted, where its record gives them.
    T26    t26_clean_build        release, PASS          +4.8      0.0        +0.2     --        0      6,525     15,042
    T27    r11_hold_classes       global route, stopped  +2.2      0.0        -37.8    --        --     --        3,316
    T28    t28_hold_recovery      slack check, FAIL      -57.6     --         +3.0     --        --     --        9,159
+   T29    t29_hold_recovery      sign-off, PASS         +11.9     0.0        +2.2     --        0      5,998     7,428
    =====  =====================  =====================  ========  =========  =======  ========  =====  ========  ============
 
 T02 and T03 stopped in global placement with a placement region (GPL-0307,
@@ -282,6 +284,16 @@ stage brought to -54.0 ps. Sign-off's slack check alone read hold at
 +23.6 / +15.3 / +3.0 ps and setup at -57.6 ps at SS on two endpoints, its
 clock check failed on port skew (67.7 ps at SS against 55.6 ps), and its
 whole sign-off was not run. The eco route left one router violation.
+
+T29 rebuilt the top on P17's views from the global route on, with the
+eco route reading the SDC, both global routes assigning layers by
+resistance, no clock balance at global route and the eco stage's hold
+margins by path class (record T29). Its eco round added 4,726 hold
+buffers to the tree stage's 2,702, and the eco route left no router
+violation. Its whole sign-off run passed (SIGNOFF PASS, 30 passed) with
+setup +11.9 ps at SS and hold +21.0 / +10.2 / +2.2 ps, after the swap
+stage's setup margin was raised to 10 ps for a path that flat timing read
+at -1.9 ps. Flat timing and the top's scan shift simulation passed on it.
 
 3. Placed cells by kind
 =======================

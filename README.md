@@ -9,7 +9,7 @@ top level, `trf_top`, and four instances of one hardened partition,
 `fakeregfile_64x64` macros. The outline is an L around the L1 data cache
 notch, with a thermal and voltage sensor black box in the spine.
 
-![Routed top level (run T26): four partitions along the south edge, the spine with the sensor, top logic in the north-west quarter and the notch to the north-east](doc/img/trf_top_routed.png)
+![Routed top level (run T29): four partitions along the south edge, the spine with the sensor, top logic in the north-west quarter and the notch to the north-east](doc/img/trf_top_routed.png)
 
 ## Status
 
@@ -27,35 +27,35 @@ threads). The release note is `doc/release_1.0.rst`.
 
 Release 1.1 is in progress on main and is not signed off. It recovers the
 hold buffers of release 1.0, 30,000 in all, of which record
-`runs/r11_hold_classes.rst` classes every one by the path it serves and
-finds five causes (review findings DR-37 to DR-41). Three fixes have
-landed: the scan chains are reordered on the built tree by leaf clock
-net, hold repair may use the kit's delay cells, and the top's tree stage
-puts a BUFx12 at each partition clk pin. The top now takes one eco round
-before its threshold swap. The state of release 1.1 is given below, with
-release 1.0's figures beside it. Records `runs/p17_hold_recovery.rst` and
-`runs/t28_hold_recovery.rst` give the runs. P17 is the partition of main
-as it stands, signed off. T28's top misses setup after one eco round, and
-its record names the causes that are left: the eco stage's 20 ps hold
-margin on paths between registers, the global route stage's clock
-balance, and the derates on the top inputs' whole insertion (DR-38). P17's
-scan shift simulation passed inside `make part-final`. The flat timing,
-the hand-off views and the top's scan shift simulation were not run on P17
-and T28.
+`runs/r11_hold_classes.rst` classes every one by the path it serves
+(review findings DR-37 to DR-45). The scan chains are reordered on the
+built tree by leaf clock net, hold repair may use the kit's delay cells,
+a BUFx12 drives each partition clk pin, and the top closes with one eco
+round: its eco route reads the SDC, both of its global routes assign the
+layers of the least-slack nets by resistance, and its eco stage repairs
+hold to 15 ps, or 20 ps on paths that the partitions and port registers
+capture. Records `runs/p17_hold_recovery.rst`, `runs/t28_hold_recovery.rst`
+and `runs/t29_hold_recovery.rst` give the runs. P17 is the partition of
+main and T29 the top on P17's views, both built by make and signed off
+by whole sign-off runs. One `make signoff` from an empty build folder, the
+release runs (`--release`, `--record`) and the hand-off views are still to
+be made for release 1.1.
 
 | Release 1.1 target                     | Release 1.0 (P16, T26) | Target          | Now                    | Run, commit       |
 |----------------------------------------|------------------------|-----------------|------------------------|-------------------|
 | Partition hold buffers                 | 3,739                  | at most 1,500   | 829                    | P17, ecba88d      |
 | Partition placed cells                 | 26,013                 | at most 24,000  | 23,103                 | P17, ecba88d      |
-| Partition setup SS, hold SS / TT / FF  | +9.9, +13.7 / +10.8 / +5.4 ps | no worse | +10.4, +13.6 / +14.0 / +7.6 ps (SS hold 0.1 ps worse) | P17, ecba88d |
+| Partition setup SS, hold SS / TT / FF  | +9.9, +13.7 / +10.8 / +5.4 ps | no worse | +10.4, +13.6 / +14.0 / +7.6 ps (SS hold 0.1 ps worse, open) | P17, ecba88d |
 | Partition power on the workload        | 109.69 mW              | no higher       | 109.48 mW              | P17, ecba88d      |
 | Partition sign-off                     | SIGNOFF PASS           | SIGNOFF PASS    | SIGNOFF PASS, 29 passed | P17, ecba88d     |
-| Top hold buffers                       | 15,042                 | at most 5,000   | 2,702 after the tree, 9,159 after the eco round (open) | T28, 91dbaff |
-| Block hold buffers                     | 30,000                 | at most 11,000  | 12,475 (open)          | P17, T28          |
-| Top placed cells                       | 52,048                 | at most 42,000  | 46,291 after the eco round (open) | T28, 91dbaff |
-| Top eco rounds                         | 2                      | 1               | 1 closes hold (+23.6 / +15.3 / +3.0 ps, sign-off's slack check) but not setup (-57.6 ps at SS on 2 endpoints) (open) | T28, 91dbaff |
-| Top sign-off                           | SIGNOFF PASS           | SIGNOFF PASS    | slack fails on setup, clocks on port skew (67.7 ps, 254 of 2,171 over); the whole run not made (open) | T28, 91dbaff |
-| Top power, and its own share           | 452.7 mW, 14.0 mW own (less 4 x 109.7) | no higher | not measured | --     |
+| Top hold buffers                       | 15,042                 | at most 5,000   | 7,428 (open)           | T29, b1c5339      |
+| Block hold buffers                     | 30,000                 | at most 11,000  | 10,744                 | P17, T29          |
+| Top placed cells                       | 52,048                 | at most 42,000  | 44,564 (open)          | T29, b1c5339      |
+| Top eco rounds                         | 2                      | 1               | 1                      | T29, b1c5339      |
+| Top setup SS, hold SS / TT / FF        | +4.8, +29.7 / +18.7 / +0.2 ps | no worse | +11.9, +21.0 / +10.2 / +2.2 ps (SS and TT hold worse, open) | T29, b1c5339 |
+| Flat timing, setup SS, hold SS / TT / FF | +4.8, +14.0 / +10.8 / +0.2 ps | no worse | +1.3, +19.0 / +10.2 / +3.7 ps (SS setup and TT hold worse, open) | P17, T29, b1c5339 |
+| Top sign-off                           | SIGNOFF PASS           | SIGNOFF PASS    | SIGNOFF PASS, 30 passed; scan shift simulation passed | T29, b1c5339 |
+| Top power, and its own share           | 452.7 mW, 14.0 mW own (less 4 x 109.7) | no higher | 450.46 mW, 12.5 mW own (less 4 x 109.5) | T29, b1c5339 |
 | `make signoff` from an empty folder    | 5 h 25 min             | stated          | not run                | --                |
 
 Release 1.0's figures and the known limits of its closure follow.
