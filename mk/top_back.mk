@@ -85,7 +85,7 @@ $(TOP_CTS): $(TOP_BUILD)/cts/inputs.sha
 # ----------------------------------------------------------------------------
 
 $(eval $(call content_stamp,$(TOP_BUILD)/groute/inputs.sha,\
-  flow/trf_top/groute.tcl $(TOP_BACK_INPUTS) $(TOP_CTS),$(TOP_BACK_ENV)))
+  flow/trf_top/groute.tcl flow/trf_top/clock_ndr.tcl $(TOP_BACK_INPUTS) $(TOP_CTS),$(TOP_BACK_ENV)))
 
 $(TOP_GROUTE): $(TOP_BUILD)/groute/inputs.sha
 	$(call top_back_stage,flow/trf_top/groute.tcl,groute)
@@ -123,7 +123,7 @@ $$(TOP_BUILD)/$(2)/trf_top_placed.odb: $$(TOP_BUILD)/$(2)/inputs.sha
 	@grep "^eco:" $$(TOP_BUILD)/$(2)/$(2).log
 
 $$(eval $$(call content_stamp,$$(TOP_BUILD)/$(2)_route/inputs.sha,\
-  flow/trf_top/eco_route.tcl flow/trf_top/eco_round.tcl flow/trf_top/comb_stacks.tcl $$(TOP_BACK_INPUTS) $$(TOP_BUILD)/$(2)/trf_top_placed.odb,$$(TOP_BACK_ENV) ECO_ROUND=$(1) TOP_ROUTE_THREADS=$$(TOP_ROUTE_THREADS)))
+  flow/trf_top/eco_route.tcl flow/trf_top/eco_round.tcl flow/trf_top/comb_stacks.tcl flow/trf_top/clock_ndr.tcl $$(TOP_BACK_INPUTS) $$(TOP_BUILD)/$(2)/trf_top_placed.odb,$$(TOP_BACK_ENV) ECO_ROUND=$(1) TOP_ROUTE_THREADS=$$(TOP_ROUTE_THREADS)))
 
 $(4): $$(TOP_BUILD)/$(2)_route/inputs.sha
 	$$(call top_back_stage,flow/trf_top/eco_route.tcl,$(2)_route,ECO_ROUND=$(1) FLOW_THREADS=$$(TOP_ROUTE_THREADS),$$(TOP_ROUTE_CPUS))

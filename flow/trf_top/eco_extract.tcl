@@ -234,6 +234,55 @@ foreach inst [$block getInsts] {
 show "after the bypass, estimated" $means
 puts "eco_extract: $bypassed partition clock delay buffers taken out"
 
+# The tree stage delays the top's register groups to meet the partitions'
+# flops on the placement estimate. Where the route brings the partitions'
+# clock in earlier than that estimate, as the double-width trunk of
+# flow/trf_top/clock_ndr.tcl may, those delay buffers stand between the
+# groups, and a buffer is taken out of one group at a time while that
+# shrinks the spread of the three group means at SS and FF, the measure by
+# which the steps below are added. A group that loses a buffer here gets
+# no step below.
+proc two_corner_spread {means} {
+  set worst 0.0
+  foreach corner {SS FF} {
+    set values [dict values [dict get $means $corner]]
+    set worst [expr {max($worst, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
+  }
+  return $worst
+}
+set top_bypassed [dict create]
+for {set round 0} {$round < 8} {incr round} {
+  set best       ""
+  set best_spread [two_corner_spread $means]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clk_delay_* $name] || [dict exists $top_bypassed $name]} continue
+    set kinds [sink_kinds $inst]
+    if {[llength $kinds] != 1 || [lindex $kinds 0] eq "part"} continue
+    set group [lindex $kinds 0]
+    set trial $means
+    set inst_steps {}
+    foreach corner {SS FF} {
+      set step [expr {[pin_arrival $name/Y $corner] - [pin_arrival $name/A $corner]}]
+      dict set inst_steps $corner $step
+      dict set trial $corner $group [expr {[dict get $trial $corner $group] - $step}]
+    }
+    set trial_spread [two_corner_spread $trial]
+    if {$trial_spread < $best_spread - 1.0} {
+      set best        [list $name $group $trial $inst_steps]
+      set best_spread $trial_spread
+    }
+  }
+  if {$best eq ""} break
+  lassign $best name group means inst_steps
+  dict set top_bypassed $name $group
+  puts $delays [list clock_delay_bypass $name]
+  puts [format "eco_extract: %s taken out of the %s registers' clock, %.1f ps at SS and %.1f ps at FF, spread %.1f ps" \
+    $name $group [dict get $inst_steps SS] [dict get $inst_steps FF] $best_spread]
+}
+show "after the top bypass, estimated" $means
+puts "eco_extract: [dict size $top_bypassed] top register delay buffers taken out"
+
 # ----------------------------------------------------------------------------
 # Top register tree delay
 # ----------------------------------------------------------------------------
@@ -266,14 +315,6 @@ dict for {group iterms} [find_roots] {
     dict set root_pins $group $net_name $pins
   }
 }
-proc two_corner_spread {means} {
-  set worst 0.0
-  foreach corner {SS FF} {
-    set values [dict values [dict get $means $corner]]
-    set worst [expr {max($worst, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
-  }
-  return $worst
-}
 set added        0
 for {set step 0} {$step < 8} {incr step} {
   set best       ""
@@ -281,6 +322,7 @@ for {set step 0} {$step < 8} {incr step} {
   set best_spread [two_corner_spread $means]
   foreach group {gated free} {
     if {[dict size [dict get $root_pins $group]] == 0} continue
+    if {$group in [dict values $top_bypassed]} continue
     set trial $means
     foreach corner {SS FF} {
       dict set trial $corner $group [expr {[dict get $trial $corner $group] + [dict get $top_step $corner]}]

@@ -32,6 +32,11 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 set block        [ord::get_db_block]
 
+# The rule of the global route stage, again, for the clock nets that the
+# eco stage's clock edits made
+source flow/trf_top/clock_ndr.tcl
+assign_clock_ndr $block eco_route
+
 # ----------------------------------------------------------------------------
 # Comb via stacks outside the macros
 # ----------------------------------------------------------------------------
