@@ -275,6 +275,28 @@ The top's routes keep its clock nets on M4 to M7, and assign the layers of
 the tenth of the nets with the least slack by resistance, so that a long
 enable or clock wire is not left on M2.
 
+From the global route on, every top clock net that reaches no register's
+or latch's clock pin takes a non-default rule of twice the spacing on M4
+to M7: the partitions' trunk, its branches and pin
+buffers, the levels of the top's tree above its leaf nets, the delay
+buffers and the clock gates' outputs, 142 nets. About half of a top clock
+net's capacitance is coupling to its neighbours, and the neighbours differ
+from one route to the next. In run T29, u_part0's ``clk`` pin moved from
+452.8 ps at SS after the detailed route to 409.7 ps after the eco route on
+the same wires and layers, while the clock nets' coupling fell from 51% to
+40% of their capacitance. The eco round had then repaired hold for a clock
+that the final layout did not keep. The rule keeps most neighbours off
+these nets, so that the eco route leaves their delay close to that of the
+detailed route. Their width stays the layers' own: with twice the width as
+well (run T30), the first detailed route left 7,967 violations after five
+passes against 394 in T29, 7,339 of them on the kit's rectangles-only rule
+of M4 to M7. The 550 leaf nets keep the
+default rule. They are short, with about ten sinks each, and their pins
+are on M1. Where the route brings the partitions' clock in earlier than
+the tree stage's estimate, the eco round may take that stage's delay
+buffers out of the top's register groups, one at a time, while that
+shrinks the spread of the three group means at SS and FF.
+
 The scan chains are stitched by location after placement, when the tree
 does not yet exist. Once it is built, each chain is reordered leaf net by
 leaf net, the leaf with the latest arrival first, and keeps its flops, its

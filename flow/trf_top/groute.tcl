@@ -35,7 +35,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
-# The clock tree's inner nets take twice the width and spacing on M4 to M7
+# The clock tree's inner nets take twice the spacing on M4 to M7
 # (flow/trf_top/clock_ndr.tcl), so that the eco route leaves their delay
 # where the detailed route put it
 source flow/trf_top/clock_ndr.tcl
