@@ -129,6 +129,16 @@ record R11), and the hold buffers that its final layout carried.
    ``op_*`` and ``reg_*`` inputs           59     49 ps      336
    ======================================  =====  =========  ============
 
+The insertion on both sides of a boundary path, and so the derates' cost,
+follows the routed clock. In release 1.1 the top's inner clock nets take
+twice the spacing on M4 to M7 (Phrae-TRF specification, section 5.1),
+because their coupling changed from one route to the next and the eco
+round repaired hold for a clock that the final layout did not keep. On the
+extraction of run T31's detailed route, the partitions' flops are reached
+at 636.8 ps at SS and 396.2 ps at FF, against 692.9 and 436.6 ps in run
+T29, and the three group means lie within 23.4 ps at SS and 12.5 ps at FF
+(record T31). Whether the eco route keeps that clock is still to be shown.
+
 5. Flat timing
 ==============
 

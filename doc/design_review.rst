@@ -13,9 +13,11 @@ The plan (Phrae-TRF architecture) was reviewed against the requirements
 before design work began, and the findings are numbered as in the Phrae-TRF
 design review of the plan. DR-12 to DR-14 come from a second reading of the
 plan, DR-15 to DR-18 from the Murphi models (Phrae-TRF specification,
-section 11), DR-19 to DR-36 from the closure of the routed top, and DR-37
-on from the hold buffer classes of release 1.0 (record R11). Each finding
-is listed below with its failing case, its fix and the run that covers it.
+section 11), DR-19 to DR-36 from the closure of the routed top, DR-37 to
+DR-45 from the hold buffer classes of release 1.0 (record R11) and the runs
+that followed them, and DR-46 to DR-48 from the top's clock rule (record
+T31). Each finding is listed below with its failing case, its fix and the
+run that covers it.
 
 .. table:: Review findings
 
@@ -246,6 +248,39 @@ is listed below with its failing case, its fix and the run that covers it.
             a link between two of the top's
             registers less than a path into a
             partition
+   DR-46    about half of a top clock net's          high      every top clock net that reaches no            run T31: the partitions' flops 56 ps earlier
+            capacitance is coupling, and the eco               register's clock pin, 142 nets, takes twice    at SS on the detailed route's extraction,
+            route gave the same wires other                    the spacing on M4 to M7 from the global route  the eco stage added 3,471 cells against
+            neighbours: on T29, u_part0's clk pin              on (DR-47); the eco round may take the tree    4,739 (6,158 hold buffers against 7,428);
+            came 43 ps earlier at SS after the eco             stage's delay buffers out of the top's groups  the clock's stability through the eco route
+            route than after the detailed route, on            where the partitions come earlier than         is still to be shown (record T31)
+            the same layers and lengths (coupling              estimated
+            share 0.51 against 0.40), so the eco
+            stage repaired hold for a clock that
+            the final layout did not keep, and the
+            2,270 cells on the result inputs served
+            paths with +13.1 ps of mean slack
+            without them
+   DR-47    twice the width on the clock layers      high      the clock rule keeps the layers' width and     run T31: 270 violations after five passes
+            makes shapes that are not rectangles               doubles the spacing alone                      and 45 at the end of the detailed route,
+            where a wide clock wire meets a pin's                                                             against 394 and 43 in T29
+            or a via's narrow one: T30's detailed
+            route left 7,967 violations after five
+            passes against 394, 7,339 of them on
+            the rectangles-only rule of M4 to M7
+   DR-48    the eco stage repairs hold on a view in  high      open: the eco round's clock edits are to be    record T31 (scripts/eco_clock_view.py)
+            which every net that a clock edit                  timed on their routed wires, or made where
+            touched takes the placement estimate:              the extraction still reads them
+            on T31 its delay step, meant to bring
+            the gated registers 15 ps later at FF,
+            read them 43 ps earlier (342.6 against
+            385.3 ps), and hold at SS read -70.8 ps
+            against -16.5 ps on the extraction, so
+            cells went onto paths that the gated
+            registers launch (T29: 747 cells
+            between the load rows and the
+            partitions' ld_* pins, +56.0 ps of mean
+            slack without them)
    =======  =======================================  ========  =============================================  ============================================
 
 2. Model counterexamples

@@ -23,7 +23,8 @@ database exactly, and both levels passed their release bars (record
 T26). P17 and T28 are the first builds of release 1.1, which recovers the
 hold buffers of release 1.0 (records R11, P17, T28 and T29): P17 is signed
 off, T28 misses setup after its one eco round, and T29 closes with one eco
-round. The figures below are taken from each
+round. T30 and T31 put a spacing rule on the top's inner clock nets
+(record T31). The figures below are taken from each
 run's record, from ``runs/signoff.csv`` or from the report named with
 them.
 
@@ -65,6 +66,7 @@ core of 13,036 um2.
    P15   t20_top_rebuild        sign-off, PASS         +9.9      0.0     +5.4     --            0      7,537 (58%)
    P16   t26_clean_build        sign-off, PASS         +9.9      0.0     +5.4     --            0      7,537 (58%)
    P17   p17_hold_recovery      sign-off, PASS         +10.4     0.0     +7.6     --            0      7,349 (56%)
+   P18   t31_clock_ndr          release, PASS          +10.4     0.0     +7.6     --            0      7,349 (56%)
    ====  =====================  =====================  ========  ======  =======  ============  =====  ==================
 
 P05 differs from P04 only in the result inputs' minimum delay (0 to 15 ps,
@@ -173,6 +175,8 @@ run's hold repair inserted, where its record gives them.
    T27    r11_hold_classes       global route, stopped  +2.2      0.0        -37.8    --        --     --        3,316
    T28    t28_hold_recovery      slack check, FAIL      -57.6     --         +3.0     --        --     --        9,159
    T29    t29_hold_recovery      sign-off, PASS         +11.9     0.0        +2.2     --        0      5,998     7,428
+   T30    t31_clock_ndr          detailed route, stop   --        --         --       0         --     --        --
+   T31    t31_clock_ndr          eco stage              -2.3      --         +15.0    0         --     --        6,158
    =====  =====================  =====================  ========  =========  =======  ========  =====  ========  ============
 
 T02 and T03 stopped in global placement with a placement region (GPL-0307,
@@ -294,6 +298,19 @@ violation. Its whole sign-off run passed (SIGNOFF PASS, 30 passed) with
 setup +11.9 ps at SS and hold +21.0 / +10.2 / +2.2 ps, after the swap
 stage's setup margin was raised to 10 ps for a path that flat timing read
 at -1.9 ps. Flat timing and the top's scan shift simulation passed on it.
+
+T30 was the top of a ``make signoff`` from an empty build folder at
+commit c820fe7, whose partition stages gave P17's files again byte for
+byte (P18, record T31). Its clock rule of twice the width and spacing left
+7,967 router violations after five passes of the detailed route, most of
+them on the rectangles-only rule of M4 to M7, and the run was stopped
+there. T31 built the top again on P17's views from the global route on,
+with the rule at twice the spacing alone. Its detailed route converged as
+T29's did, the partitions' flops came 56 ps earlier at SS on its
+extraction, and its eco stage added 3,471 cells against 4,739, for 6,158
+hold buffers and 43,294 placed cells. Its eco route did not finish in
+that session (record T31), so its WNS and hold columns are the eco
+stage's estimate after repair.
 
 3. Placed cells by kind
 =======================

@@ -25,13 +25,13 @@ trf_part,core_area_um2,13040.4
 trf_part,die_area_um2,13557.7
 trf_part,excepted_endpoints,0
 trf_part,exceptions,4
-trf_part,hold_slack_ns,0.005386
+trf_part,hold_slack_ns,0.007603
 trf_part,period_ns,1.111
-trf_part,power_mw,109.689
-trf_part,setup_slack_ns,0.009922
+trf_part,power_mw,109.479
+trf_part,setup_slack_ns,0.010417
 trf_part,synth_cells,21919
 trf_part,timed_endpoints,22928
-trf_part,wire_length_um,217094
+trf_part,wire_length_um,218675
 trf_top,bench_backpressure_store_rate_x1000,1000
 trf_top,bench_backpressure_store_rename_rate_x1000,1000
 trf_top,bench_copy_wait_operand_latency_cycles,10

@@ -1,0 +1,235 @@
+.. ============================================================================
+.. t31_clock_ndr.rst    A spacing rule on the top's inner clock nets
+.. ============================================================================
+
+==========================================================
+T30 and T31 A spacing rule on the top's inner clock nets
+==========================================================
+
+1. Cause, on T29
+================
+
+T29's eco stage repaired hold on the extraction of its detailed route,
+and its eco route then routed the whole top again. The clock group means
+moved between the two routes as below (ps, extraction of the detailed
+route against sign-off's extraction of the final database).
+
+.. code-block:: text
+
+   detailed route: SS free 655.0, gated 643.6, part 692.9; FF free 390.8, gated 400.8, part 436.6
+   final:          SS free 671.6, gated 641.7, part 662.8; FF free 400.2, gated 396.2, part 413.5
+
+``scripts/clock_trunk.tcl`` follows the clock from each partition's
+``clk`` pin back to the port, with each stage's arrival at SS and each
+net's wire by layer. On T29's detailed route (the eco stage's own
+extraction) and on its final database (sign-off's SS extraction), the
+path to ``u_part0`` reads as below. On the final database, the eco
+route's own extraction (``build/trf_top/vt_extract``) gives 409.7 ps at
+the pin as well, so the two extractors agree and the change lies in the
+route.
+
+.. table:: Clock arrival at SS on the way to u_part0/clk, run T29 (ps)
+
+   ========================  ==============  =====  ================================
+   Output                    Detailed route  Final  Net on M6 (um), detailed / final
+   ========================  ==============  =====  ================================
+   ``clk_part_trunk_0/Y``    69.2            68.0   108.9 / 109.5
+   ``clk_part_trunk_1/Y``    131.3           118.9  111.2 / 111.2
+   ``clk_part_trunk_2/Y``    200.4           184.6  111.2 / 110.8
+   ``clk_part_trunk_3/Y``    282.3           262.8  174.0 / 179.6
+   ``clk_part_branch_w/Y``   372.2           341.1  157.4 / 158.7
+   ``clk_part_pin_part0/Y``  451.1           408.0  0.0 / 0.0
+   ``u_part0/clk``           452.8           409.7
+   ========================  ==============  =====  ================================
+
+The wires run on the same layers at the same lengths, within a few um,
+and each stage is 2 to 12 ps slower after the detailed route.
+``scripts/clock_coupling.py`` compares each clock net's capacitance
+between the two extractions (682 of the 696 clock nets are in both):
+
+.. code-block:: text
+
+   clock_coupling: total capacitance 3129 fF and 2811 fF, change per net mean -0.47 fF, sd 0.95, -7.84 to 1.05
+   clock_coupling: coupling capacitance 1587 fF and 1131 fF, change per net mean -0.67 fF, sd 1.38, -11.12 to 1.55
+   clock_coupling: coupling share of the first file 0.51
+   clock_coupling: coupling share of the second file 0.40
+   clock_coupling:   clk_part_branch_w_out 44.9 fF to 37.1 fF (coupling 27.3 fF to 22.1 fF)
+   clock_coupling:   clk_part_trunk_0_out 20.3 fF to 15.4 fF (coupling 11.2 fF to 2.9 fF)
+
+Half of a clock net's capacitance was coupling to its neighbours after
+the detailed route, and two fifths after the eco route, which placed
+other neighbours beside the same wires. The trunk to the partitions,
+with the longest nets, lost the most. The eco stage had added two delay
+steps ahead of the top's registers to meet partitions that the final
+layout clocked 30 ps earlier, and repaired the result inputs for that
+clock. On the final database, the paths that those 2,270 hold cells serve
+would keep a mean hold slack of +13.1 ps at FF without them (``make
+hold-classes`` on T29, at FF on sign-off's extraction).
+
+The fix is to keep the neighbours away from the nets that carry most of
+the insertion: a non-default rule on every top clock net that reaches no
+register's clock pin, 142 nets, from the global route on
+(``flow/trf_top/clock_ndr.tcl``). The 550 leaf nets keep the default
+rule. The eco round may now also take the tree stage's delay buffers out
+of the top's register groups, where the route brings the partitions'
+clock in earlier than the tree stage's estimate (``eco_extract.tcl``).
+
+2. T30: twice the width and spacing, in a clean ``make signoff``
+================================================================
+
+``make signoff`` was started at 12:36 on a clean clone of commit c820fe7
+beside the project's checkout, with its ``build/`` linked to an empty
+folder. The rule was then twice the width and twice the spacing on M4 to
+M7.
+
+The partition's stages took 1 h 31 min, to 14:07. Their netlist, DEF,
+timing views and LEF are equal byte for byte to those of P17, so the
+partition of this build is P17 again. Its whole sign-off inside ``make
+signoff``, with the lock compared, gave the first line below. From the
+project's checkout, on the same build, ``signoff run
+signoff/trf_part.toml --record`` wrote P17's figures into
+``runs/signoff.csv`` (they still held P16's), and a run with
+``--release`` after it gave the second line.
+
+.. code-block:: text
+
+   SIGNOFF PASS trf_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS trf_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's synthesis to tree stage took 15 min and gave T29's netlist and
+tree again (equal synthesis netlist, equal tree stage summary). The
+global route put the rule on 142 nets with no overflow, and read setup
+-13.6 ps at SS before its repair against -15.8 ps in T29. The detailed
+route did not converge:
+
+.. table:: Router violations after each pass of the detailed route
+
+   ====  ======  ======
+   Pass  T29     T30
+   ====  ======  ======
+   0     28,661  43,968
+   1     6,196   19,535
+   2     5,872   18,420
+   3     1,047   10,363
+   4     394     7,967
+   ====  ======  ======
+
+After pass 4, 7,339 of T30's violations were of the kit's rectangles-only
+rule (1,683 on M4, 5,529 on M5, 123 on M6, 4 on M7): a wire of twice the
+width that meets a pin's or a via's wire of the default width makes a
+shape that is not a rectangle. The run was stopped 65 min into the
+detailed route, since that count cannot reach zero while the rule holds
+twice the width, and the eco route would meet the same. The rule now
+keeps the layers' width and doubles the spacing alone (commit bf25cc0).
+
+3. T31: twice the spacing
+=========================
+
+T31 is the top built again by make in the project's build folder, on
+P17's views, from the global route on, at commit bf25cc0. Its synthesis,
+placement and tree stage are T29's, which the clean build of T30 repeated.
+
+The back-end stages ran on 10 threads (CPUs 0 to 9) and the routes on 12
+(CPUs 0 to 11). The table below follows T31 beside T29 up to the eco
+route (ps at SS, and SS / TT / FF where three are given).
+
+.. table:: T31 and T29 by stage
+
+   ==================================  ============================  ============================
+   Stage                               T29                           T31
+   ==================================  ============================  ============================
+   global route, before repair         setup -15.8                   setup -13.1, no overflow
+   global route, after the stage       setup -8.0, hold -21.4        setup -1.5, hold -24.9
+   detailed route, violations after    394 / 43, 1 h 01 min          270 / 45, 1 h 01 min
+   pass 4 / at the end
+   detailed route, extracted           setup -48.5, hold -21.6 /     setup -38.0, hold -16.5 /
+                                       -36.7 / -47.9                 -5.6 / -15.5
+   clock edits of the eco round        two delay steps, on the       one delay step, on the
+                                       gated and the free registers  gated registers
+   eco, before repair (estimate)       setup -48.5, hold -88.6 /     setup -38.0, hold -70.8 /
+                                       -68.2 / -73.4                 -52.5 / -48.2
+   eco, after repair (estimate)        setup +24.1, hold +37.1 /     setup -2.3, hold +30.8 /
+                                       +23.0 / +15.0                 +23.0 / +15.0
+   cells added by the eco stage        4,739                         3,471
+   hold buffers after the eco stage    7,428                         6,158
+   placed cells after the eco stage    44,564                        43,294
+   ==================================  ============================  ============================
+
+The counts of the last two rows are those of ``scripts/cell_count.tcl`` on
+the eco stage's database (``build/trf_top/eco/trf_top_placed.odb``); no
+later stage adds a cell, so they are also the counts that T31's final
+database will carry. T29's come from its final database.
+
+The clock group means on the extraction of the detailed route were:
+
+.. code-block:: text
+
+   T29: SS free 655.0, gated 643.6, part 692.9; FF free 390.8, gated 400.8, part 436.6
+   T31: SS free 643.7, gated 620.3, part 636.8; FF free 383.7, gated 385.3, part 396.2
+
+With the rule, the partitions' flops come 56 ps earlier at SS and 40 ps
+earlier at FF than on T29's detailed route, and 26 ps and 17 ps earlier
+than on T29's final database. The tree stage's estimate (M5 wire, no
+coupling) had them at 658.8 to 665.8 ps at SS. The eco round took no
+delay buffer out of the top's groups, since the partitions no longer
+trail them, and added one delay step ahead of the gated registers.
+
+The eco stage repairs hold on a view of its own. It applies the clock
+edits that ``eco_extract.tcl`` chose, gives every net that an edit touched
+the placement estimate, and keeps the extraction on the rest. That view
+reads hold 54 ps worse at SS than the extraction without the edits (-70.8
+against -16.5 ps). T29 shows the same step (-21.6 to -88.6 ps).
+``scripts/eco_clock_view.py`` prints the clock group means in that view,
+once with the edits and once without them (which gives the extraction's
+figures back):
+
+.. code-block:: text
+
+   without the edits: SS free 643.7, gated 620.3, part 636.8; FF free 383.7, gated 385.3, part 396.2
+   with the edits:    SS free 632.5, gated 564.3, part 636.8; FF free 377.4, gated 342.6, part 396.2
+
+The delay step was meant to bring the gated registers 27 ps later at SS
+and 15 ps later at FF. In the repair's view they come 56 ps earlier at SS
+and 43 ps earlier at FF. On the clock path to ``ld_row[503]_reg``, which
+launches the worst path into ``u_part1/ld_data[247]``, two things move.
+The net from ``wire15508`` to the gated delay chain loses 19 ps of wire at
+FF once the new buffer splits it and it takes the estimate. The row port's
+leaf buffer ``clkbuf_leaf_0_clk`` drives its net 24.2 ps faster (14.4
+against 38.6 ps), next to the two sink splits on its sibling nets
+``clknet_leaf_1_clk`` and ``clknet_leaf_2_clk``. Which part of that net's
+extraction is lost is not yet found. The data on that path arrive 32.7 ps
+earlier in the repair's view with the same required time. The repair
+therefore adds hold cells to paths that the gated registers launch, and
+the eco route later gives the clock its real wires back. T29's
+final classes show the result: the 747 cells between the load rows and
+the partitions' ``ld_*`` pins served paths that keep +56.0 ps of mean
+slack without them. T31's eco stage thus repaired hold for a clock that
+is 43 to 58 ps off on the gated group at FF, so its 6,158 hold buffers
+still hold that error (review finding DR-48).
+
+After the hold repair the estimate reads setup -2.3 ps at SS, where T29's
+read +24.1 ps.
+
+The eco route was started at 16:48 and had not finished when this record
+was written. It was stopped unfinished, so T31 has no final database, no
+sign-off run and no final figures yet.
+
+4. Not run or not checked
+=========================
+
+- T30's top was stopped in its detailed route; its own checks and
+  sign-off did not run. Its partition stages and the partition's
+  sign-off, record and release runs completed (section 2).
+- T31 stops after the eco stage. The eco route, the swap stage, the
+  final report, the top's sign-off, flat timing, the scan shift
+  simulation and the hold classes were not run on it, so none of its
+  timing figures is final and the clock's stability through the eco
+  route is not shown yet.
+- The hold and placed cell counts of T31 are from the eco stage's
+  database and are not sign-off figures.
+- Why ``clkbuf_leaf_0_clk``'s net reads 24.2 ps faster in the eco
+  stage's view was not traced to the net or pin that loses its
+  extraction.
+- ``scripts/eco_clock_view.py`` was run once with and once without the
+  edits on T31's detailed route, and once on a folder without a database,
+  where it failed as it should. It was not run on T29.

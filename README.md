@@ -37,9 +37,29 @@ hold to 15 ps, or 20 ps on paths that the partitions and port registers
 capture. Records `runs/p17_hold_recovery.rst`, `runs/t28_hold_recovery.rst`
 and `runs/t29_hold_recovery.rst` give the runs. P17 is the partition of
 main and T29 the top on P17's views, both built by make and signed off
-by whole sign-off runs. One `make signoff` from an empty build folder, the
-release runs (`--release`, `--record`) and the hand-off views are still to
-be made for release 1.1.
+by whole sign-off runs.
+
+The next top, run T31 (record `runs/t31_clock_ndr.rst`, review findings
+DR-46 and DR-47), puts twice the spacing on the 142 top clock nets that
+reach no register, from the global route on, because about half of a
+clock net's capacitance is coupling and the eco route gave T29's clock
+other neighbours (u_part0's clk pin moved 43 ps at SS between the two
+routes). T31 is built to the eco stage only: its eco stage added 3,471
+cells against T29's 4,739, for 6,158 hold buffers and 43,294 placed cells.
+Its eco route, sign-off and final figures are still to come, so the table
+below keeps T29 as the signed-off top. T31 also shows where most of the
+remaining hold cells come from (DR-48): the eco stage repairs hold on a
+view in which every clock net that its clock edits touched takes the
+placement estimate, and there its delay step read the gated registers
+43 ps earlier at FF instead of 15 ps later, so cells went onto the paths
+that they launch. That is the next change to make. A first try with twice the width
+as well (run T30, inside a `make signoff` from an empty build folder at
+c820fe7) broke the kit's rectangles-only rule thousands of times in the
+detailed route and was stopped there. Its partition stages took 1 h 31 min
+and gave P17's files again byte for byte (P18), and P18 passed its release
+bars. One `make signoff` from an empty build folder with both levels
+signed off, the top's release runs and the hand-off views are still to be
+made for release 1.1.
 
 | Release 1.1 target                     | Release 1.0 (P16, T26) | Target          | Now                    | Run, commit       |
 |----------------------------------------|------------------------|-----------------|------------------------|-------------------|
@@ -47,16 +67,16 @@ be made for release 1.1.
 | Partition placed cells                 | 26,013                 | at most 24,000  | 23,103                 | P17, ecba88d      |
 | Partition setup SS, hold SS / TT / FF  | +9.9, +13.7 / +10.8 / +5.4 ps | no worse | +10.4, +13.6 / +14.0 / +7.6 ps (SS hold 0.1 ps worse, open) | P17, ecba88d |
 | Partition power on the workload        | 109.69 mW              | no higher       | 109.48 mW              | P17, ecba88d      |
-| Partition sign-off                     | SIGNOFF PASS           | SIGNOFF PASS    | SIGNOFF PASS, 29 passed | P17, ecba88d     |
-| Top hold buffers                       | 15,042                 | at most 5,000   | 7,428 (open)           | T29, b1c5339      |
+| Partition sign-off                     | SIGNOFF PASS           | SIGNOFF PASS    | SIGNOFF PASS, 29 passed; release bars passed | P17, ecba88d; P18, c820fe7 |
+| Top hold buffers                       | 15,042                 | at most 5,000   | 7,428 (open); 6,158 after T31's eco stage, not final | T29, b1c5339; T31, bf25cc0 |
 | Block hold buffers                     | 30,000                 | at most 11,000  | 10,744                 | P17, T29          |
-| Top placed cells                       | 52,048                 | at most 42,000  | 44,564 (open)          | T29, b1c5339      |
+| Top placed cells                       | 52,048                 | at most 42,000  | 44,564 (open); 43,294 after T31's eco stage, not final | T29, b1c5339; T31, bf25cc0 |
 | Top eco rounds                         | 2                      | 1               | 1                      | T29, b1c5339      |
 | Top setup SS, hold SS / TT / FF        | +4.8, +29.7 / +18.7 / +0.2 ps | no worse | +11.9, +21.0 / +10.2 / +2.2 ps (SS and TT hold worse, open) | T29, b1c5339 |
 | Flat timing, setup SS, hold SS / TT / FF | +4.8, +14.0 / +10.8 / +0.2 ps | no worse | +1.3, +19.0 / +10.2 / +3.7 ps (SS setup and TT hold worse, open) | P17, T29, b1c5339 |
 | Top sign-off                           | SIGNOFF PASS           | SIGNOFF PASS    | SIGNOFF PASS, 30 passed; scan shift simulation passed | T29, b1c5339 |
 | Top power, and its own share           | 452.7 mW, 14.0 mW own (less 4 x 109.7) | no higher | 450.46 mW, 12.5 mW own (less 4 x 109.5) | T29, b1c5339 |
-| `make signoff` from an empty folder    | 5 h 25 min             | stated          | not run                | --                |
+| `make signoff` from an empty folder    | 5 h 25 min             | stated          | not complete: partition stages 1 h 31 min, top stopped in its detailed route | T30, c820fe7 |
 
 Release 1.0's figures and the known limits of its closure follow.
 
