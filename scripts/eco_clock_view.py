@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
-"""Clock group means in the eco stage's own view, with and without its clock edits.
+"""Clock group means in the eco stage's own view, with or without its clock edits.
 
-Writes a copy of flow/trf_top/eco.tcl that stops before the repair, after
-the eco stage has applied the clock edits of eco_extract (or none of them,
-with --no-edits), read the extraction and the SDC, and prints the clock
+Writes a copy of flow/trf_top/eco.tcl that stops before the repair, once
+the eco stage has read the extraction and the SDC, and prints the clock
 group means and the worst hold path to one endpoint at FF. It then runs
-that copy in OpenROAD. Used in runs/t31_clock_ndr.rst to compare the view
-that the eco stage repairs hold on with the extraction it starts from.
+that copy in OpenROAD. The eco stage makes the clock edits of
+eco_extract.tcl after its repair; with --edits-first the copy makes them
+before the parasitics are read, as the eco stage of run T31 did, and so
+gives the view that T31's repair worked on. Used in runs/t31_clock_ndr.rst.
 
-    scripts/eco_clock_view.py [--no-edits] [--endpoint PIN] TOP_BUILD LOG
+    scripts/eco_clock_view.py [--edits-first] [--endpoint PIN] TOP_BUILD LOG
 
 TOP_BUILD must hold droute/trf_top.odb and eco_extract/ (clock_edits.tcl
 and trf_top.spef); the copy writes nothing there but an empty eco/ folder.
@@ -23,11 +24,12 @@ import tempfile
 
 CUT = "report_checks -path_delay min -group_path_count 20 -format end -digits 1 \\\n  > $out_dir/hold_before.rpt"
 EDITS = "source $extract_dir/clock_edits.tcl"
+ESTIMATE = "estimate_parasitics -placement\n"
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--no-edits", action="store_true")
+    parser.add_argument("--edits-first", action="store_true")
     parser.add_argument("--endpoint", default="u_part1/ld_data[247]")
     parser.add_argument("--threads", default="3")
     parser.add_argument("top_build")
@@ -36,11 +38,14 @@ def main():
 
     with open("flow/trf_top/eco.tcl") as handle:
         text = handle.read()
-    if text.count(CUT) != 1 or text.count(EDITS) != 1:
+    if text.count(CUT) != 1 or text.count(EDITS) != 1 or text.count(ESTIMATE) != 1 \
+            or text.index(EDITS) < text.index(CUT) or text.index(ESTIMATE) > text.index(CUT):
         sys.exit("eco_clock_view: flow/trf_top/eco.tcl no longer has the lines this copy cuts at")
     text = text[:text.index(CUT)]
-    if args.no_edits:
-        text = text.replace(EDITS, "puts \"eco_clock_view: clock edits left out\"")
+    if args.edits_first:
+        text = text.replace(ESTIMATE, EDITS + "\n" + ESTIMATE)
+    else:
+        text += "puts \"eco_clock_view: clock edits left out\"\n"
     text += (
         "source flow/trf_top/clock_groups.tcl\n"
         "set gated_flops [find_gated_flops]\n"

@@ -278,13 +278,10 @@ proc hold_cell_bypass {name} {
   }
   incr trim_count
 }
-source $extract_dir/clock_edits.tcl
-# Edits chosen by hand on a sign-off run, each with its reason, for a
-# second round (ECO_EDITS)
-if {[info exists ::env(ECO_EDITS)]} {
-  source $::env(ECO_EDITS)
-}
-puts "eco: $edit_count clock sink buffers, $bypass_count partition clock delay buffers taken out, $root_delay_count delay buffers ahead of the top's registers, $trim_count hold cells taken out"
+# The edits of eco_extract.tcl are made after the repair below: the repair
+# reads each net that an edit touches on the placement estimate, and with
+# the edits made first, T31's repair read the gated registers 43 ps early
+# at FF (review finding DR-48).
 
 # ----------------------------------------------------------------------------
 # Parasitics and constraints
@@ -376,6 +373,17 @@ if {[catch {repair_hold -hold_margin $reg_hold_margin -setup_margin $hold_setup_
 unset_clock_uncertainty -hold $edge_pins
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_slack "after hold repair (func)"
+
+# The clock edits, on the repaired database. The sink buffers keep their
+# sinks at the same tree level, so they move those sinks' arrival by a
+# few ps, within the repair's margins.
+source $extract_dir/clock_edits.tcl
+# Edits chosen by hand on a sign-off run, each with its reason, for a
+# second round (ECO_EDITS)
+if {[info exists ::env(ECO_EDITS)]} {
+  source $::env(ECO_EDITS)
+}
+puts "eco: $edit_count clock sink buffers, $bypass_count partition clock delay buffers taken out, $root_delay_count delay buffers ahead of the top's registers, $trim_count hold cells taken out"
 
 # New and resized cells, and the nets on their pins
 set new_insts    {}

@@ -209,9 +209,21 @@ source flow/trf_top/clock_groups.tcl
 set gated_flops  [find_gated_flops]
 set means        [group_means]
 show "extracted" $means
+
+# The eco round makes no clock delay edit: the partition bypass below, the
+# top bypass and the top's delay steps are all off. The eco stage repairs
+# hold on a view in which each net that an edit touched takes the
+# placement estimate, and on T31 its one delay step, meant to bring the
+# gated registers 15 ps later at FF, read them 43 ps earlier there, so the
+# repair served a clock that the route did not give (review finding
+# DR-48, scripts/eco_clock_view.py). With the spacing rule of
+# flow/trf_top/clock_ndr.tcl, T31's detailed route left the three group
+# means within 23.4 ps at SS and 12.5 ps at FF without any edit, and its
+# port registers within 41 ps of the top's mean at SS.
+set clock_delay_edits 0
 set delays       [open $out_dir/clock_edits.tcl a]
 set bypassed     0
-foreach inst [$block getInsts] {
+foreach inst [expr {$clock_delay_edits ? [$block getInsts] : {}}] {
   if {![string match clk_delay_* [$inst getName]] || [sink_kinds $inst] ne "part"} continue
   set fits 1
   set steps {}
@@ -251,7 +263,7 @@ proc two_corner_spread {means} {
   return $worst
 }
 set top_bypassed [dict create]
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {$clock_delay_edits && $round < 8} {incr round} {
   set best       ""
   set best_spread [two_corner_spread $means]
   foreach inst [$block getInsts] {
@@ -316,7 +328,7 @@ dict for {group iterms} [find_roots] {
   }
 }
 set added        0
-for {set step 0} {$step < 8} {incr step} {
+for {set step 0} {$clock_delay_edits && $step < 8} {incr step} {
   set best       ""
   set best_means $means
   set best_spread [two_corner_spread $means]
