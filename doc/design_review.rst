@@ -268,11 +268,11 @@ run that covers it.
             route left 7,967 violations after five
             passes against 394, 7,339 of them on
             the rectangles-only rule of M4 to M7
-   DR-48    the eco stage repairs hold on a view in  high      open: the eco round's clock edits are to be    record T31 (scripts/eco_clock_view.py)
-            which every net that a clock edit                  timed on their routed wires, or made where
-            touched takes the placement estimate:              the extraction still reads them
-            on T31 its delay step, meant to bring
-            the gated registers 15 ps later at FF,
+   DR-48    the eco stage repairs hold on a view in  high      the eco round makes no clock delay edit, and   run T32: hold before repair as on the
+            which every net that a clock edit                  its clock sink buffers are placed after its    extraction (-16.5 / -5.6 / -15.5 ps), 2,585
+            touched takes the placement estimate:              repair, so that the repair reads the           cells added against 3,471, 5,275 hold
+            on T31 its delay step, meant to bring              extraction                                     buffers after the eco stage; final figures
+            the gated registers 15 ps later at FF,                                                            still to come (record T31)
             read them 43 ps earlier (342.6 against
             385.3 ps), and hold at SS read -70.8 ps
             against -16.5 ps on the extraction, so

@@ -266,10 +266,15 @@ characterized with. The top's own registers and clock gates take a tree of
 their own from the port, and delay buffers at its root bring the mean
 arrival of the top's free registers, of its gated registers and of the
 partitions' flops together at SS. The tree stage balances them on the
-placement estimate and the eco round again on the extraction. The global
-route stage changes no clock cell, because the delays on its guides are
-too far from the extraction (96 ps at SS on the gated registers in run
-T28).
+placement estimate, and no later stage adds or takes out a delay buffer.
+The global route stage changes no clock cell, because the delays on its
+guides are too far from the extraction (96 ps at SS on the gated
+registers in run T28). The eco round changes no delay either, because
+its repair reads each net that a clock edit touches on the placement
+estimate: in run T31 a delay step meant to bring the gated registers
+15 ps later at FF read them 43 ps earlier there. Its clock sink buffers,
+which keep each clock pin's slew within the limit, are placed after its
+repair.
 
 The top's routes keep its clock nets on M4 to M7, and assign the layers of
 the tenth of the nets with the least slack by resistance, so that a long
@@ -292,10 +297,8 @@ well (run T30), the first detailed route left 7,967 violations after five
 passes against 394 in T29, 7,339 of them on the kit's rectangles-only rule
 of M4 to M7. The 550 leaf nets keep the
 default rule. They are short, with about ten sinks each, and their pins
-are on M1. Where the route brings the partitions' clock in earlier than
-the tree stage's estimate, the eco round may take that stage's delay
-buffers out of the top's register groups, one at a time, while that
-shrinks the spread of the three group means at SS and FF.
+are on M1. On T31's detailed route the three group means lay within
+23.4 ps at SS and 12.5 ps at FF with the rule.
 
 The scan chains are stitched by location after placement, when the tree
 does not yet exist. Once it is built, each chain is reordered leaf net by

@@ -23,8 +23,8 @@ database exactly, and both levels passed their release bars (record
 T26). P17 and T28 are the first builds of release 1.1, which recovers the
 hold buffers of release 1.0 (records R11, P17, T28 and T29): P17 is signed
 off, T28 misses setup after its one eco round, and T29 closes with one eco
-round. T30 and T31 put a spacing rule on the top's inner clock nets
-(record T31). The figures below are taken from each
+round. T30 and T31 put a spacing rule on the top's inner clock nets, and
+T32 keeps the eco round's repair on the extraction (record T31). The figures below are taken from each
 run's record, from ``runs/signoff.csv`` or from the report named with
 them.
 
@@ -177,6 +177,7 @@ run's hold repair inserted, where its record gives them.
    T29    t29_hold_recovery      sign-off, PASS         +11.9     0.0        +2.2     --        0      5,998     7,428
    T30    t31_clock_ndr          detailed route, stop   --        --         --       0         --     --        --
    T31    t31_clock_ndr          eco stage              -2.3      --         +15.0    0         --     --        6,158
+   T32    t31_clock_ndr          eco stage              +22.7     --         +15.0    0         --     --        5,275
    =====  =====================  =====================  ========  =========  =======  ========  =====  ========  ============
 
 T02 and T03 stopped in global placement with a placement region (GPL-0307,
@@ -310,7 +311,13 @@ T29's did, the partitions' flops came 56 ps earlier at SS on its
 extraction, and its eco stage added 3,471 cells against 4,739, for 6,158
 hold buffers and 43,294 placed cells. Its eco route did not finish in
 that session (record T31), so its WNS and hold columns are the eco
-stage's estimate after repair.
+stage's estimate after repair. T31 also showed that the eco stage's
+repair read the gated registers 43 ps early at FF, because its clock edits
+gave the touched clock nets the placement estimate (DR-48). T32 repeated
+T31's eco round with no clock delay edit and the sink splits after the
+repair: the repair then read the extraction's hold, and added 2,585 cells
+for 5,275 hold buffers and 42,408 placed cells. T32 also stops after its
+eco stage.
 
 3. Placed cells by kind
 =======================

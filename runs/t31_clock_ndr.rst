@@ -2,9 +2,9 @@
 .. t31_clock_ndr.rst    A spacing rule on the top's inner clock nets
 .. ============================================================================
 
-==========================================================
-T30 and T31 A spacing rule on the top's inner clock nets
-==========================================================
+=========================================================================
+T30 to T32 A spacing rule on the top's inner clock nets, and the eco view
+=========================================================================
 
 1. Cause, on T29
 ================
@@ -70,9 +70,11 @@ The fix is to keep the neighbours away from the nets that carry most of
 the insertion: a non-default rule on every top clock net that reaches no
 register's clock pin, 142 nets, from the global route on
 (``flow/trf_top/clock_ndr.tcl``). The 550 leaf nets keep the default
-rule. The eco round may now also take the tree stage's delay buffers out
-of the top's register groups, where the route brings the partitions'
-clock in earlier than the tree stage's estimate (``eco_extract.tcl``).
+rule. T30 and T31 also let the eco round take the tree stage's delay
+buffers out of the top's register groups, where the route brings the
+partitions' clock in earlier than the tree stage's estimate
+(``eco_extract.tcl``); T32 turns every clock delay edit of the eco round
+off (section 4).
 
 2. T30: twice the width and spacing, in a clean ``make signoff``
 ================================================================
@@ -180,13 +182,16 @@ the placement estimate, and keeps the extraction on the rest. That view
 reads hold 54 ps worse at SS than the extraction without the edits (-70.8
 against -16.5 ps). T29 shows the same step (-21.6 to -88.6 ps).
 ``scripts/eco_clock_view.py`` prints the clock group means in that view,
-once with the edits and once without them (which gives the extraction's
-figures back):
+without the edits (which gives the extraction's figures back), with all
+of T31's edits made first (``--edits-first``), and with its four sink
+splits alone (the same, on a copy of ``clock_edits.tcl`` without the
+delay step):
 
 .. code-block:: text
 
-   without the edits: SS free 643.7, gated 620.3, part 636.8; FF free 383.7, gated 385.3, part 396.2
-   with the edits:    SS free 632.5, gated 564.3, part 636.8; FF free 377.4, gated 342.6, part 396.2
+   without the edits:  SS free 643.7, gated 620.3, part 636.8; FF free 383.7, gated 385.3, part 396.2
+   with the edits:     SS free 632.5, gated 564.3, part 636.8; FF free 377.4, gated 342.6, part 396.2
+   sink splits alone:  SS free 643.7, gated 568.4, part 636.8; FF free 383.7, gated 350.1, part 396.2
 
 The delay step was meant to bring the gated registers 27 ps later at SS
 and 15 ps later at FF. In the repair's view they come 56 ps earlier at SS
@@ -200,8 +205,10 @@ against 38.6 ps), next to the two sink splits on its sibling nets
 extraction is lost is not yet found. The data on that path arrive 32.7 ps
 earlier in the repair's view with the same required time. The repair
 therefore adds hold cells to paths that the gated registers launch, and
-the eco route later gives the clock its real wires back. T29's
-final classes show the result: the 747 cells between the load rows and
+the eco route later gives the clock its real wires back. The sink splits
+make most of the error; the delay step's new buffer nearly cancels the
+wire that its split source net loses. T29's final classes show the
+result: the 747 cells between the load rows and
 the partitions' ``ld_*`` pins served paths that keep +56.0 ps of mean
 slack without them. T31's eco stage thus repaired hold for a clock that
 is 43 to 58 ps off on the gated group at FF, so its 6,158 hold buffers
@@ -214,7 +221,49 @@ The eco route was started at 16:48 and had not finished when this record
 was written. It was stopped unfinished, so T31 has no final database, no
 sign-off run and no final figures yet.
 
-4. Not run or not checked
+4. T32: the eco round without clock delay edits
+===============================================
+
+T32 is T31 again from the eco round, at commit 8769115, in the same build
+folder: ``eco_extract.tcl`` makes no clock delay edit, and the eco stage
+makes the four sink splits after its repair. The extraction, and so the
+repair's view before repair, is that of T31's detailed route.
+
+.. code-block:: text
+
+   eco_extract: 0 delay steps ahead of the top's register groups
+   eco: before repair (func) SS setup -38.0 hold -16.5 TT setup 151.5 hold -5.6 FF setup 232.4 hold -15.5
+   eco: after setup repair SS setup 22.0 hold -16.5 TT setup 151.5 hold -5.6 FF setup 232.4 hold -15.5
+   eco: after hold repair (func) SS setup 22.7 hold 15.2 TT setup 152.3 hold 19.2 FF setup 233.2 hold 15.0
+   eco: 4 clock sink buffers, 0 partition clock delay buffers taken out, 0 delay buffers ahead of the top's registers, 0 hold cells taken out
+   eco: 2585 new cells, 5190 nets to route again
+
+.. table:: Cells after the eco stage (``scripts/cell_count.tcl``)
+
+   ======================  ======  ======  ======
+   Kind                    T29     T31     T32
+   ======================  ======  ======  ======
+   hold buffers            7,428   6,158   5,275
+   placed cells            44,564  43,294  42,408
+   cells added by the eco  4,739   3,471   2,585
+   ======================  ======  ======  ======
+
+Of T32's 5,275 hold buffers, 2,702 come from the tree stage, whose repair
+works on the placement estimate. ``scripts/hold_classes.tcl`` on T31's
+detailed route (the tree stage's cells only, at FF on the extraction)
+finds most of them needed: the 1,767 cells on the ``ld_*`` inputs serve
+paths that would miss hold by 31.7 ps on average without them, and the
+321 cells on the partitions' ``st_*`` outputs by 15.3 ps. Two classes are
+not needed on the extraction: 297 cells from ``st_*`` to registers behind
+a clock gate, whose paths keep +21.3 ps of mean slack without them, and 92
+on the ``op_*`` inputs, with +38.3 ps. Both end at gated registers.
+
+T32's eco route was not started in this session, since it takes about
+1 h 30 min and could not finish before the session's end. T32's final
+figures, its sign-off and the clock's stability through the eco route are
+still to come.
+
+5. Not run or not checked
 =========================
 
 - T30's top was stopped in its detailed route; its own checks and
@@ -225,11 +274,15 @@ sign-off run and no final figures yet.
   simulation and the hold classes were not run on it, so none of its
   timing figures is final and the clock's stability through the eco
   route is not shown yet.
-- The hold and placed cell counts of T31 are from the eco stage's
-  database and are not sign-off figures.
+- The hold and placed cell counts of T31 and T32 are from the eco
+  stage's database and are not sign-off figures. T32 stops after its eco
+  stage as well.
 - Why ``clkbuf_leaf_0_clk``'s net reads 24.2 ps faster in the eco
   stage's view was not traced to the net or pin that loses its
   extraction.
-- ``scripts/eco_clock_view.py`` was run once with and once without the
-  edits on T31's detailed route, and once on a folder without a database,
-  where it failed as it should. It was not run on T29.
+- ``scripts/eco_clock_view.py`` was run on T31's detailed route without
+  the edits, with them and with the sink splits alone, and once on a
+  folder without a database, where it failed as it should. The first two
+  runs used the script's first form, which made the edits by default; its
+  ``--edits-first`` form gives the same view and was not run again. It
+  was not run on T29.

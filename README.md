@@ -39,27 +39,29 @@ and `runs/t29_hold_recovery.rst` give the runs. P17 is the partition of
 main and T29 the top on P17's views, both built by make and signed off
 by whole sign-off runs.
 
-The next top, run T31 (record `runs/t31_clock_ndr.rst`, review findings
-DR-46 and DR-47), puts twice the spacing on the 142 top clock nets that
-reach no register, from the global route on, because about half of a
-clock net's capacitance is coupling and the eco route gave T29's clock
-other neighbours (u_part0's clk pin moved 43 ps at SS between the two
-routes). T31 is built to the eco stage only: its eco stage added 3,471
-cells against T29's 4,739, for 6,158 hold buffers and 43,294 placed cells.
-Its eco route, sign-off and final figures are still to come, so the table
-below keeps T29 as the signed-off top. T31 also shows where most of the
-remaining hold cells come from (DR-48): the eco stage repairs hold on a
-view in which every clock net that its clock edits touched takes the
-placement estimate, and there its delay step read the gated registers
-43 ps earlier at FF instead of 15 ps later, so cells went onto the paths
-that they launch. That is the next change to make. A first try with twice the width
-as well (run T30, inside a `make signoff` from an empty build folder at
-c820fe7) broke the kit's rectangles-only rule thousands of times in the
-detailed route and was stopped there. Its partition stages took 1 h 31 min
-and gave P17's files again byte for byte (P18), and P18 passed its release
-bars. One `make signoff` from an empty build folder with both levels
-signed off, the top's release runs and the hand-off views are still to be
-made for release 1.1.
+Runs T30 to T32 (record `runs/t31_clock_ndr.rst`, review findings DR-46
+to DR-48) follow T29. About half of a top clock net's capacitance is
+coupling, and T29's eco route gave its clock other neighbours: u_part0's
+clk pin moved 43 ps at SS between the two routes, so the eco round had
+repaired hold for a clock that the final layout did not keep. The 142
+top clock nets that reach no register now take twice the spacing on M4
+to M7 from the global route on. Twice the width as well (T30) broke the
+kit's rectangles-only rule thousands of times in the detailed route and
+was stopped there. T31 also showed that the eco stage repaired hold on a
+view in which every clock net that its clock edits touched took the
+placement estimate, which read the gated registers 43 ps early at FF.
+T32 makes no clock delay edit in the eco round and places its clock sink
+buffers after the repair, so the repair reads the extraction: its eco
+stage added 2,585 cells against T29's 4,739, for 5,275 hold buffers and
+42,408 placed cells. T31 and T32 are built to the eco stage only; T32's
+eco route, sign-off and final figures are still to come, so the table
+below keeps T29 as the signed-off top.
+
+T30 was the top of a `make signoff` from an empty build folder at
+c820fe7. Its partition stages took 1 h 31 min and gave P17's files again
+byte for byte (P18), and P18 passed its release bars. One `make signoff`
+from an empty build folder with both levels signed off, the top's release
+runs and the hand-off views are still to be made for release 1.1.
 
 | Release 1.1 target                     | Release 1.0 (P16, T26) | Target          | Now                    | Run, commit       |
 |----------------------------------------|------------------------|-----------------|------------------------|-------------------|
@@ -68,9 +70,9 @@ made for release 1.1.
 | Partition setup SS, hold SS / TT / FF  | +9.9, +13.7 / +10.8 / +5.4 ps | no worse | +10.4, +13.6 / +14.0 / +7.6 ps (SS hold 0.1 ps worse, open) | P17, ecba88d |
 | Partition power on the workload        | 109.69 mW              | no higher       | 109.48 mW              | P17, ecba88d      |
 | Partition sign-off                     | SIGNOFF PASS           | SIGNOFF PASS    | SIGNOFF PASS, 29 passed; release bars passed | P17, ecba88d; P18, c820fe7 |
-| Top hold buffers                       | 15,042                 | at most 5,000   | 7,428 (open); 6,158 after T31's eco stage, not final | T29, b1c5339; T31, bf25cc0 |
+| Top hold buffers                       | 15,042                 | at most 5,000   | 7,428 (open); 5,275 after T32's eco stage, not final | T29, b1c5339; T32, 8769115 |
 | Block hold buffers                     | 30,000                 | at most 11,000  | 10,744                 | P17, T29          |
-| Top placed cells                       | 52,048                 | at most 42,000  | 44,564 (open); 43,294 after T31's eco stage, not final | T29, b1c5339; T31, bf25cc0 |
+| Top placed cells                       | 52,048                 | at most 42,000  | 44,564 (open); 42,408 after T32's eco stage, not final | T29, b1c5339; T32, 8769115 |
 | Top eco rounds                         | 2                      | 1               | 1                      | T29, b1c5339      |
 | Top setup SS, hold SS / TT / FF        | +4.8, +29.7 / +18.7 / +0.2 ps | no worse | +11.9, +21.0 / +10.2 / +2.2 ps (SS and TT hold worse, open) | T29, b1c5339 |
 | Flat timing, setup SS, hold SS / TT / FF | +4.8, +14.0 / +10.8 / +0.2 ps | no worse | +1.3, +19.0 / +10.2 / +3.7 ps (SS setup and TT hold worse, open) | P17, T29, b1c5339 |
