@@ -137,7 +137,17 @@ round repaired hold for a clock that the final layout did not keep. On the
 extraction of run T31's detailed route, the partitions' flops are reached
 at 636.8 ps at SS and 396.2 ps at FF, against 692.9 and 436.6 ps in run
 T29, and the three group means lie within 23.4 ps at SS and 12.5 ps at FF
-(record T31). Whether the eco route keeps that clock is still to be shown.
+(record T31). The eco route of run T32 did not keep it: the trunk took
+other layers, and the paths from the load rows into two partitions lost
+24.7 ps of hold at FF between the eco stage's view and the final layout.
+The eco route now keeps the untouched inner clock nets' wires.
+
+A path into a partition has one more cost. The partition's timing view
+holds the partition's own tree without the late derate that flat timing
+puts on it, so the top reads about 5% of the partition's clock insertion
+less hold need than flat timing: 7.9 ps at FF on run T32's worst path
+into ``u_part3`` (review finding DR-50). The eco stage's extra 5 ps of
+hold uncertainty on the partitions' clock pins covers only part of it.
 
 5. Flat timing
 ==============

@@ -15,8 +15,8 @@ design review of the plan. DR-12 to DR-14 come from a second reading of the
 plan, DR-15 to DR-18 from the Murphi models (Phrae-TRF specification,
 section 11), DR-19 to DR-36 from the closure of the routed top, DR-37 to
 DR-45 from the hold buffer classes of release 1.0 (record R11) and the runs
-that followed them, and DR-46 to DR-48 from the top's clock rule (record
-T31). Each finding is listed below with its failing case, its fix and the
+that followed them, and DR-46 to DR-50 from the top's clock rule, its
+eco round and flat timing (record T31). Each finding is listed below with its failing case, its fix and the
 run that covers it.
 
 .. table:: Review findings
@@ -271,8 +271,8 @@ run that covers it.
    DR-48    the eco stage repairs hold on a view in  high      the eco round makes no clock delay edit, and   run T32: hold before repair as on the
             which every net that a clock edit                  its clock sink buffers are placed after its    extraction (-16.5 / -5.6 / -15.5 ps), 2,585
             touched takes the placement estimate:              repair, so that the repair reads the           cells added against 3,471, 5,275 hold
-            on T31 its delay step, meant to bring              extraction                                     buffers after the eco stage; final figures
-            the gated registers 15 ps later at FF,                                                            still to come (record T31)
+            on T31 its delay step, meant to bring              extraction                                     buffers, and its whole sign-off run passed
+            the gated registers 15 ps later at FF,                                                            (record T31, section 5)
             read them 43 ps earlier (342.6 against
             385.3 ps), and hold at SS read -70.8 ps
             against -16.5 ps on the extraction, so
@@ -281,6 +281,30 @@ run that covers it.
             between the load rows and the
             partitions' ld_* pins, +56.0 ps of mean
             slack without them)
+   DR-49    the eco route routes every net again,    high      the eco route keeps the detailed route's       run T33 (record T31, section 6)
+            the partitions' clock trunk with them:             wires of the inner clock nets (rule CLOCK_2S)
+            in T32 the trunk took other layers                 that the eco stage left untouched, 136 of 143
+            (clk_part_branch_w: 57.3 um of M7                  nets
+            before, 2.5 um after), the partitions'
+            clk pins moved by -27 to +10 ps at SS,
+            and the load rows' launch clock came
+            13.9 ps earlier at FF, so that the
+            paths from the load rows into u_part2
+            and u_part3 lost 24.7 ps of the hold
+            that the eco stage had repaired, and
+            flat timing missed hold at FF by 4.6 ps
+   DR-50    the partition's timing view holds the    medium    open: the eco stage's extra 5 ps of hold       flat timing (make flat-timing) shows it; T32
+            partition's own clock tree without the             uncertainty on the partitions' clock pins      in record T31, section 5
+            late derate that flat timing puts on               covers part of it; a margin of 5% of the
+            it: at FF the view's hold check on                 partition's clock insertion at each corner is
+            ld_data[2] lies 143.0 ps after the clk             the candidate
+            pin, where flat timing reaches the
+            register 172.0 ps after the pin, so
+            that the top reads 7.9 ps less hold
+            need on the paths into the partitions
+            than flat timing (T32: +3.2 against
+            -4.6 ps on ld_row[1021]_reg to
+            u_part3); 5% of the 172.0 ps is 8.6 ps
    =======  =======================================  ========  =============================================  ============================================
 
 2. Model counterexamples

@@ -300,6 +300,13 @@ default rule. They are short, with about ten sinks each, and their pins
 are on M1. On T31's detailed route the three group means lay within
 23.4 ps at SS and 12.5 ps at FF with the rule.
 
+The rule keeps neighbours off, but it cannot keep a net's own path: the
+eco route routes the top again, and in run T32 the trunk took other
+layers there, so that the partitions' ``clk`` pins moved by -27 to +10 ps
+at SS and the load rows' clock by 14 ps at FF. The eco route therefore
+keeps the detailed route's wires of every inner clock net that the eco
+stage left untouched, and routes the rest around them.
+
 The scan chains are stitched by location after placement, when the tree
 does not yet exist. Once it is built, each chain is reordered leaf net by
 leaf net, the leaf with the latest arrival first, and keeps its flops, its

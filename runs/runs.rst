@@ -24,7 +24,8 @@ T26). P17 and T28 are the first builds of release 1.1, which recovers the
 hold buffers of release 1.0 (records R11, P17, T28 and T29): P17 is signed
 off, T28 misses setup after its one eco round, and T29 closes with one eco
 round. T30 and T31 put a spacing rule on the top's inner clock nets, and
-T32 keeps the eco round's repair on the extraction (record T31). The figures below are taken from each
+T32 keeps the eco round's repair on the extraction, and T33 keeps the
+inner clock nets' wires through the eco route (record T31). The figures below are taken from each
 run's record, from ``runs/signoff.csv`` or from the report named with
 them.
 
@@ -177,7 +178,8 @@ run's hold repair inserted, where its record gives them.
    T29    t29_hold_recovery      sign-off, PASS         +11.9     0.0        +2.2     --        0      5,998     7,428
    T30    t31_clock_ndr          detailed route, stop   --        --         --       0         --     --        --
    T31    t31_clock_ndr          eco stage              -2.3      --         +15.0    0         --     --        6,158
-   T32    t31_clock_ndr          eco stage              +22.7     --         +15.0    0         --     --        5,275
+   T32    t31_clock_ndr          sign-off, PASS         +14.0     0.0        +2.0     0         0      5,778     5,275
+   T33    t31_clock_ndr          eco route, stopped     --        --         --       0         28     --        5,275
    =====  =====================  =====================  ========  =========  =======  ========  =====  ========  ============
 
 T02 and T03 stopped in global placement with a placement region (GPL-0307,
@@ -316,8 +318,14 @@ repair read the gated registers 43 ps early at FF, because its clock edits
 gave the touched clock nets the placement estimate (DR-48). T32 repeated
 T31's eco round with no clock delay edit and the sink splits after the
 repair: the repair then read the extraction's hold, and added 2,585 cells
-for 5,275 hold buffers and 42,408 placed cells. T32 also stops after its
-eco stage.
+for 5,275 hold buffers and 42,408 placed cells. T32 was then routed and
+signed off (SIGNOFF PASS, 29 passed, with ``--record``), with setup +14.0
+ps at SS and hold +12.2 / +11.4 / +2.0 ps, but its flat timing misses
+hold at FF by 4.6 ps on the load rows' paths into two partitions: the
+eco route moved their clocks, and the partition's timing view reads less
+hold need than flat timing (DR-49, DR-50). T33 routed T32's eco stage
+again with the untouched inner clock nets' wires kept; the route was
+stopped with 28 router violations after iteration 20 (the DRC column).
 
 3. Placed cells by kind
 =======================

@@ -258,12 +258,144 @@ not needed on the extraction: 297 cells from ``st_*`` to registers behind
 a clock gate, whose paths keep +21.3 ps of mean slack without them, and 92
 on the ``op_*`` inputs, with +38.3 ps. Both end at gated registers.
 
-T32's eco route was not started in this session, since it takes about
-1 h 30 min and could not finish before the session's end. T32's final
-figures, its sign-off and the clock's stability through the eco route are
-still to come.
+T32's eco route, swap stage, final report and picture were then built by
+``make top-final`` in the same build folder, at commit 7c57d8f, from
+17:37 (section 5).
 
-5. Not run or not checked
+5. T32 to the end: sign-off passes, flat timing misses hold at FF
+===================================================================
+
+The eco route took 1 h 41 min on 12 threads (CPUs 0 to 11) and left no
+router violation, with a peak of 47.8 GB. Its database reads as below on
+its own extraction, before and after the swap stage.
+
+.. code-block:: text
+
+   eco_route: rule CLOCK_2S on 143 clock nets, 551 register nets keep the default
+   eco_route: final database written, 0 router violations left
+   eco_extract: routed (func) SS setup -14.4 hold -14.7 TT setup 166.8 hold -4.8 FF setup 245.1 hold -4.2
+   eco_vt: after (func) setup SS 14.0 TT 166.8 FF 245.1 hold SS 9.6 TT 10.3 FF 3.0
+   eco_vt: 162 cells swapped
+
+The stage's log was written over by a second start of the same stage,
+which was stopped unfinished; the lines above are from make's output,
+and the router's reports of passes 10 to 40 are kept.
+
+The whole sign-off run with ``--record`` (from 19:25, 31 min on 8 jobs)
+gave the line below and wrote T32's figures to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS trf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. table:: T32's final figures, sign-off's run
+
+   ==============================  ==================================  ==================
+   Figure                          T32                                 T29
+   ==============================  ==================================  ==================
+   setup at SS                     +14.0 ps                            +11.9 ps
+   hold at SS / TT / FF            +12.2 / +11.4 / +2.0 ps             +21.0 / +10.2 / +2.2 ps
+   port skew at SS                 53.8 ps (limit 55.6), 0 of 2,171    54.1 ps
+   power on the workload (TT)      450.05 mW                           450.46 mW
+   top's own share                 12.1 mW (less 4 x 109.48)           12.5 mW
+   cell area                       5,777.7 um2                         5,997.6 um2
+   wire length                     549,330 um                          548,023 um
+   static drop VDD / VSS           0.31% / 0.52%                       --
+   ==============================  ==================================  ==================
+
+``scripts/cell_count.tcl`` on the final database counts 42,408 placed
+cells: 24,440 logic cells and flops, 674 clock buffers, 5,275 hold
+buffers, 5,241 port buffers and 6,778 other repair buffers. The top's
+scan shift simulation (chains 16 to 19, 1,779 bits each, no mismatch),
+``make top-crossings``, both floorplan checks, ``make fourstate`` and
+``make sensor-drop`` (0.264 mV, 0.038%, on VSS) passed on it.
+
+Flat timing (``make flat-timing FLAT_SOURCE=final``) failed:
+
+.. code-block:: text
+
+   flat_timing: func SS setup WNS +14.0 ps TNS 0.0 ps over 56289 endpoints, across partition edges +29.0 ps
+   flat_timing: func SS hold WNS +9.9 ps TNS 0.0 ps over 56258 endpoints, across partition edges +16.8 ps
+   flat_timing: func TT hold WNS +5.9 ps TNS 0.0 ps over 56258 endpoints, across partition edges +5.9 ps
+   flat_timing: func FF hold WNS -4.6 ps TNS -755.1 ps over 56258 endpoints, across partition edges -4.6 ps
+   flat_timing: FAIL, negative slack in func at FF, see build/flat_timing/final/func/FF
+
+Shift mode gives the same hold figures. The 20 worst paths run from the
+row port's load registers (``ld_row[*]_reg``, behind the row clock
+gates) through one inverter into ``ld_data`` of ``u_part2`` and
+``u_part3``, and end on the partitions' load entry registers. Three
+effects add up on the worst of them, ``ld_row[1021]_reg`` to
+``u_part3/ld_data[2]``, timed at FF with the partition's view on the
+detailed route's extraction (the eco stage's view) and on sign-off's
+extraction of the final database:
+
+.. table:: ld_row[1021]_reg to u_part3/ld_data[2], hold at FF (ps)
+
+   =================================  ===============  =====
+   Point                              Detailed route   Final
+   =================================  ===============  =====
+   launch register's clock pin        366.8            352.9
+   launch register's clock to QN      31.1 (LVT)       37.1 (RVT)
+   ``u_part3/clk``                    231.8            242.6
+   slack in the partition's view      +21.8            +3.2
+   slack in flat timing               --               -4.6
+   =================================  ===============  =====
+
+- The eco route moved the clock: the launch register's clock came 13.9 ps
+  earlier and ``u_part3``'s clk pin 10.8 ps later, 24.7 ps together.
+  ``scripts/clock_trunk.tcl`` at SS gives the partitions' clk pins at
+  387.4, 389.1, 350.7 and 355.4 ps on the detailed route and at 369.2,
+  361.9, 359.5 and 365.4 ps on the final database. The trunk took other
+  layers in the new route (``clk_part_branch_w``: 57.3 um of M7 before,
+  2.5 um after). The clock rule keeps neighbours off these nets, but the
+  eco route routes them again from nothing.
+- The swap stage moved the launch register to RVT, which gave back 6 ps.
+- The partition's view reads 7.9 ps less hold need than flat timing. Its
+  hold check on ``ld_data[2]`` (falling) is 143.0 ps after the clk pin;
+  flat timing reaches the register 172.0 ps after the pin with the late
+  derate on the partition's clock path, where the view holds the
+  partition's own tree without it. The eco stage's extra 5 ps on the
+  partitions' clock pins covers part of that.
+
+``scripts/hold_classes.tcl`` on T32's final database (the top's final
+database step of ``make hold-classes``, at FF on sign-off's extraction)
+counts 64 hold cells on
+the class of these paths (register to partition ``ld_*``, beyond a
+gate). Without them, their paths would keep +5.8 ps of hold slack on
+average and -8.1 ps at worst at FF in the partition's view, so the class
+has little margin left in flat timing.
+
+6. T33: the eco route keeps the inner clock nets' wires
+=======================================================
+
+T33 is T32's eco stage routed again by ``make top-final`` in the same
+build folder, with ``eco_route.tcl`` keeping the detailed route's wires
+of the inner clock nets (rule ``CLOCK_2S``) that the eco stage left
+untouched (review finding DR-49). The eco stage's list of touched nets
+names 7 of the 143 rule nets, the nets of its clock sink buffers, so 136
+nets keep their wires:
+
+.. code-block:: text
+
+   eco_route: rule CLOCK_2S on 143 clock nets, 551 register nets keep the default
+   eco_route: 136 inner clock nets keep their detailed route's wires
+
+The route was started at 19:58 on 12 threads (CPUs 0 to 11). It
+converged more slowly than T32's: the router's iteration 0 left 27,832
+violations against T32's 25,803, iteration 9 left 104, iteration 16 (a
+stubborn-tiles pass) 27, and iterations 18 to 20 left 28 each, at 22:09.
+T32's route had 19 left 1 h 28 min after its start and none at 1 h 41
+min.
+
+The remaining violations were shorts and spacing errors between signal
+nets and the VDD and VSS rails (19 shorts, 7 spacing errors in the
+report after iteration 20), none on a kept clock net. The route was
+stopped unfinished at the end of the session, so T33 has no final
+database, and whether the kept wires hold the clock through the route,
+and flat timing with it, is not yet shown. The flow keeps the wires from
+this commit on; the release build will be its first complete run.
+
+7. Not run or not checked
 =========================
 
 - T30's top was stopped in its detailed route; its own checks and
@@ -274,12 +406,23 @@ still to come.
   simulation and the hold classes were not run on it, so none of its
   timing figures is final and the clock's stability through the eco
   route is not shown yet.
-- The hold and placed cell counts of T31 and T32 are from the eco
-  stage's database and are not sign-off figures. T32 stops after its eco
-  stage as well.
+- The hold and placed cell counts of T31 are from the eco stage's
+  database and are not sign-off figures. T32's are from its final
+  database.
 - Why ``clkbuf_leaf_0_clk``'s net reads 24.2 ps faster in the eco
   stage's view was not traced to the net or pin that loses its
   extraction.
+- T32's eco route log was written over by a second start of the same
+  stage, which make began when ``eco_route.tcl`` changed during a later
+  check of T32 and which was stopped unfinished; the stage's summary
+  lines are kept from make's output (section 5).
+- ``make slvt``, ``make handoff`` and ``make handoff-check`` were not
+  run on T32: the sequence of checks was stopped when its ``slvt`` step
+  began the eco route again.
+- T33's eco route was stopped unfinished (section 6): no swap stage,
+  final report, sign-off, flat timing or clock comparison was run on it.
+- The partition's timing view was not written again with the derate on
+  its clock path, and no margin was added for it (DR-50).
 - ``scripts/eco_clock_view.py`` was run on T31's detailed route without
   the edits, with them and with the sink splits alone, and once on a
   folder without a database, where it failed as it should. The first two

@@ -4,7 +4,7 @@
 Reads the total and the coupling capacitance of every net in NETS (one net
 name per line, first word) from two extractions of the same top, and
 prints the sums, the per-net change and the nets that changed most. Used
-on the clock nets of two routes (runs/t30_clock_ndr.rst).
+on the clock nets of two routes (runs/t31_clock_ndr.rst).
 
     clock_coupling.py NETS FIRST.spef SECOND.spef
 """

@@ -5,7 +5,7 @@
 # Prints the clock arrival at SS at each partition's clk pin and at the
 # output of every cell on the way back to the clk port, with each net's
 # wire on each layer. Used to compare two routes of the same top
-# (runs/t30_clock_ndr.rst).
+# (runs/t31_clock_ndr.rst).
 #
 #   DB=<top .odb> SPEF=<SS spef> TOP_SDC=constraints/trf_top_func.sdc \
 #   PART_LIB=<trf_part_SS.lib> SENSOR_LIB=views/trf_sensor_ss.lib \

@@ -60,10 +60,38 @@ foreach net_name {VDD VSS} {
 # 20 to 45 minutes without finishing, and a detailed route of the changed
 # nets alone on their own guides left 154,000 violations after its first
 # pass, mostly shorts with the fixed wires in the south strip.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# The inner clock nets (rule CLOCK_2S) that the eco stage left untouched
+# keep the detailed route's wires, so that the partitions' trunk and the
+# upper tree keep the clock that the eco stage repaired against. Routed
+# again with the rest in run T32, the trunk took other layers and the
+# partitions' clk pins moved by -27 to +10 ps at SS, which gave back the
+# margin of the paths into u_part2 and u_part3 (runs/t31_clock_ndr.rst).
+# ECO_KEEP_CLOCK_WIRES=0 routes every net again, as T32 did.
+set keep_clock   [expr {![info exists ::env(ECO_KEEP_CLOCK_WIRES)] || $::env(ECO_KEEP_CLOCK_WIRES)}]
+set touched      [dict create]
+if {$keep_clock} {
+  set handle [open $eco_dir/touched_nets.txt]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    dict set touched $name 1
   }
+  close $handle
+}
+set kept         0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {$keep_clock && [$net getNonDefaultRule] ne "NULL" && ![dict exists $touched [$net getName]]} {
+    incr kept
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+}
+if {$keep_clock} {
+  if {$kept == 0} {
+    error "eco_route: ECO_KEEP_CLOCK_WIRES is set and no clock net kept its wires"
+  }
+  puts "eco_route: $kept inner clock nets keep their detailed route's wires"
 }
 # With the hold cells in the south strip and the notch channel, 50
 # congestion iterations left a few overflows, and the router then took off

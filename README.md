@@ -9,7 +9,7 @@ top level, `trf_top`, and four instances of one hardened partition,
 `fakeregfile_64x64` macros. The outline is an L around the L1 data cache
 notch, with a thermal and voltage sensor black box in the spine.
 
-![Routed top level (run T29): four partitions along the south edge, the spine with the sensor, top logic in the north-west quarter and the notch to the north-east](doc/img/trf_top_routed.png)
+![Routed top level (run T32): four partitions along the south edge, the spine with the sensor, top logic in the north-west quarter and the notch to the north-east](doc/img/trf_top_routed.png)
 
 ## Status
 
@@ -36,11 +36,11 @@ layers of the least-slack nets by resistance, and its eco stage repairs
 hold to 15 ps, or 20 ps on paths that the partitions and port registers
 capture. Records `runs/p17_hold_recovery.rst`, `runs/t28_hold_recovery.rst`
 and `runs/t29_hold_recovery.rst` give the runs. P17 is the partition of
-main and T29 the top on P17's views, both built by make and signed off
-by whole sign-off runs.
+main. T32 is the last top on P17's views that was built by make to the
+end and signed off by a whole sign-off run; its flat timing fails (below).
 
-Runs T30 to T32 (record `runs/t31_clock_ndr.rst`, review findings DR-46
-to DR-48) follow T29. About half of a top clock net's capacitance is
+Runs T30 to T33 (record `runs/t31_clock_ndr.rst`, review findings DR-46
+to DR-50) follow T29. About half of a top clock net's capacitance is
 coupling, and T29's eco route gave its clock other neighbours: u_part0's
 clk pin moved 43 ps at SS between the two routes, so the eco round had
 repaired hold for a clock that the final layout did not keep. The 142
@@ -52,16 +52,30 @@ view in which every clock net that its clock edits touched took the
 placement estimate, which read the gated registers 43 ps early at FF.
 T32 makes no clock delay edit in the eco round and places its clock sink
 buffers after the repair, so the repair reads the extraction: its eco
-stage added 2,585 cells against T29's 4,739, for 5,275 hold buffers and
-42,408 placed cells. T31 and T32 are built to the eco stage only; T32's
-eco route, sign-off and final figures are still to come, so the table
-below keeps T29 as the signed-off top.
+stage added 2,585 cells against T29's 4,739.
+
+T32 was built to the end and passed its whole sign-off run (SIGNOFF PASS,
+29 passed, with `--record`), with 5,275 hold buffers and 42,408 placed
+cells, setup +14.0 ps at SS and hold +12.2 / +11.4 / +2.0 ps at SS / TT /
+FF. Its flat timing failed: hold at FF misses by 4.6 ps on paths from the
+row port's load registers into the `ld_data` pins of u_part2 and u_part3.
+The eco route, which routes the whole top again, moved those paths'
+launch and capture clocks by 24.7 ps together, and the partition's timing
+view reads 7.9 ps less hold need on them than flat timing does (DR-49,
+DR-50). T33 repeats T32's eco route with the wires of the untouched inner
+clock nets kept from the detailed route. Its route converged more slowly
+than T32's and was stopped unfinished, with 28 violations on the supply
+rails after iteration 20. The flow on main keeps those wires, and the
+release build will be its first complete run. The margin for the partition view's missing derate (DR-50) is still
+open.
 
 T30 was the top of a `make signoff` from an empty build folder at
 c820fe7. Its partition stages took 1 h 31 min and gave P17's files again
 byte for byte (P18), and P18 passed its release bars. One `make signoff`
 from an empty build folder with both levels signed off, the top's release
-runs and the hand-off views are still to be made for release 1.1.
+runs and the hand-off views are still to be made for release 1.1. The
+targets that are not met are listed in `signoff/pending` as the project's
+own rows (`target:*`).
 
 | Release 1.1 target                     | Release 1.0 (P16, T26) | Target          | Now                    | Run, commit       |
 |----------------------------------------|------------------------|-----------------|------------------------|-------------------|
@@ -70,14 +84,14 @@ runs and the hand-off views are still to be made for release 1.1.
 | Partition setup SS, hold SS / TT / FF  | +9.9, +13.7 / +10.8 / +5.4 ps | no worse | +10.4, +13.6 / +14.0 / +7.6 ps (SS hold 0.1 ps worse, open) | P17, ecba88d |
 | Partition power on the workload        | 109.69 mW              | no higher       | 109.48 mW              | P17, ecba88d      |
 | Partition sign-off                     | SIGNOFF PASS           | SIGNOFF PASS    | SIGNOFF PASS, 29 passed; release bars passed | P17, ecba88d; P18, c820fe7 |
-| Top hold buffers                       | 15,042                 | at most 5,000   | 7,428 (open); 5,275 after T32's eco stage, not final | T29, b1c5339; T32, 8769115 |
-| Block hold buffers                     | 30,000                 | at most 11,000  | 10,744                 | P17, T29          |
-| Top placed cells                       | 52,048                 | at most 42,000  | 44,564 (open); 42,408 after T32's eco stage, not final | T29, b1c5339; T32, 8769115 |
-| Top eco rounds                         | 2                      | 1               | 1                      | T29, b1c5339      |
-| Top setup SS, hold SS / TT / FF        | +4.8, +29.7 / +18.7 / +0.2 ps | no worse | +11.9, +21.0 / +10.2 / +2.2 ps (SS and TT hold worse, open) | T29, b1c5339 |
-| Flat timing, setup SS, hold SS / TT / FF | +4.8, +14.0 / +10.8 / +0.2 ps | no worse | +1.3, +19.0 / +10.2 / +3.7 ps (SS setup and TT hold worse, open) | P17, T29, b1c5339 |
-| Top sign-off                           | SIGNOFF PASS           | SIGNOFF PASS    | SIGNOFF PASS, 30 passed; scan shift simulation passed | T29, b1c5339 |
-| Top power, and its own share           | 452.7 mW, 14.0 mW own (less 4 x 109.7) | no higher | 450.46 mW, 12.5 mW own (less 4 x 109.5) | T29, b1c5339 |
+| Top hold buffers                       | 15,042                 | at most 5,000   | 5,275 (open, three attempts) | T32, 8769115 |
+| Block hold buffers                     | 30,000                 | at most 11,000  | 8,591                  | P17, T32          |
+| Top placed cells                       | 52,048                 | at most 42,000  | 42,408 (open, three attempts) | T32, 8769115 |
+| Top eco rounds                         | 2                      | 1               | 1                      | T32, 8769115      |
+| Top setup SS, hold SS / TT / FF        | +4.8, +29.7 / +18.7 / +0.2 ps | no worse | +14.0, +12.2 / +11.4 / +2.0 ps (SS and TT hold worse, open) | T32, 8769115 |
+| Flat timing, setup SS, hold SS / TT / FF | +4.8, +14.0 / +10.8 / +0.2 ps | no worse | +14.0, +9.9 / +5.9 / -4.6 ps (FAIL at FF, open) | P17, T32, 8769115 |
+| Top sign-off                           | SIGNOFF PASS           | SIGNOFF PASS    | SIGNOFF PASS, 29 passed (`--record`); scan shift simulation passed | T32, 8769115 |
+| Top power, and its own share           | 452.7 mW, 14.0 mW own (less 4 x 109.7) | no higher | 450.05 mW, 12.1 mW own (less 4 x 109.48) | T32, 8769115 |
 | `make signoff` from an empty folder    | 5 h 25 min             | stated          | not complete: partition stages 1 h 31 min, top stopped in its detailed route | T30, c820fe7 |
 
 Release 1.0's figures and the known limits of its closure follow.
