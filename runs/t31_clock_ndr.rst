@@ -387,10 +387,10 @@ stubborn-tiles pass) 27, and iterations 18 to 20 left 28 each, at 22:09.
 T32's route had 19 left 1 h 28 min after its start and none at 1 h 41
 min.
 
-The remaining violations were shorts and spacing errors between signal
-nets and the VDD and VSS rails (19 shorts, 7 spacing errors in the
-report after iteration 20), none on a kept clock net. The route was
-stopped unfinished at the end of the session, so T33 has no final
+The remaining violations lay between signal nets and the VDD and VSS
+rails (19 shorts, 7 spacing and 2 end-of-line errors in the report after
+iteration 20), none on a kept clock net. The route was stopped
+unfinished at the end of the session, so T33 has no final
 database, and whether the kept wires hold the clock through the route,
 and flat timing with it, is not yet shown. The flow keeps the wires from
 this commit on; the release build will be its first complete run.
