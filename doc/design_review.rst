@@ -281,11 +281,11 @@ run that covers it.
             between the load rows and the
             partitions' ld_* pins, +56.0 ps of mean
             slack without them)
-   DR-49    the eco route routes every net again,    high      the eco route keeps the detailed route's       run T33 (record T31, section 6)
-            the partitions' clock trunk with them:             wires of the inner clock nets (rule CLOCK_2S)
-            in T32 the trunk took other layers                 that the eco stage left untouched, 136 of 143
-            (clk_part_branch_w: 57.3 um of M7                  nets
-            before, 2.5 um after), the partitions'
+   DR-49    the eco route routes every net again,    high      the eco route keeps the detailed route's       run T33: the clk pins within 10 ps of the
+            the partitions' clock trunk with them:             wires of the inner clock nets (rule CLOCK_2S)  detailed route at SS, flat hold +12.0 /
+            in T32 the trunk took other layers                 that the eco stage left untouched, 136 of 143  +12.8 / +3.7 ps; one router violation left
+            (clk_part_branch_w: 57.3 um of M7                  nets                                           and flat setup -4.4 ps at SS (DR-50), not
+            before, 2.5 um after), the partitions'                                                            signed off (record T31, section 6)
             clk pins moved by -27 to +10 ps at SS,
             and the load rows' launch clock came
             13.9 ps earlier at FF, so that the
@@ -294,17 +294,20 @@ run that covers it.
             that the eco stage had repaired, and
             flat timing missed hold at FF by 4.6 ps
    DR-50    the partition's timing view holds the    medium    open: the eco stage's extra 5 ps of hold       flat timing (make flat-timing) shows it; T32
-            partition's own clock tree without the             uncertainty on the partitions' clock pins      in record T31, section 5
-            late derate that flat timing puts on               covers part of it; a margin of 5% of the
-            it: at FF the view's hold check on                 partition's clock insertion at each corner is
-            ld_data[2] lies 143.0 ps after the clk             the candidate
-            pin, where flat timing reaches the
-            register 172.0 ps after the pin, so
-            that the top reads 7.9 ps less hold
-            need on the paths into the partitions
-            than flat timing (T32: +3.2 against
-            -4.6 ps on ld_row[1021]_reg to
-            u_part3); 5% of the 172.0 ps is 8.6 ps
+            partition's own clock tree without the             uncertainty on the partitions' clock pins      and T33 in record T31, sections 5 and 6
+            derates that flat timing puts on it: at            covers part of the hold side; a margin of 5%
+            FF the view's hold check on ld_data[2]             of the partition's clock insertion at each
+            lies 143.0 ps after the clk pin, where             corner, for hold and setup, is the candidate
+            flat timing reaches the register 172.0
+            ps after the pin, so that the top reads
+            7.9 ps less hold need on the paths into
+            the partitions than flat timing (T32:
+            +3.2 against -4.6 ps on
+            ld_row[1021]_reg to u_part3); 5% of the
+            172.0 ps is 8.6 ps; for setup at SS,
+            T33's core_ok_reg to u_part3 reads at
+            least +11.8 ps in the top and -4.4 ps
+            flat
    =======  =======================================  ========  =============================================  ============================================
 
 2. Model counterexamples

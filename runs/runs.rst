@@ -179,7 +179,7 @@ run's hold repair inserted, where its record gives them.
    T30    t31_clock_ndr          detailed route, stop   --        --         --       0         --     --        --
    T31    t31_clock_ndr          eco stage              -2.3      --         +15.0    0         --     --        6,158
    T32    t31_clock_ndr          sign-off, PASS         +14.0     0.0        +2.0     0         0      5,778     5,275
-   T33    t31_clock_ndr          eco route, stopped     --        --         --       0         28     --        5,275
+   T33    t31_clock_ndr          flat timing, FAIL      +11.8     0.0        +3.7     0         1      --        5,275
    =====  =====================  =====================  ========  =========  =======  ========  =====  ========  ============
 
 T02 and T03 stopped in global placement with a placement region (GPL-0307,
@@ -324,8 +324,12 @@ ps at SS and hold +12.2 / +11.4 / +2.0 ps, but its flat timing misses
 hold at FF by 4.6 ps on the load rows' paths into two partitions: the
 eco route moved their clocks, and the partition's timing view reads less
 hold need than flat timing (DR-49, DR-50). T33 routed T32's eco stage
-again with the untouched inner clock nets' wires kept; the route was
-stopped with 28 router violations after iteration 20 (the DRC column).
+again with the untouched inner clock nets' wires kept: the partitions'
+clk pins stayed within 10 ps of the detailed route, and flat hold passes
+at every corner, but the route left one router violation (the DRC
+column) and flat setup misses by 4.4 ps at SS on one path into
+``u_part3``. Its WNS and hold columns are the final report's; its whole
+sign-off run was not made.
 
 3. Placed cells by kind
 =======================

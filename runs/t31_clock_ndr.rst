@@ -387,13 +387,45 @@ stubborn-tiles pass) 27, and iterations 18 to 20 left 28 each, at 22:09.
 T32's route had 19 left 1 h 28 min after its start and none at 1 h 41
 min.
 
-The remaining violations lay between signal nets and the VDD and VSS
-rails (19 shorts, 7 spacing and 2 end-of-line errors in the report after
-iteration 20), none on a kept clock net. The route was stopped
-unfinished at the end of the session, so T33 has no final
-database, and whether the kept wires hold the clock through the route,
-and flat timing with it, is not yet shown. The flow keeps the wires from
-this commit on; the release build will be its first complete run.
+The route ended at 22:44 after 60 iterations (2 h 37 min of detailed
+route, peak 39.9 GB) with one violation left: a metal spacing error on
+M3 between VSS and ``net15057`` at (219.204, 143.657). ``make
+top-final`` then ran the swap stage, the GDS and the final report:
+
+.. code-block:: text
+
+   eco_route: final database written, 1 router violations left
+   eco_extract: routed (func) SS setup -33.2 hold -6.0 TT setup 153.4 hold 3.9 FF setup 235.1 hold 3.7
+   eco_vt: after (func) setup SS 11.8 TT 153.4 FF 235.1 hold SS 13.1 TT 13.1 FF 3.7
+   eco_vt: 41 cells swapped
+
+The kept wires held the trunk: ``scripts/clock_trunk.tcl`` at SS gives
+the partitions' clk pins at 379.6, 379.4, 347.1 and 353.2 ps on the
+final database, against 387.4, 389.1, 350.7 and 355.4 ps on the
+detailed route (T32: 369.2, 361.9, 359.5 and 365.4 ps). Hold before the
+swap stage was -6.0 / +3.9 / +3.7 ps at SS / TT / FF, against T32's
+-14.7 / -4.8 / -4.2 ps. Setup before the swap stage was -33.2 ps at SS,
+in ``u_rename``, whose data nets the route took on other paths around
+the kept wires.
+
+Sign-off's parasitics alone (``signoff run signoff/trf_top.toml --only
+parasitics``) were written for flat timing, which then read:
+
+.. code-block:: text
+
+   flat_timing: func SS setup WNS -4.4 ps TNS -4.4 ps over 56289 endpoints, across partition edges -4.4 ps
+   flat_timing: func SS hold WNS +12.0 ps TNS 0.0 ps over 56258 endpoints, across partition edges +22.2 ps
+   flat_timing: func TT hold WNS +12.8 ps TNS 0.0 ps over 56258 endpoints, across partition edges +12.8 ps
+   flat_timing: func FF hold WNS +3.7 ps TNS 0.0 ps over 56258 endpoints, across partition edges +4.1 ps
+   flat_timing: FAIL, negative slack in func at SS, see build/flat_timing/final/func/SS
+
+Flat hold passes at every corner, and the load rows' paths into the
+partitions no longer bind. One setup path fails at SS by 4.4 ps, from
+``core_ok_reg`` to ``u_part3/load_read_ptr_q[1]_reg``, where the top's
+own view reads at least +11.8 ps: the partition's view leaves out the
+early derate on the partition's clock path for setup as it leaves out the
+late one for hold (DR-50). T33's whole sign-off run was not made, and its
+one router violation is left.
 
 7. Not run or not checked
 =========================
@@ -419,8 +451,9 @@ this commit on; the release build will be its first complete run.
 - ``make slvt``, ``make handoff`` and ``make handoff-check`` were not
   run on T32: the sequence of checks was stopped when its ``slvt`` step
   began the eco route again.
-- T33's eco route was stopped unfinished (section 6): no swap stage,
-  final report, sign-off, flat timing or clock comparison was run on it.
+- T33's whole sign-off run, scan shift simulation, hold classes and the
+  other own checks were not run; only sign-off's parasitics and flat
+  timing were (section 6).
 - The partition's timing view was not written again with the derate on
   its clock path, and no margin was added for it (DR-50).
 - ``scripts/eco_clock_view.py`` was run on T31's detailed route without

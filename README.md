@@ -63,11 +63,14 @@ The eco route, which routes the whole top again, moved those paths'
 launch and capture clocks by 24.7 ps together, and the partition's timing
 view reads 7.9 ps less hold need on them than flat timing does (DR-49,
 DR-50). T33 repeats T32's eco route with the wires of the untouched inner
-clock nets kept from the detailed route. Its route converged more slowly
-than T32's and was stopped unfinished, with 28 violations on the supply
-rails after iteration 20. The flow on main keeps those wires, and the
-release build will be its first complete run. The margin for the partition view's missing derate (DR-50) is still
-open.
+clock nets kept from the detailed route. The partitions' clk pins then
+stayed within 10 ps of the detailed route, and flat hold passes at every
+corner (+12.0 / +12.8 / +3.7 ps), with top setup +11.8 ps and hold +13.1
+/ +13.1 / +3.7 ps in the final report. But T33's route left one router
+violation, and flat setup misses by 4.4 ps at SS on one path into
+u_part3, since the partition's view also leaves out the early derate for
+setup (DR-50). T33 was not signed off. The flow on main keeps the wires;
+the margin for the partition view's missing derate is still open.
 
 T30 was the top of a `make signoff` from an empty build folder at
 c820fe7. Its partition stages took 1 h 31 min and gave P17's files again
