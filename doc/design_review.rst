@@ -15,9 +15,10 @@ design review of the plan. DR-12 to DR-14 come from a second reading of the
 plan, DR-15 to DR-18 from the Murphi models (Phrae-TRF specification,
 section 11), DR-19 to DR-36 from the closure of the routed top, DR-37 to
 DR-45 from the hold buffer classes of release 1.0 (record R11) and the runs
-that followed them, and DR-46 to DR-50 from the top's clock rule, its
-eco round and flat timing (record T31). Each finding is listed below with its failing case, its fix and the
-run that covers it.
+that followed them, DR-46 to DR-50 from the top's clock rule, its eco round
+and flat timing (record T31), and DR-51 from a copy-on-write sequence of the
+testbench. Each finding is listed below with its failing case, its fix and
+the run that covers it.
 
 .. table:: Review findings
 
@@ -308,6 +309,14 @@ run that covers it.
             T33's core_ok_reg to u_part3 reads at
             least +11.8 ps in the top and -4.4 ps
             flat
+   DR-51    a write to a row whose queued copy       high      a write drops a queued copy into its row only  cow run, copy chains case, for each written
+            another queued copy has still to read              while no queued copy has still to read that    row from 12 to 15
+            dropped the first copy and cleared its             row; otherwise it waits for the copy to land
+            pending bit, so the second copy read               and be read (specification, section 8)
+            the row before it was written: LOAD T5
+            r12, MOVE T1 <- T5, LOAD T5 r12 and
+            LOAD T1 r15 on a shared block left T5
+            r15 with the block's old data
    =======  =======================================  ========  =============================================  ============================================
 
 2. Model counterexamples

@@ -483,8 +483,11 @@ The buffers that carry the rates are sized as below.
 
 Renames stall when the queue head must wait for a pending row, for a bank
 conflict between rows A and B, for a full buffer, or for a write to a row
-that a queued copy has still to read. Allocation never stalls, because at
-most 32 blocks are mapped.
+that a queued copy has still to read. A write to a row that a queued copy
+has still to write drops that copy and takes over its pending row, unless
+the write's STEP reads that row or another queued copy has still to read
+it: then the write waits until the copy has landed and been read (DR-51).
+Allocation never stalls, because at most 32 blocks are mapped.
 
 9. Limits of the block
 ======================

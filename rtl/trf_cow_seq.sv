@@ -303,11 +303,16 @@ module trf_cow_seq
 
   // A write to a row that a queued copy has still to write drops that copy,
   // so the head takes over its pending bit. The head must not read the row
-  // itself, since it needs the copied value first.
+  // itself, since it needs the copied value first, and no queued copy may
+  // still read the row, since that copy needs the copied value too. Without
+  // the drop, the head waits until the copy has landed and been read.
+  logic keeps_copy;
+
   assign reads_target = is_step
                       & ((~head_a_zero & (head_a_row == head_wr_row))
                        | (~head_b_zero & (head_b_row == head_wr_row)));
-  assign cancel       = fresh & ((queued_to & write_bit) != 4'd0) & ~reads_target;
+  assign keeps_copy   = reads_target | ((queued_from & write_bit) != 4'd0);
+  assign cancel       = fresh & ((queued_to & write_bit) != 4'd0) & ~keeps_copy;
 
   assign busy_a = pending_q[head_a_row]
                 | (late_valid_q & (late_block_q == head_a_row[7:2]) & late_mask_q[head_a_row[1:0]]);
@@ -363,7 +368,7 @@ module trf_cow_seq
   assign head_done = (start & ~conflict) | b_go;
 
   assign copy_go = copy_ready
-                 & ~(fresh & head_wr_en & ~reads_target & (copy_to == head_wr_row))
+                 & ~(fresh & head_wr_en & ~keeps_copy & (copy_to == head_wr_row))
                  & ~(fresh & head_takes & ~copy_wins)
                  & ~(b_go & b_takes);
 

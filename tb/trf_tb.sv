@@ -1068,6 +1068,26 @@ module trf_tb;
     drain();
     store_all();
     check_quiet("cow chains");
+
+    // Copy out of a block whose own copy in is still queued, while the tile
+    // left holding that block writes one of the copied rows in place
+    for (int written = 0; written < 4; written++) begin
+      int last;
+      last = (written == 3) ? 2 : 3;
+      for (int row = 12; row < 16; row++)
+        push(op_load(6, row));
+      push(op_move(5, 6));
+      drain();
+      push(op_load(5, 12 + written));
+      push(op_move(1, 5));
+      push(op_load(5, 12 + written));
+      push(op_load(1, 12 + last));
+      store_rows(5, 12, 15);
+      store_rows(1, 12, 15);
+      drain();
+    end
+    store_all();
+    check_quiet("copy chains");
   endtask
 
   // Fourteen blocks of one bank in use at once, then reads of their rows while
