@@ -401,9 +401,10 @@ The engine has the obligations below.
 * It takes every operand pair. ``opnd_valid`` is a one-cycle pulse and there
   is no ready.
 * It returns exactly one result row for each STEP with ``wr`` set, in STEP
-  order, at most one per cycle, and only after that STEP's operand pair has
-  left. A result that arrives earlier, or with no such STEP outstanding, is
-  dropped and sets ``ERROR.RES_ORPHAN``.
+  order, at most one per cycle, and no earlier than the edge at which its
+  STEP's operand pair is sampled; a result at that edge is that STEP's. A
+  result that arrives earlier, or with no such STEP outstanding, is dropped
+  and sets ``ERROR.RES_ORPHAN``.
 * It holds ``res_valid`` low while ``res_ready`` is low, which happens only
   in reset.
 * It lowers its load on the core when ``eng_throttle`` is high.

@@ -133,7 +133,12 @@ After reset every row of every tile reads as zero.
 Every STEP produces exactly one operand pair. ``opnd_valid`` is high for one
 cycle for each pair, and ``opnd_a_data`` and ``opnd_b_data`` hold the pair
 while it is high. Pairs leave in STEP order. There is no ready: the engine
-takes every pair. An operand pair whose operation met no bank conflict and no
+takes every pair.
+
+A row is pending from the issue of a write to it until that write lands. An
+operation that reads or writes a pending row waits at issue.
+
+An operand pair whose operation met no bank conflict and no
 pending row, behind older operations that met none either, leaves with
 ``opnd_valid`` high in the seventh cycle after its transfer: the engine
 samples it at edge 7, counting the transfer edge as 0.
@@ -155,13 +160,15 @@ operation that writes it.
 
 A result row is transferred at an edge where ``res_valid`` and ``res_ready``
 are both high. ``res_ready`` is low while ``rst_n`` is asserted and rises at
-the fourth edge after its release, as ``op_ready`` does (section 8). It is
-high at all other times. Result rows are matched in order to the STEPs with ``wr`` set
+the third edge after its release, so a request offered in the first cycle
+after release completes at the fourth, as for ``op_ready`` (section 8). It
+is high at all other times. Result rows are matched in order to the STEPs with ``wr`` set
 whose result has not arrived. Such a STEP is outstanding from the edge at
 which its operand pair leaves (``opnd_valid`` high), so a result that
 arrives before then is an orphan. A result row with no such STEP outstanding is
-dropped and sets ``ERROR.RES_ORPHAN``. The engine may return a result in any
-cycle after the operands of its STEP have left, and at most one per cycle.
+dropped and sets ``ERROR.RES_ORPHAN``. The engine may return a result no
+earlier than the edge at which its STEP's operand pair is sampled; a result
+at that edge is that STEP's. It returns at most one result per cycle.
 
 3.3 Load rows
 -------------
@@ -214,11 +221,13 @@ bank or resource.
    and the result has not arrived
    STEP reads row C of its own write               Returns the value before this STEP's result.
    STORE of a row with a write outstanding         Waits, and stores the new value.
-   Two writes to one row in flight                 They land in transfer order.
+   Two writes to one row                           The second waits at issue until the first has
+                                                   landed.
    Write to a tile that shares rows after MOVE     Only the written tile changes.
    MOVE while a write to the source is in flight   The destination also gets the written row.
-   ZERO while a write to the tile is in flight     The tile reads zero; the late write is lost
-                                                   to every tile.
+   ZERO while a write to the tile is in flight     The tile reads zero. The late write is lost,
+                                                   except to a tile that a MOVE after the write
+                                                   gave the row.
    MOVE of a tile onto itself                      No change.
    Result row with no STEP outstanding             Dropped; ``ERROR.RES_ORPHAN`` set.
    Rows A and B in one bank                        Both are read, one cycle later than otherwise.
@@ -261,7 +270,9 @@ paths:
   copied from the old block to the new one (at most three rows).
 
 A new block is taken from bank ``(t + s[1:0]) mod 4`` when that bank has a
-free block ready, else from any bank that has one.
+free block ready. A freed block is ready from the second cycle after the
+rename that frees it. With none ready in that bank, the lowest-numbered bank
+with one ready gives it.
 
 5.4 MOVE and ZERO
 -----------------
@@ -278,11 +289,12 @@ block falls by one.
 The register port serves one request at a time. A request is presented by
 raising ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable.
 It is complete at the edge where ``reg_ack`` is high, which happens once per
-request, at least two cycles after ``reg_req`` rises. For a read,
-``reg_rdata`` is valid while ``reg_ack`` is high and zero otherwise. The
+request, at least two cycles after ``reg_req`` rises. ``reg_rdata`` is zero
+except in the ``reg_ack`` cycle of a read, when it holds the data. The
 requester lowers ``reg_req`` in the cycle after ``reg_ack``; a new request
 may start after ``reg_req`` has been low for one cycle. Unlisted indices read
-as zero and ignore writes.
+as zero and ignore writes. Bits outside the listed fields read as zero and
+ignore writes.
 
 .. table:: Register map
 
@@ -301,7 +313,14 @@ as zero and ignore writes.
 or from any release of ``rst_n``, until a code converted with the current
 trim has arrived. ``THROTTLE`` equals ``eng_throttle``. ``TRIM_BUSY`` is
 set while a trim transfer is in flight. ``FREE_BLOCKS`` counts the blocks
-whose count is 0.
+whose count is 0. A ``TRIM`` write leaves ``STALE`` clear. ``CODE`` keeps
+the last code of the old trim until a code converted with the new one
+arrives.
+
+An error event sets its ``ERROR`` bit at the second edge after the transfer
+that causes it. A W1C clear acts at the edge before the one at which
+``reg_ack`` is high. When the event and the clear fall on the same edge, the
+event wins.
 
 7. Sensor
 =========
@@ -337,13 +356,17 @@ reset. Each applied trim starts a new epoch in the sensor domain, and codes
 of conversions that started before it are discarded. A code reaches the core
 domain under a handshake, and is taken as fresh only if it belongs to the
 epoch of the last trim sent. ``STALE`` clears with the first fresh code.
+While the core sees the sensor domain in reset the transfer is idle, so a
+``TRIM`` write is acknowledged at once and the last value written is sent
+after release.
 
 7.3 Throttle
 ------------
 
 ``eng_throttle`` is high while the last fresh code is greater than
 ``THRESHOLD``. While ``STALE`` is set it keeps its last value. It is low in
-reset.
+reset. With ``STALE`` clear, ``eng_throttle`` takes the new comparison at
+the edge at which the write's ``reg_ack`` is high.
 
 8. Resets
 =========
@@ -374,10 +397,11 @@ pipeline and handshake of the domain, counted in cycles of the slower clock.
 ``rst_n`` is the core's reset: commit, the L1 row streams and the engine are
 reset with it, so no row from before the reset arrives after its release.
 A request on any port can be offered in the first cycle after release. It
-is held by the requester and completes once the port's ready rises, which
-for ``op_ready`` and ``ld_ready`` is at the fourth edge after release,
-because the release passes the two-stage synchronizer and a registered
-ready.
+is held by the requester and completes once the port's ready rises.
+``op_ready`` rises at the third edge after release, because the release
+passes the two-stage synchronizer and a registered ready, so a request
+offered in the first cycle after release completes at the fourth.
+``ld_ready`` rises no earlier.
 
 9. Partition interface
 ======================

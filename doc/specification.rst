@@ -370,8 +370,8 @@ Each applied trim starts a new epoch in the sensor domain. A conversion runs
 for 16 ``sensor_clk`` cycles with the trim sampled at its start, so a code
 that arrives within 16 cycles of a new trim was converted with the old one.
 Its epoch differs from that of the last trim sent, and the core discards it.
-``STALE`` stays set and ``eng_throttle`` holds its value until a code of the
-current epoch arrives (design review DR-13).
+After a reset, ``STALE`` stays set and ``eng_throttle`` holds its value
+until a code of the current epoch arrives (design review DR-13).
 
 7. Budgets
 ==========
@@ -588,7 +588,7 @@ of the design.
   (variant 2, DR-16). The model has no limit on the copy's wait, which the
   design adds (interface specification, section 3.1).
 * A block freed while a late write to it is still pending can be taken again
-  at once. The pending bit orders that write before the new owner's, and the
+  without waiting for that write. The pending bit orders that write before the new owner's, and the
   new owner's mask hides the rest of the block.
 * ``ld_ready`` is loaded from the counts after the edge's own transfers
   (variant 1 of the streams model, DR-18).
