@@ -143,11 +143,18 @@ other layers, and the paths from the load rows into two partitions lost
 The eco route now keeps the untouched inner clock nets' wires.
 
 A path into a partition has one more cost. The partition's timing view
-holds the partition's own tree without the late derate that flat timing
-puts on it, so the top reads about 5% of the partition's clock insertion
-less hold need than flat timing: 7.9 ps at FF on run T32's worst path
-into ``u_part3`` (review finding DR-50). The eco stage's extra 5 ps of
-hold uncertainty on the partitions' clock pins covers only part of it.
+holds the partition's own tree and input paths without the derates that
+flat timing puts on them, so the top reads about 5% of the partition's
+clock insertion less need than flat timing: 7.9 ps of hold at FF on run
+T32's worst path into ``u_part3``, and at least 16.2 ps of setup at SS on
+run T33's (review finding DR-50). The eco stage's repairs and the swap
+stage therefore add 5% of the partition's mean flop insertion to the
+uncertainty of the partitions' clk pins, at SS for setup and at FF for
+hold: 13.3 ps and 8.2 ps on P17's clock report
+(``flow/trf_top/part_margin.tcl``). The hold margin comes on top of the
+eco stage's 5 ps for the paths that the partitions capture. Sign-off and
+the final report read the top with the SDC's uncertainty alone, and flat
+timing checks the result.
 
 5. Flat timing
 ==============

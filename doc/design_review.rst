@@ -294,13 +294,13 @@ the run that covers it.
             and u_part3 lost 24.7 ps of the hold
             that the eco stage had repaired, and
             flat timing missed hold at FF by 4.6 ps
-   DR-50    the partition's timing view holds the    medium    open: the eco stage's extra 5 ps of hold       flat timing (make flat-timing) shows it; T32
-            partition's own clock tree without the             uncertainty on the partitions' clock pins      and T33 in record T31, sections 5 and 6
-            derates that flat timing puts on it: at            covers part of the hold side; a margin of 5%
-            FF the view's hold check on ld_data[2]             of the partition's clock insertion at each
-            lies 143.0 ps after the clk pin, where             corner, for hold and setup, is the candidate
-            flat timing reaches the register 172.0
-            ps after the pin, so that the top reads
+   DR-50    the partition's timing view holds the    medium    the eco stage's repairs and the swap stage     flat timing (make flat-timing) on T34
+            partition's own clock tree without the             add 5% of the partition's mean flop insertion  (record T34); T32 and T33, without the
+            derates that flat timing puts on it: at            to the uncertainty of the partitions' clk      margin, in record T31, sections 5 and 6
+            FF the view's hold check on ld_data[2]             pins, at SS for setup and at FF for hold
+            lies 143.0 ps after the clk pin, where             (13.3 ps and 8.2 ps on P17's clock report;
+            flat timing reaches the register 172.0             flow/trf_top/part_margin.tcl); the views
+            ps after the pin, so that the top reads            themselves are unchanged
             7.9 ps less hold need on the paths into
             the partitions than flat timing (T32:
             +3.2 against -4.6 ps on

@@ -116,7 +116,7 @@ $$(TOP_BUILD)/$(2)_extract/trf_top.spef: $$(TOP_BUILD)/$(2)_extract/inputs.sha
 	@grep "^eco_extract:" $$(TOP_BUILD)/$(2)_extract/$(2)_extract.log
 
 $$(eval $$(call content_stamp,$$(TOP_BUILD)/$(2)/inputs.sha,\
-  flow/trf_top/eco.tcl flow/trf_top/eco_round.tcl flow/common/hold_repair.tcl $$(TOP_BACK_INPUTS) $(3) $$(TOP_BUILD)/$(2)_extract/trf_top.spef,$$(TOP_BACK_ENV) ECO_ROUND=$(1)))
+  flow/trf_top/eco.tcl flow/trf_top/eco_round.tcl flow/trf_top/part_margin.tcl flow/common/hold_repair.tcl $$(TOP_BACK_INPUTS) $(3) $$(TOP_BUILD)/$(2)_extract/trf_top.spef,$$(TOP_BACK_ENV) ECO_ROUND=$(1)))
 
 $$(TOP_BUILD)/$(2)/trf_top_placed.odb: $$(TOP_BUILD)/$(2)/inputs.sha
 	$$(call top_back_stage,flow/trf_top/eco.tcl,$(2),ECO_ROUND=$(1))
@@ -145,7 +145,7 @@ $(TOP_BUILD)/vt_extract/trf_top.spef: $(TOP_BUILD)/vt_extract/inputs.sha
 	@grep "^eco_extract:" $(TOP_BUILD)/vt_extract/vt_extract.log
 
 $(eval $(call content_stamp,$(TOP_BUILD)/vt/inputs.sha,\
-  flow/trf_top/eco_vt.tcl flow/trf_top/eco_round.tcl $(TOP_BACK_INPUTS) $(TOP_ECO_LAST) $(TOP_BUILD)/vt_extract/trf_top.spef,$(TOP_BACK_ENV) ECO_ROUNDS=$(TOP_ECO_ROUNDS)))
+  flow/trf_top/eco_vt.tcl flow/trf_top/eco_round.tcl flow/trf_top/part_margin.tcl $(TOP_BACK_INPUTS) $(TOP_ECO_LAST) $(TOP_BUILD)/vt_extract/trf_top.spef,$(TOP_BACK_ENV) ECO_ROUNDS=$(TOP_ECO_ROUNDS)))
 
 $(TOP_FINAL): $(TOP_BUILD)/vt/inputs.sha
 	$(call top_back_stage,flow/trf_top/eco_vt.tcl,vt,ECO_ROUNDS=$(TOP_ECO_ROUNDS))

@@ -331,6 +331,10 @@ report_slack "after slew repair"
 # scan_en and test_mode are left free, so that the shift links get their
 # hold buffers together with the functional paths
 unset_case_analysis [get_ports {scan_en test_mode}]
+# The partitions' clk pins carry the margin for their views' missing
+# derates through both repairs (part_margin.tcl, DR-50)
+source flow/trf_top/part_margin.tcl
+part_margin_setup
 repair_timing -setup -setup_margin $setup_margin -verbose
 report_slack "after setup repair"
 # The clock pins of the partitions and of the top's port registers take
@@ -366,11 +370,15 @@ puts [format "eco: %d port register and partition clock pins at %d ps of hold un
 if {$before - $after < $hold_margin - $reg_hold_margin - 0.5} {
   error "eco: the pin hold uncertainty did not apply"
 }
+set part_uncertainty [expr {$edge_uncertainty + $part_hold_margin}]
+set_clock_uncertainty -hold $part_uncertainty [part_clock_pins]
+puts [format "eco: partition clk pins at %.1f ps of hold uncertainty" $part_uncertainty]
 if {[catch {repair_hold -hold_margin $reg_hold_margin -setup_margin $hold_setup_margin \
               -max_buffer_percent 10 -verbose} message]} {
   puts "eco: hold repair stopped: $message"
 }
 unset_clock_uncertainty -hold $edge_pins
+unset_clock_uncertainty -setup [part_clock_pins]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_slack "after hold repair (func)"
 

@@ -78,6 +78,13 @@ proc report_state {label} {
 unset_case_analysis [get_ports {scan_en test_mode}]
 report_state "before (func and shift)"
 
+# The swaps read the partitions' paths with the margin for their views'
+# missing derates (part_margin.tcl, DR-50); the reports after them do not
+source flow/trf_top/part_margin.tcl
+part_margin_setup
+set_clock_uncertainty -hold [expr {8 + $part_hold_margin}] [part_clock_pins]
+report_state "with the partition margins (func and shift)"
+
 # ----------------------------------------------------------------------------
 # Swaps
 # ----------------------------------------------------------------------------
@@ -195,6 +202,7 @@ foreach {slack cells end} [failing min 0] {
   report_state "endpoint $end"
 }
 close $log
+part_margin_unset
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_state "after (func)"
 report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $out_dir/hold.rpt
