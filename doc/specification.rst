@@ -36,13 +36,14 @@ repeated here. The sizes of the implementation are given in the table below.
    ============================  ===================================================
    Levels                        ``trf_top``, four instances of ``trf_part``
    Macros                        64 ``fakeregfile_64x64``, 16 in each partition
-   Standard cells, estimated     22,000 per partition and 26,500 in the top
-                                 at synthesis, about 114,500 in all. The top
-                                 synthesized to 23,190 cells, and to 26,334
-                                 with the spare store row of review finding
-                                 DR-27 (1,024 flops and their multiplexers)
-   Standard cells, placed        26,013 per partition and 41,163 in the top,
-                                 145,215 in all (runs P13 and T14)
+   Standard cells, required      about 104,000 as placed: 22,000 per
+                                 partition and 16,000 in the top (Phrae-TRF
+                                 implementation specification)
+   Standard cells, synthesized   21,935 per partition and 26,348 in the top
+                                 (runs P19 and T34)
+   Standard cells, placed        23,103 per partition and 42,408 in the top,
+                                 134,820 in all, 30% over the requirement
+                                 (runs P17 and T32; section 7.5)
    Banks per partition           4 (2 to 4 accepted, set at first synthesis)
    ============================  ===================================================
 
@@ -449,13 +450,20 @@ power, so sign-off adds the figure to ``u_sensor``.
 7.5 Cells
 ---------
 
-At most 32% of the cells of each level may be SLVT. The cell estimates of
-section 1 are counted at synthesis. The store and copy buffers are counted
-in the partitions, and the 1,024-bit load row, store row and spare store
-row registers of the row ports in the top, which brings the top close to a
-partition. Placement
-adds port, repair, hold and clock buffers, which make up 27% of a
-partition's placed cells and 48% of the top's (runs P13 and T14).
+At most 32% of the cells of each level may be SLVT. The cell figures of
+section 1 are counted as placed, by ``scripts/cell_count.tcl``, with the
+macros and the tap, fill and decap cells left out. The block misses the
+requirement's figure by 30%:
+
+* The partition's logic and flops are 18,868 cells (run P17), within its
+  22,000. Placement adds 990 clock, 829 hold, 1,358 port and 1,058 other
+  repair buffers, for 23,103 placed cells, 5% over.
+* The top's logic and flops are 24,440 cells (run T32), 1.5 times its
+  16,000, because the 1,024-bit load row, store row and spare store row
+  registers of the row ports sit in the top (3,072 flops and their
+  multiplexers). The store and copy buffers sit in the partitions.
+  Placement adds 674 clock, 5,275 hold, 5,241 port and 6,778 other repair
+  buffers, for 42,408 placed cells, 2.65 times the top's figure.
 
 8. Throughput
 =============

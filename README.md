@@ -134,8 +134,9 @@ estimates too.
 | Line and branch coverage                | 90%                  | 100% lines, 99.7% branches        | bench          |
 | Mutants caught, design's bench          | 26 of 30, 14 of 20   | 30 of 30, 17 of 20 (partition), 29 of 30, 19 of 20 (top) | P14, T15 |
 | Mutants caught with the bank read bench | --                   | 19 of 20 (partition control)      | P14            |
-| Partition cells                         | 22,000 (planned)     | 21,919 at synthesis, 26,013 placed | P13           |
-| Top cells                               | 26,500 (planned)     | 26,336 at synthesis, 52,048 placed | T26           |
+| Partition cells, placed                 | 22,000               | 26,013 (21,919 at synthesis), 18% over, open | P16 |
+| Top cells, placed                       | 16,000               | 52,048 (26,336 at synthesis), 3.25 times, open | T26 |
+| Block cells, placed                     | about 104,000        | 156,100, 50% over, open           | P16, T26       |
 | Partition die area                      | at most 13,600 um2   | 13,558 um2                        | P14            |
 | Top die area (outline box)              | at most 141,000 um2  | 140,873 um2                       | T15            |
 | Partition setup, SS / TT / FF           | WNS >= 0             | +9.9 / +164.1 / +232.6 ps         | P13, P14       |
