@@ -29,12 +29,15 @@ if {$block eq "NULL" || $block eq ""} {
 # Each rule is a class, an instance name pattern and a master pattern, and
 # the first rule that matches both wins. Buffer classes accept buffers and
 # inverters only, so a renamed repair step shows up as an unclassified cell.
+# Setup repair may copy a gate to split its loads (clone<n>), which counts
+# apart from the synthesized logic.
 set rules {
   clock   {^(clkbuf_|clkload[0-9]|delaybuf_|macro_clk_|clk_part_(trunk|branch|pin)_|clk_delay_|clk_sink_eco_|clk_top_eco_)}  {^(BUF|INV|CKINV)}
   hold    {^hold[0-9]+$}                                    {^(BUF|HB)}
   port    {^(input|output)[0-9]+$}                          {^BUF}
   port    {^scan_(in|out)_buffer_[0-9]+$}                   {^BUF}
   repair  {^(wire|load_slew|place|rebuffer|split|max_length)[0-9]+$}  {^BUF}
+  clone   {^clone[0-9]+$}                                   {.}
   logic   {^_[0-9]+_(_gate_copy)?$}                         {.}
   logic   {_reg$}                                           {^(SDF|DFF)}
   logic   {u_icg$}                                          {^ICG}
@@ -46,6 +49,7 @@ set labels {
   hold    "hold buffers"
   port    "port buffers"
   repair  "other repair buffers"
+  clone   "gates cloned by repair"
 }
 
 # ============================================================================

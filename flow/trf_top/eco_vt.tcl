@@ -118,7 +118,11 @@ proc path_cells {path_end} {
   set pins  [[$path_end path] pins]
   set end   [[lindex $pins 0] instance]
   foreach pin $pins {
-    if {[$pin is_top_level_port]} break
+    # An output port ends the path; an input port starts it
+    if {[$pin is_top_level_port]} {
+      if {$pin eq [lindex $pins 0]} continue
+      break
+    }
     if {[$pin instance] eq $end} continue
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {![[$inst getMaster] isBlock] && [$inst getName] ni $cells} {
@@ -187,8 +191,14 @@ for {set pass 0} {$pass < 8} {incr pass} {
 }
 # A hold miss with no cell left on its path tries its own register in
 # RVT, which is kept only where that endpoint's hold improves
+# An endpoint on a port or a partition pin has no register of its own.
 foreach {slack cells end} [failing min 0] {
-  set inst [sta::sta_to_db_inst [[sta::find_pin $end] instance]]
+  set pin  [sta::find_pin $end]
+  set inst [expr {$pin eq "NULL" ? "NULL" : [sta::sta_to_db_inst [$pin instance]]}]
+  if {$inst eq "NULL" || $inst eq ""} {
+    puts "eco_vt: hold $slack ps at $end, no register to swap"
+    continue
+  }
   if {[twin $inst R] eq "" || [dict exists $swaps [$inst getName]]} continue
   if {[cell_slack $inst max] < $setup_margin + $guard} continue
   swap $inst R "endpoint hold $slack ps"
