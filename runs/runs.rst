@@ -25,7 +25,9 @@ hold buffers of release 1.0 (records R11, P17, T28 and T29): P17 is signed
 off, T28 misses setup after its one eco round, and T29 closes with one eco
 round. T30 and T31 put a spacing rule on the top's inner clock nets, and
 T32 keeps the eco round's repair on the extraction, and T33 keeps the
-inner clock nets' wires through the eco route (record T31). The figures below are taken from each
+inner clock nets' wires through the eco route (record T31). P19 and T34
+lay the top out again with the copy-on-write fix of review finding DR-51
+(record T34). The figures below are taken from each
 run's record, from ``runs/signoff.csv`` or from the report named with
 them.
 
@@ -68,6 +70,7 @@ core of 13,036 um2.
    P16   t26_clean_build        sign-off, PASS         +9.9      0.0     +5.4     --            0      7,537 (58%)
    P17   p17_hold_recovery      sign-off, PASS         +10.4     0.0     +7.6     --            0      7,349 (56%)
    P18   t31_clock_ndr          release, PASS          +10.4     0.0     +7.6     --            0      7,349 (56%)
+   P19   t34_cow_mend           sign-off, PASS         +10.4     0.0     +7.6     --            0      7,349 (56%)
    ====  =====================  =====================  ========  ======  =======  ============  =====  ==================
 
 P05 differs from P04 only in the result inputs' minimum delay (0 to 15 ps,
@@ -180,6 +183,7 @@ run's hold repair inserted, where its record gives them.
    T31    t31_clock_ndr          eco stage              -2.3      --         +15.0    0         --     --        6,158
    T32    t31_clock_ndr          sign-off, PASS         +14.0     0.0        +2.0     0         0      5,778     5,275
    T33    t31_clock_ndr          flat timing, FAIL      +11.8     0.0        +3.7     0         1      --        5,275
+   T34    t34_cow_mend           sign-off, FAIL         +13.2     0.0        +1.1     0         0      5,904     5,322
    =====  =====================  =====================  ========  =========  =======  ========  =====  ========  ============
 
 T02 and T03 stopped in global placement with a placement region (GPL-0307,

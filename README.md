@@ -9,7 +9,7 @@ top level, `trf_top`, and four instances of one hardened partition,
 `fakeregfile_64x64` macros. The outline is an L around the L1 data cache
 notch, with a thermal and voltage sensor black box in the spine.
 
-![Routed top level (run T32): four partitions along the south edge, the spine with the sensor, top logic in the north-west quarter and the notch to the north-east](doc/img/trf_top_routed.png)
+![Routed top level (run T34): four partitions along the south edge, the spine with the sensor, top logic in the north-west quarter and the notch to the north-east](doc/img/trf_top_routed.png)
 
 ## Status
 
@@ -23,9 +23,62 @@ their release bars:
 
 To build release 1.0 again, check out c5ac154 in a clean clone, link its
 `build/` to an empty folder and run `make signoff` (about 5.5 h on 14
-threads). The release note is `doc/release_1.0.rst`.
+threads). The release note is `doc/release_1.0.rst`. Release 1.0 carries
+the copy-on-write fault that main fixes (below).
 
-Release 1.1 is in progress on main and is not signed off. It recovers the
+### Main: the copy-on-write fix
+
+`trf_cow_seq` let a write to a row drop a queued copy into that row while
+another queued copy still had to read the row. That copy then read the
+block's old data, and a later STORE returned it (review finding DR-51).
+The fix (commit cee8974) keeps the copy and makes the write wait until
+the copy has landed and been read (specification, section 8). The locked
+testbench's `cow` run carries the case: it fails on the design before the
+fix and passes after it, and the bench's rates and latencies are
+unchanged (record `runs/t34_cow_mend.rst`).
+
+The fix is in the top, which is laid out again as run T34 on this build's
+partition, P19, whose figures are P17's (SIGNOFF PASS, 29 passed, with
+the record check against P17's figures passed). T34's eco stage also
+gives the partitions' clk pins a margin for the derates that the
+partition's timing view leaves out (DR-50). T34 was routed with no router
+violation and passes flat timing at every corner (setup +8.8 ps at SS,
+hold +22.1 / +14.0 / +1.1 ps). Its whole sign-off run fails on two
+checks, so the fix is not signed off yet:
+
+    SIGNOFF FAIL trf_top (not signed off): 28 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt, faults
+
+The figures of T34 come from commit d1c5937's flow.
+
+Open items on main:
+- **Port skew of T34.** The store row's registers are clocked up to
+  71.8 ps from the mean at SS (limit 55.6 ps; `st_data[604]_reg` at
+  510.9 ps against 582.7 ps, 256 of 2,169 port registers over) and 56.6 ps
+  at TT. The cause is not yet traced; T32 read 53.8 ps. The `record`
+  check also fails, since T34's cell area (5,903.7 um2) and wire length
+  (619,690 um) differ from T32's recorded figures by more than 2%; they
+  are not recorded while T34 fails its clock check. T34's scan shift
+  simulation and the other own checks were not run.
+- **Cell count.** The requirements give about 104,000 cells as placed:
+  22,000 per partition and 16,000 in the top. P17 and T32 hold 134,820,
+  30% over (T34's eco stage: 43,864 in the top, 136,276 in all). The
+  partition's 18,868 logic cells fit, and its clock, hold, port and repair
+  buffers add 4,235, for 23,103. The top's logic is 24,440 cells, with the
+  1,024-bit load, store and spare store row registers (3,072 flops and
+  their multiplexers), and its hold (5,275), port (5,241), other repair
+  (6,778) and clock (674) buffers add 17,968, for 42,408 (specification,
+  section 7.5; row `target:placed_cells` of `signoff/pending`).
+- **Release 1.1's targets** that are not met stay in `signoff/pending`
+  as the project's own rows (`target:*`); that work is deferred (below).
+- `flow/trf_top/eco_round2_edits.tcl` holds the hand-chosen clock edits
+  of run T19's second eco round (record T18), which ran at commit c43b9bf. The
+  flow reads them only with `ECO_EDITS` set, and no current layout needs
+  them.
+
+### Release 1.1, deferred
+
+Release 1.1's work is on main, paused behind the fix above, and is not
+signed off. It recovers the
 hold buffers of release 1.0, 30,000 in all, of which record
 `runs/r11_hold_classes.rst` classes every one by the path it serves
 (review findings DR-37 to DR-45). The scan chains are reordered on the
@@ -36,8 +89,9 @@ layers of the least-slack nets by resistance, and its eco stage repairs
 hold to 15 ps, or 20 ps on paths that the partitions and port registers
 capture. Records `runs/p17_hold_recovery.rst`, `runs/t28_hold_recovery.rst`
 and `runs/t29_hold_recovery.rst` give the runs. P17 is the partition of
-main. T32 is the last top on P17's views that was built by make to the
-end and signed off by a whole sign-off run; its flat timing fails (below).
+main. T32 is the last top before the copy-on-write fix that was built by
+make to the end and signed off by a whole sign-off run; its flat timing
+fails (below).
 
 Runs T30 to T33 (record `runs/t31_clock_ndr.rst`, review findings DR-46
 to DR-50) follow T29. About half of a top clock net's capacitance is
@@ -96,6 +150,8 @@ own rows (`target:*`).
 | Top sign-off                           | SIGNOFF PASS           | SIGNOFF PASS    | SIGNOFF PASS, 29 passed (`--record`); scan shift simulation passed | T32, 8769115 |
 | Top power, and its own share           | 452.7 mW, 14.0 mW own (less 4 x 109.7) | no higher | 450.05 mW, 12.1 mW own (less 4 x 109.48) | T32, 8769115 |
 | `make signoff` from an empty folder    | 5 h 25 min             | stated          | not complete: partition stages 1 h 31 min, top stopped in its detailed route | T30, c820fe7 |
+
+### Release 1.0's figures
 
 Release 1.0's figures and the known limits of its closure follow.
 
