@@ -356,9 +356,10 @@ reset. Each applied trim starts a new epoch in the sensor domain, and codes
 of conversions that started before it are discarded. A code reaches the core
 domain under a handshake, and is taken as fresh only if it belongs to the
 epoch of the last trim sent. ``STALE`` clears with the first fresh code.
-While the core sees the sensor domain in reset the transfer is idle, so a
-``TRIM`` write is acknowledged at once and the last value written is sent
-after release.
+A transfer in flight when ``sensor_rst_n`` falls is dropped within one
+``sensor_clk`` period and three ``clk`` cycles. From then until release the
+transfer is idle, so a ``TRIM`` write is acknowledged at once and the last
+value written is sent after release.
 
 7.3 Throttle
 ------------
