@@ -83,6 +83,14 @@ if {$eco_round == 3} {
 # registers on such a leaf sat 67.4 ps after the mean arrival against
 # 55.6 ps (run T19). A net driven by another cell (a clock gate, an input)
 # keeps the buffer in series.
+# A clock gate's CLK pin is left alone. Sign-off's slew bar holds the
+# registers' clock pins, and the gate's own pin is held only to Liberty's
+# limit, which a leaf wire stays far under. The gate's arrival, however, is
+# that of every register behind it, and the tree builder may reach it
+# through a long wire on purpose, to balance its group. In run T34 a split
+# at g_store[2]'s store gate cut 120 um of leaf wire, so the gate's clock
+# came 63 ps earlier at SS (441.8 to 378.3 ps) and its 256 port registers
+# sat 71.8 ps before the mean arrival against 55.6 ps.
 # The edits are written as a script for the eco stage, which applies them
 # to the routed database before it reads this extraction.
 set act_limit    55.0
@@ -111,6 +119,7 @@ foreach net [$block getNets] {
     if {[$iterm isOutputSignal]} continue
     set master [[$iterm getInst] getMaster]
     if {![$master isSequential] && ![$master isBlock]} continue
+    if {[string match ICG* [$master getName]]} continue
     set pin    [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     set vertex [lindex [$pin vertices] 0]
     set slew   0.0
