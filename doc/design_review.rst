@@ -16,9 +16,10 @@ plan, DR-15 to DR-18 from the Murphi models (Phrae-TRF specification,
 section 11), DR-19 to DR-36 from the closure of the routed top, DR-37 to
 DR-45 from the hold buffer classes of release 1.0 (record R11) and the runs
 that followed them, DR-46 to DR-50 from the top's clock rule, its eco round
-and flat timing (record T31), and DR-51 from a copy-on-write sequence of the
-testbench. Each finding is listed below with its failing case, its fix and
-the run that covers it.
+and flat timing (record T31), DR-51 from a copy-on-write sequence of the
+testbench, and DR-52 from the top's port skew after that fix (record
+T35). Each finding is listed below with its failing case, its fix and the
+run that covers it.
 
 .. table:: Review findings
 
@@ -317,6 +318,14 @@ the run that covers it.
             r12, MOVE T1 <- T5, LOAD T5 r12 and
             LOAD T1 r15 on a shared block left T5
             r15 with the block's old data
+   DR-52    the eco round's sink-slew edit treated   medium    clock gates keep their wires: sign-off's slew  sign-off's clock check on T35: port skew
+            a clock gate's CLK pin as a register's:            bar holds the registers' clock pins, and the   41.5 ps at SS, 28.5 ps at TT (record T35)
+            in T34 it put a copy of the leaf driver            gate's pin stays far under Liberty's limit
+            at g_store[2]'s store gate, cut the 120            (82.7 ps at TT in T34;
+            um leaf wire by which the tree balanced            flow/trf_top/eco_extract.tcl)
+            that gate, and the gate's 256 port
+            registers came 63 ps early at SS (port
+            skew 71.8 ps against 55.6 ps)
    =======  =======================================  ========  =============================================  ============================================
 
 2. Model counterexamples

@@ -41,9 +41,9 @@ repeated here. The sizes of the implementation are given in the table below.
                                  implementation specification)
    Standard cells, synthesized   21,935 per partition and 26,348 in the top
                                  (runs P19 and T34)
-   Standard cells, placed        23,103 per partition and 42,408 in the top,
-                                 134,820 in all, 30% over the requirement
-                                 (runs P17 and T32; section 7.5)
+   Standard cells, placed        23,103 per partition and 43,863 in the top,
+                                 136,275 in all, 31% over the requirement
+                                 (runs P19 and T35; section 7.5)
    Banks per partition           4 (2 to 4 accepted, set at first synthesis)
    ============================  ===================================================
 
@@ -453,17 +453,18 @@ power, so sign-off adds the figure to ``u_sensor``.
 At most 32% of the cells of each level may be SLVT. The cell figures of
 section 1 are counted as placed, by ``scripts/cell_count.tcl``, with the
 macros and the tap, fill and decap cells left out. The block misses the
-requirement's figure by 30%:
+requirement's figure by 31%:
 
-* The partition's logic and flops are 18,868 cells (run P17), within its
-  22,000. Placement adds 990 clock, 829 hold, 1,358 port and 1,058 other
-  repair buffers, for 23,103 placed cells, 5% over.
-* The top's logic and flops are 24,440 cells (run T32), 1.5 times its
+* The partition's logic and flops are 18,868 cells (runs P17 and P19),
+  within its 22,000. Placement adds 990 clock, 829 hold, 1,358 port and
+  1,058 other repair buffers, for 23,103 placed cells, 5% over.
+* The top's logic and flops are 24,512 cells (run T35), 1.5 times its
   16,000, because the 1,024-bit load row, store row and spare store row
   registers of the row ports sit in the top (3,072 flops and their
   multiplexers). The store and copy buffers sit in the partitions.
-  Placement adds 674 clock, 5,275 hold, 5,241 port and 6,778 other repair
-  buffers, for 42,408 placed cells, 2.65 times the top's figure.
+  Placement adds 831 clock, 5,322 hold, 5,258 port and 7,939 other repair
+  buffers and one gate cloned by repair, for 43,863 placed cells, 2.74
+  times the top's figure.
 
 8. Throughput
 =============

@@ -27,7 +27,9 @@ round. T30 and T31 put a spacing rule on the top's inner clock nets, and
 T32 keeps the eco round's repair on the extraction, and T33 keeps the
 inner clock nets' wires through the eco route (record T31). P19 and T34
 lay the top out again with the copy-on-write fix of review finding DR-51
-(record T34). The figures below are taken from each
+(record T34), and T35 repeats T34 from its eco round with clock gates
+left out of the sink-slew edit and passes its whole sign-off run (record
+T35, review finding DR-52). The figures below are taken from each
 run's record, from ``runs/signoff.csv`` or from the report named with
 them.
 
@@ -184,6 +186,7 @@ run's hold repair inserted, where its record gives them.
    T32    t31_clock_ndr          sign-off, PASS         +14.0     0.0        +2.0     0         0      5,778     5,275
    T33    t31_clock_ndr          flat timing, FAIL      +11.8     0.0        +3.7     0         1      --        5,275
    T34    t34_cow_mend           sign-off, FAIL         +13.2     0.0        +1.1     0         0      5,904     5,322
+   T35    t35_port_skew          sign-off, PASS         +17.4     0.0        +4.1     0         0      5,903     5,322
    =====  =====================  =====================  ========  =========  =======  ========  =====  ========  ============
 
 T02 and T03 stopped in global placement with a placement region (GPL-0307,

@@ -53,19 +53,19 @@ trf_top,bench_tracked_pairs,656
 trf_top,bench_trim_write_spacing_cycles,56
 trf_top,bench_zero_load_rate_x1000,1000
 trf_top,bench_zero_load_rename_rate_x1000,1000
-trf_top,cell_area_um2,5777.67
+trf_top,cell_area_um2,5903.49
 trf_top,core_area_um2,138971
 trf_top,die_area_um2,140873
 trf_top,excepted_endpoints,124
 trf_top,exceptions,20
-trf_top,hold_slack_ns,0.001963
+trf_top,hold_slack_ns,0.004076
 trf_top,max_delays_ns,1.111
 trf_top,period_ns,1.111
-trf_top,power_mw,450.053
+trf_top,power_mw,450.448
 trf_top,rename_rate,1
 trf_top,row_read_rate,2
 trf_top,row_write_rate,1
-trf_top,setup_slack_ns,0.014046
-trf_top,synth_cells,26336
+trf_top,setup_slack_ns,0.017369
+trf_top,synth_cells,26343
 trf_top,timed_endpoints,31676
-trf_top,wire_length_um,549326
+trf_top,wire_length_um,619548

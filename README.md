@@ -9,7 +9,7 @@ top level, `trf_top`, and four instances of one hardened partition,
 `fakeregfile_64x64` macros. The outline is an L around the L1 data cache
 notch, with a thermal and voltage sensor black box in the spine.
 
-![Routed top level (run T34): four partitions along the south edge, the spine with the sensor, top logic in the north-west quarter and the notch to the north-east](doc/img/trf_top_routed.png)
+![Routed top level (run T35): four partitions along the south edge, the spine with the sensor, top logic in the north-west quarter and the notch to the north-east](doc/img/trf_top_routed.png)
 
 ## Status
 
@@ -37,37 +37,42 @@ testbench's `cow` run carries the case: it fails on the design before the
 fix and passes after it, and the bench's rates and latencies are
 unchanged (record `runs/t34_cow_mend.rst`).
 
-The fix is in the top, which is laid out again as run T34 on this build's
+The fix is in the top, which is laid out again on this build's
 partition, P19, whose figures are P17's (SIGNOFF PASS, 29 passed, with
-the record check against P17's figures passed). T34's eco stage also
-gives the partitions' clk pins a margin for the derates that the
-partition's timing view leaves out (DR-50). T34 was routed with no router
-violation and passes flat timing at every corner (setup +8.8 ps at SS,
-hold +22.1 / +14.0 / +1.1 ps). Its whole sign-off run fails on two
-checks, so the fix is not signed off yet:
+the record check against P17's figures passed). T34 was the first layout
+with the fix. Its eco stage gives the partitions' clk pins a margin for
+the derates that the partition's timing view leaves out (DR-50). T34
+failed sign-off on port skew (71.8 ps at SS): the eco round's sink-slew
+edit had put a copy of a leaf driver at the store gate of `g_store[2]`
+and cut the long leaf wire by which the tree balanced that gate, so its
+256 port registers came 63 ps early. The edit now leaves clock gates
+alone (DR-52, record `runs/t35_port_skew.rst`). T35 repeats T34 from
+the eco round's extraction with that change, routes with no router
+violation, and is signed off:
 
-    SIGNOFF FAIL trf_top (not signed off): 28 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS trf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The figures of T34 come from commit d1c5937's flow.
+T35 gives setup +17.4 ps at SS and hold +25.0 / +11.7 / +4.1 ps at SS /
+TT / FF, port skew 41.5 ps at SS (limit 55.6 ps), 43,863 placed cells in
+the top, and flat timing passes at every corner (setup +14.7 ps at SS,
+hold +22.1 / +11.7 / +4.1 ps). Its figures were recorded in
+`runs/signoff.csv` (`--record`). They come from commit 05e2731's flow on
+P19; the scan shift simulation and the other own checks passed on it
+(record T35, section 4). `make top-crossings` now passes a net whose pins
+all lie over one channel between the partitions' columns, such as T35's
+`net5631` up the spine.
 
 Open items on main:
-- **Port skew of T34.** The store row's registers are clocked up to
-  71.8 ps from the mean at SS (limit 55.6 ps; `st_data[604]_reg` at
-  510.9 ps against 582.7 ps, 256 of 2,169 port registers over) and 56.6 ps
-  at TT. The cause is not yet traced; T32 read 53.8 ps. The `record`
-  check also fails, since T34's cell area (5,903.7 um2) and wire length
-  (619,690 um) differ from T32's recorded figures by more than 2%; they
-  are not recorded while T34 fails its clock check. T34's scan shift
-  simulation and the other own checks were not run.
 - **Cell count.** The requirements give about 104,000 cells as placed:
-  22,000 per partition and 16,000 in the top. P17 and T32 hold 134,820,
-  30% over (T34's eco stage: 43,864 in the top, 136,276 in all). The
-  partition's 18,868 logic cells fit, and its clock, hold, port and repair
-  buffers add 4,235, for 23,103. The top's logic is 24,440 cells, with the
-  1,024-bit load, store and spare store row registers (3,072 flops and
-  their multiplexers), and its hold (5,275), port (5,241), other repair
-  (6,778) and clock (674) buffers add 17,968, for 42,408 (specification,
-  section 7.5; row `target:placed_cells` of `signoff/pending`).
+  22,000 per partition and 16,000 in the top. P19 and T35 hold 136,275,
+  31% over (P17 and T32: 134,820, 30% over). The partition's 18,868
+  logic cells fit, and its clock, hold, port and repair buffers add
+  4,235, for 23,103. The top's logic is 24,512 cells, with the 1,024-bit
+  load, store and spare store row registers (3,072 flops and their
+  multiplexers), and its hold (5,322), port (5,258), other repair
+  (7,940, one cloned gate among them) and clock (831) buffers add
+  19,351, for 43,863 (specification, section 7.5; row
+  `target:placed_cells` of `signoff/pending`).
 - **Release 1.1's targets** that are not met stay in `signoff/pending`
   as the project's own rows (`target:*`); that work is deferred (below).
 - `flow/trf_top/eco_round2_edits.tcl` holds the hand-chosen clock edits
