@@ -135,6 +135,8 @@ Run on T35's final database and sign-off's parasitics, in the same build:
    ``make sensor-drop``                        PASS, 0.264 mV (0.0377%) on VSS at 1.0 mW assumed
    ``make fourstate``                          PASS, 7 control outputs known in 628 sampled cycles
    ``make hold-classes``                       classes written for both levels, 5,322 hold cells in the top
+   ``make handoff HANDOFF_RUN=T35``            31 files, manifest at commit 84bb339
+   ``make handoff-check HANDOFF_RUN=T35``      PASS at SS, TT and FF
    ==========================================  ============================================================
 
 .. code-block:: text
@@ -161,8 +163,9 @@ database was not checked, so whether the net was there too is not known.
 5. Not run or not checked
 =========================
 
-- ``make handoff`` and ``make handoff-check`` were not run on T35.
 - The partition was not built again: P19 stands (record T34).
 - One ``make signoff`` from an empty build folder was not run for this
   build; T35 was built from T34's eco round on.
 - The whole top's sign-off was not run with ``--release``.
+- ``.ci/run`` passed on a clean clone of commit 84bb339 (13 passed, 547
+  s, empty ``HOME``); the commit that adds this line was not run again.
