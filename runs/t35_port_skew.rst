@@ -88,6 +88,16 @@ build/signoff/trf_top`` (17:14 to 17:35) gave:
    SIGNOFF PASS trf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The run wrote T35's figures to ``runs/signoff.csv``, in place of T32's.
+``signoff run signoff/trf_top.toml -j 12 --release --out
+build/signoff/trf_top_release`` (17:58 to 18:20), on the same database
+and at commit 414d399, then compared them in its ``record`` check and
+applied the release bars:
+
+.. code-block:: text
+
+   PASS  record       39 of 39 items passed, 0 s
+   SIGNOFF PASS trf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Its figures are below (``report.json``).
 
 .. table:: Sign-off of T34 and T35
@@ -166,6 +176,5 @@ database was not checked, so whether the net was there too is not known.
 - The partition was not built again: P19 stands (record T34).
 - One ``make signoff`` from an empty build folder was not run for this
   build; T35 was built from T34's eco round on.
-- The whole top's sign-off was not run with ``--release``.
 - ``.ci/run`` passed on a clean clone of commit 84bb339 (13 passed, 547
   s, empty ``HOME``); the commit that adds this line was not run again.

@@ -52,6 +52,9 @@ violation, and is signed off:
 
     SIGNOFF PASS trf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+The release run on T35 (`--release`) passed too, with the record check
+against T35's recorded figures: `SIGNOFF PASS trf_top: 30 passed`.
+
 T35 gives setup +17.4 ps at SS and hold +25.0 / +11.7 / +4.1 ps at SS /
 TT / FF, port skew 41.5 ps at SS (limit 55.6 ps), 43,863 placed cells in
 the top, and flat timing passes at every corner (setup +14.7 ps at SS,
