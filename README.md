@@ -37,31 +37,24 @@ testbench's `cow` run carries the case: it fails on the design before the
 fix and passes after it, and the bench's rates and latencies are
 unchanged (record `runs/t34_cow_mend.rst`).
 
-The fix is in the top, which is laid out again on this build's
-partition, P19, whose figures are P17's (SIGNOFF PASS, 29 passed, with
-the record check against P17's figures passed). T34 was the first layout
-with the fix. Its eco stage gives the partitions' clk pins a margin for
-the derates that the partition's timing view leaves out (DR-50). T34
-failed sign-off on port skew (71.8 ps at SS): the eco round's sink-slew
-edit had put a copy of a leaf driver at the store gate of `g_store[2]`
-and cut the long leaf wire by which the tree balanced that gate, so its
-256 port registers came 63 ps early. The edit now leaves clock gates
-alone (DR-52, record `runs/t35_port_skew.rst`). T35 repeats T34 from
-the eco round's extraction with that change, routes with no router
-violation, and is signed off:
+The fix is in the top, laid out again as T35 on this build's partition,
+P19, whose figures are P17's (SIGNOFF PASS, 29 passed, with the record
+check against P17's figures passed). The eco round's sink-slew edit
+leaves clock gates alone, because a copy of a leaf driver at a gate cuts
+the leaf wire by which the tree balanced it. That failed run T34 on port
+skew (DR-52, record `runs/t35_port_skew.rst`). T35 routes with no router
+violation and is signed off:
 
     SIGNOFF PASS trf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The release run on T35 (`--release`) passed too, with the record check
 against T35's recorded figures: `SIGNOFF PASS trf_top: 30 passed`.
 
-T35 gives setup +17.4 ps at SS and hold +25.0 / +11.7 / +4.1 ps at SS /
-TT / FF, port skew 41.5 ps at SS (limit 55.6 ps), 43,863 placed cells in
-the top, and flat timing passes at every corner (setup +14.7 ps at SS,
-hold +22.1 / +11.7 / +4.1 ps). Its figures were recorded in
-`runs/signoff.csv` (`--record`). They come from commit 05e2731's flow on
-P19; the scan shift simulation and the other own checks passed on it
-(record T35, section 4). `make top-crossings` now passes a net whose pins
+T35's port skew is 41.5 ps at SS (limit 55.6 ps). Its timing, cells
+and power are in the release 1.1 table below. Its figures were recorded
+in `runs/signoff.csv` (`--record`). They come from commit 05e2731's flow
+on P19. The scan shift simulation and the other own checks passed on it
+(record T35, section 4). `make top-crossings` passes a net whose pins
 all lie over one channel between the partitions' columns, such as T35's
 `net5631` up the spine.
 
@@ -85,62 +78,27 @@ Open items on main:
 
 ### Release 1.1, deferred
 
-Release 1.1's work is on main, paused behind the fix above, and is not
-signed off. It recovers the
-hold buffers of release 1.0, 30,000 in all, of which record
-`runs/r11_hold_classes.rst` classes every one by the path it serves
-(review findings DR-37 to DR-45). The scan chains are reordered on the
-built tree by leaf clock net, hold repair may use the kit's delay cells,
-a BUFx12 drives each partition clk pin, and the top closes with one eco
-round: its eco route reads the SDC, both of its global routes assign the
-layers of the least-slack nets by resistance, and its eco stage repairs
-hold to 15 ps, or 20 ps on paths that the partitions and port registers
-capture. Records `runs/p17_hold_recovery.rst`, `runs/t28_hold_recovery.rst`
-and `runs/t29_hold_recovery.rst` give the runs. P17 is the partition of
-main. T32 is the last top before the copy-on-write fix that was built by
-make to the end and signed off by a whole sign-off run; its flat timing
-fails (below).
+Release 1.1's work is on main and is not released. It recovers the hold
+buffers of release 1.0, 30,000 in all, which record
+`runs/r11_hold_classes.rst` classes by the path each serves (review
+findings DR-37 to DR-45). The scan chains are reordered on the built
+tree by leaf clock net, hold repair may use the kit's delay cells, a
+BUFx12 drives each partition clk pin, and the top closes with one eco
+round. The top's inner clock nets take twice the spacing on M4 to M7
+from the global route on, the eco stage repairs hold on the extraction
+with no clock delay edit, and the eco route keeps the wires of the inner
+clock nets that the eco stage left untouched (DR-46 to DR-49). The eco
+stage gives the partitions' clk pins a margin for the derates that the
+partition's timing view leaves out (DR-50). Records
+`runs/p17_hold_recovery.rst`, `runs/t28_hold_recovery.rst`,
+`runs/t29_hold_recovery.rst` and `runs/t31_clock_ndr.rst` give the runs
+up to T33.
 
-Runs T30 to T33 (record `runs/t31_clock_ndr.rst`, review findings DR-46
-to DR-50) follow T29. About half of a top clock net's capacitance is
-coupling, and T29's eco route gave its clock other neighbours: u_part0's
-clk pin moved 43 ps at SS between the two routes, so the eco round had
-repaired hold for a clock that the final layout did not keep. The 142
-top clock nets that reach no register now take twice the spacing on M4
-to M7 from the global route on. Twice the width as well (T30) broke the
-kit's rectangles-only rule thousands of times in the detailed route and
-was stopped there. T31 also showed that the eco stage repaired hold on a
-view in which every clock net that its clock edits touched took the
-placement estimate, which read the gated registers 43 ps early at FF.
-T32 makes no clock delay edit in the eco round and places its clock sink
-buffers after the repair, so the repair reads the extraction: its eco
-stage added 2,585 cells against T29's 4,739.
-
-T32 was built to the end and passed its whole sign-off run (SIGNOFF PASS,
-29 passed, with `--record`), with 5,275 hold buffers and 42,408 placed
-cells, setup +14.0 ps at SS and hold +12.2 / +11.4 / +2.0 ps at SS / TT /
-FF. Its flat timing failed: hold at FF misses by 4.6 ps on paths from the
-row port's load registers into the `ld_data` pins of u_part2 and u_part3.
-The eco route, which routes the whole top again, moved those paths'
-launch and capture clocks by 24.7 ps together, and the partition's timing
-view reads 7.9 ps less hold need on them than flat timing does (DR-49,
-DR-50). T33 repeats T32's eco route with the wires of the untouched inner
-clock nets kept from the detailed route. The partitions' clk pins then
-stayed within 10 ps of the detailed route, and flat hold passes at every
-corner (+12.0 / +12.8 / +3.7 ps), with top setup +11.8 ps and hold +13.1
-/ +13.1 / +3.7 ps in the final report. But T33's route left one router
-violation, and flat setup misses by 4.4 ps at SS on one path into
-u_part3, since the partition's view also leaves out the early derate for
-setup (DR-50). T33 was not signed off. The flow on main keeps the wires;
-the margin for the partition view's missing derate is still open.
-
-T30 was the top of a `make signoff` from an empty build folder at
-c820fe7. Its partition stages took 1 h 31 min and gave P17's files again
-byte for byte (P18), and P18 passed its release bars. One `make signoff`
-from an empty build folder with both levels signed off, the top's release
-runs and the hand-off views are still to be made for release 1.1. The
-targets that are not met are listed in `signoff/pending` as the project's
-own rows (`target:*`).
+One `make signoff` from an empty build folder with both levels signed
+off, the top's release runs and the hand-off views are still to be made
+for release 1.1. T30, the top of such a build at c820fe7, was stopped
+in its detailed route after partition stages of 1 h 31 min (P18, which
+passed its release bars).
 
 | Release 1.1 target                     | Release 1.0 (P16, T26) | Target          | Now                    | Run, commit       |
 |----------------------------------------|------------------------|-----------------|------------------------|-------------------|
@@ -149,14 +107,14 @@ own rows (`target:*`).
 | Partition setup SS, hold SS / TT / FF  | +9.9, +13.7 / +10.8 / +5.4 ps | no worse | +10.4, +13.6 / +14.0 / +7.6 ps (SS hold 0.1 ps worse, open) | P17, ecba88d |
 | Partition power on the workload        | 109.69 mW              | no higher       | 109.48 mW              | P17, ecba88d      |
 | Partition sign-off                     | SIGNOFF PASS           | SIGNOFF PASS    | SIGNOFF PASS, 29 passed; release bars passed | P17, ecba88d; P18, c820fe7 |
-| Top hold buffers                       | 15,042                 | at most 5,000   | 5,275 (open, three attempts) | T32, 8769115 |
-| Block hold buffers                     | 30,000                 | at most 11,000  | 8,591                  | P17, T32          |
-| Top placed cells                       | 52,048                 | at most 42,000  | 42,408 (open, three attempts) | T32, 8769115 |
-| Top eco rounds                         | 2                      | 1               | 1                      | T32, 8769115      |
-| Top setup SS, hold SS / TT / FF        | +4.8, +29.7 / +18.7 / +0.2 ps | no worse | +14.0, +12.2 / +11.4 / +2.0 ps (SS and TT hold worse, open) | T32, 8769115 |
-| Flat timing, setup SS, hold SS / TT / FF | +4.8, +14.0 / +10.8 / +0.2 ps | no worse | +14.0, +9.9 / +5.9 / -4.6 ps (FAIL at FF, open) | P17, T32, 8769115 |
-| Top sign-off                           | SIGNOFF PASS           | SIGNOFF PASS    | SIGNOFF PASS, 29 passed (`--record`); scan shift simulation passed | T32, 8769115 |
-| Top power, and its own share           | 452.7 mW, 14.0 mW own (less 4 x 109.7) | no higher | 450.05 mW, 12.1 mW own (less 4 x 109.48) | T32, 8769115 |
+| Top hold buffers                       | 15,042                 | at most 5,000   | 5,322, best 5,275 in T32 at 8769115 (open, three attempts) | T35, 05e2731 |
+| Block hold buffers                     | 30,000                 | at most 11,000  | 8,638                  | P19, T35, 05e2731 |
+| Top placed cells                       | 52,048                 | at most 42,000  | 43,863, best 42,408 in T32 at 8769115 (open, three attempts) | T35, 05e2731 |
+| Top eco rounds                         | 2                      | 1               | 1                      | T35, 05e2731      |
+| Top setup SS, hold SS / TT / FF        | +4.8, +29.7 / +18.7 / +0.2 ps | no worse | +17.4, +25.0 / +11.7 / +4.1 ps (SS and TT hold worse, open) | T35, 05e2731 |
+| Flat timing, setup SS, hold SS / TT / FF | +4.8, +14.0 / +10.8 / +0.2 ps | no worse | +14.7, +22.1 / +11.7 / +4.1 ps (met) | P19, T35, 05e2731 |
+| Top sign-off                           | SIGNOFF PASS           | SIGNOFF PASS    | SIGNOFF PASS, 29 passed (`--record`), 30 passed (`--release`); scan shift simulation passed | T35, 05e2731 |
+| Top power, and its own share           | 452.7 mW, 14.0 mW own (less 4 x 109.7) | no higher | 450.45 mW, 12.5 mW own (less 4 x 109.48) | T35, 05e2731 |
 | `make signoff` from an empty folder    | 5 h 25 min             | stated          | not complete: partition stages 1 h 31 min, top stopped in its detailed route | T30, c820fe7 |
 
 ### Release 1.0's figures
@@ -217,7 +175,7 @@ estimates too.
 | Top nets across a partition             | none                 | 0 (22 in T14)                     | T26            |
 | Static IR drop, top                     | 1.0% of 2% per rail  | 0.52% (3.6 mV)                    | T26            |
 | Static IR drop at the sensor pins       | at most 1%           | 0.038% (0.26 mV at 1.0 mW assumed) | T26           |
-| Flat timing, whole top                  | WNS >= 0             | setup +4.8 ps SS, hold +14.0 / +10.8 / +0.2 ps; across partition edges setup +19.9 ps, hold +14.0 / +17.0 / +4.8 ps | T26 |
+| Flat timing, setup SS, hold SS / TT / FF | +4.8, +14.0 / +10.8 / +0.2 ps | no worse | +14.7, +22.1 / +11.7 / +4.1 ps (met) | P19, T35, 05e2731 |
 | Top DRC, LVS (sign-off's)               | clean                | clean                             | T26            |
 | Top router check (sign-off's)           | clean                | clean                             | T26            |
 | Top netlist against RTL (sign-off's)    | proved equal         | passes (4 of 21,142 compare points on 20,000 random cycles) | T26 |
