@@ -175,7 +175,7 @@ estimates too.
 | Top nets across a partition             | none                 | 0 (22 in T14)                     | T26            |
 | Static IR drop, top                     | 1.0% of 2% per rail  | 0.52% (3.6 mV)                    | T26            |
 | Static IR drop at the sensor pins       | at most 1%           | 0.038% (0.26 mV at 1.0 mW assumed) | T26           |
-| Flat timing, setup SS, hold SS / TT / FF | +4.8, +14.0 / +10.8 / +0.2 ps | no worse | +14.7, +22.1 / +11.7 / +4.1 ps (met) | P19, T35, 05e2731 |
+| Flat timing, whole top                  | WNS >= 0             | setup +4.8 ps SS, hold +14.0 / +10.8 / +0.2 ps; across partition edges setup +19.9 ps, hold +14.0 / +17.0 / +4.8 ps | T26 |
 | Top DRC, LVS (sign-off's)               | clean                | clean                             | T26            |
 | Top router check (sign-off's)           | clean                | clean                             | T26            |
 | Top netlist against RTL (sign-off's)    | proved equal         | passes (4 of 21,142 compare points on 20,000 random cycles) | T26 |
